@@ -1,0 +1,379 @@
+Sawatch-PNC interface
+=====================
+
+This page gives what you see at the ports and registers of ``sawatch_pnc``:
+the ports, the two streams and their order, the register map and the table
+window, and the outcome wherever two requests meet on one address or
+resource. The processing itself is in the Sawatch-PNC specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 0.941 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 16 ``clk`` cycles
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low, at least 4 ``hclk`` cycles
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - detector beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - beat accepted when high with ``s_axis_tvalid``
+   * - ``s_axis_tdata``
+     - in
+     - 48
+     - ``clk``
+     - slot 0 RE in bits 23 to 0, slot 1 RE in bits 47 to 24
+   * - ``s_axis_tuser``
+     - in
+     - 20
+     - ``clk``
+     - slot 0 tag in bits 9 to 0, slot 1 tag in bits 19 to 10
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a symbol
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - output beat valid; no back-pressure
+   * - ``m_axis_tdata``
+     - out
+     - 48
+     - ``clk``
+     - lane 0 RE in bits 23 to 0, lane 1 RE in bits 47 to 24
+   * - ``m_axis_tuser``
+     - out
+     - 17
+     - ``clk``
+     - output tag, below
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a symbol
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 13
+     - ``hclk``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type; NONSEQ (2) and SEQ (3) start a transfer
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - only 2 (word) is accepted
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - previous transfer complete on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - this slave's transfer complete
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - ERROR when high
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - bypasses the reset synchronizers; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - chain inputs; chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - chain outputs; low in the RTL, driven by the chains in the netlist
+
+Detector stream
+---------------
+
+An RE is 24 bits: I in bits 11 to 0 and Q in bits 23 to 12, both 12-bit two's
+complement. Each slot's 10-bit tag is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2 to 0
+     - user (0 to 7)
+   * - 6 to 3
+     - symbol index (0 to 13)
+   * - 7
+     - PT-RS flag
+   * - 9 to 8
+     - expected QPSK value: bit 8 gives the sign of I, bit 9 the sign of Q
+       (0 for +1, 1 for -1)
+
+A symbol is 3,168 beats. For subcarrier *k* = 0 to 791, beats 4 *k* to
+4 *k* + 3 carry user pairs (0,1), (2,3), (4,5) and (6,7), the even user in
+slot 0. ``s_axis_tlast`` is set on beat 3,167 only. Beats may come with any
+gaps. The framing rules, and what happens to a symbol that breaks them, are
+in the specification's Framing section.
+
+``s_axis_tready`` is low
+
+* from the fourth rising edge after ``rst_n`` falls until the configuration
+  has been loaded after the core reset ends;
+* while a lane's write queue has fewer than two free entries;
+* while the next word would overwrite a ring position that the lanes have
+  not released.
+
+In normal operation, with the demapper stream free-running, the last two never
+occur and the stream accepts one beat every cycle.
+
+Demapper stream
+---------------
+
+The stream has no back-pressure. ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` are zero while ``m_axis_tvalid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m_axis_tuser`` bits
+     - Field
+   * - 9 to 0
+     - subcarrier *k*
+   * - 11 to 10
+     - user pair *p*: slot 0 is user 2 *p*, slot 1 user 2 *p* + 1
+   * - 15 to 12
+     - symbol index
+   * - 16
+     - first beat of the symbol
+
+``m_axis_tlast`` is set on the last beat of a symbol (*k* = 791, *p* = 3).
+
+Output order
+~~~~~~~~~~~~
+
+With (*L*, *R*) the filter's reach (1, 1 for ``NUM_TAPS`` = 3; 2, 1 for 4;
+2, 2 for 5), group *w* for *w* = 0 to 158 covers subcarriers
+max(0, 5 *w* - *R*) to min(791, 5 *w* + 4 - *R*). A symbol is output as
+
+.. code-block:: text
+
+   for w in 0..158:
+       for p in 0..3:
+           for k in group(w):
+               beat (k, p)
+
+so 3,168 beats in all. For ``NUM_TAPS`` = 3 the groups are 0..3, 4..8,
+9..13, ..., 784..788 and 789..791. Within a symbol, and between back-to-back
+symbols at the full input rate, the beats come in consecutive cycles.
+
+Register map
+------------
+
+Registers lie at 0x0000 to 0x00FF and the coefficient table at 0x1000 to
+0x1FFF. Only word transfers (``ahb_hsize`` = 2) at word-aligned addresses are
+accepted; any other transfer, and any transfer to 0x0100 to 0x0FFF, gets an
+ERROR response and has no effect. Unlisted register addresses read zero and
+ignore writes. *Core* registers and the table are reached through the
+crossing and insert wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Side
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - fabric
+     - 0x504E4301
+     - identification
+   * - 0x004
+     - ``SLOPE_SHIFT``
+     - RW
+     - fabric
+     - 4
+     - 3 to 0: right shift of the slope before the table address
+   * - 0x008
+     - ``GAP_LIMIT``
+     - RW
+     - fabric
+     - 42,700
+     - 15 to 0: longest gap, in ``clk`` cycles, over which a phase history
+       stays current
+   * - 0x00C
+     - ``CORE_STATUS``
+     - RO
+     - fabric
+     - 0
+     - 0: core active as seen by the fabric side; 1: a configuration push is
+       pending
+   * - 0x010
+     - ``DROP_FLAGS``
+     - RW1C
+     - core
+     - 0
+     - sticky causes: 0 early ``s_axis_tlast``; 1 no ``s_axis_tlast`` on the
+       3,168th beat; 2 symbol index change; 3 inconsistent tags
+   * - 0x014
+     - ``DROP_COUNT``
+     - RO
+     - core
+     - 0
+     - 15 to 0: dropped symbols, stops at 65,535
+   * - 0x018
+     - ``SYMBOL_COUNT``
+     - RO
+     - core
+     - 0
+     - 15 to 0: accepted symbols, wraps
+
+Core registers reset with the core and fabric registers with the fabric.
+
+Coefficient table
+-----------------
+
+Entry *e* (0 to 255) lies at 0x1000 + 16 *e*, four 32-bit words. Word *j*
+holds entry bits 32 *j* + 31 to 32 *j*. Coefficient *m* + 2 of tap *m* sits in
+entry bits 24(*m* + 2) + 23 to 24(*m* + 2), I in the low 12 bits, 1.0 =
+1,024. The table is not reset; you must load every entry that the slopes can
+reach before the first symbol.
+
+Writes are staged on the fabric side. The staging register holds one entry
+address and words 0 to 2.
+
+* A write to word 0, 1 or 2 of the staged entry stores that word.
+* A write to any word of another entry restarts the staging for that entry:
+  the stored words are cleared to zero and then the written word is stored.
+* A write to word 3 of the staged entry (or of a new entry, after the
+  restart) writes the whole entry to the table with the stored words 0 to 2
+  and this word 3, and empties the staging. The transfer completes when the
+  table has taken the entry.
+
+A read of any word returns that word of the entry as the table holds it; it
+does not change the staging.
+
+Collisions and order
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Bank read and write queue head on one bank
+     - The read goes first; the write waits in the queue, whose order is kept.
+   * - Table lookup and table write from AHB
+     - The lookup goes first. The write takes the next cycle without a lookup.
+       A lookup issued before that cycle reads the old entry; one issued after
+       it reads the new entry.
+   * - Table read from AHB and lookup
+     - As for a write: the AHB read takes a free cycle.
+   * - Two AHB accesses to core registers or the table
+     - AHB-Lite issues one at a time; each completes before the next starts.
+   * - A configuration push and an AHB core access
+     - The channel serves one at a time, in the order they became ready; the
+       AHB access waits.
+   * - A configuration write during a symbol
+     - The core uses the new value from the next symbol whose first beat it
+       accepts after the push completes.
+   * - Write of ``DROP_FLAGS`` and a new drop in one cycle
+     - The new cause is set; the write clears the other written bits.
+   * - Staged writes to two entries
+     - The second entry restarts the staging; the first is never written.
+
+Accesses around resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Core register or table access while the fabric side sees the core
+       inactive
+     - ERROR response, no effect.
+   * - Core reset while a core access is waiting
+     - The access completes if the core acknowledged before the reset
+       reached it; otherwise it ends with an ERROR response when the fabric
+       side sees the core inactive. A table write that ends with ERROR may or
+       may not have been written.
+   * - Fabric reset while a core access is waiting
+     - The AHB transfer is abandoned. If the core had seen the request it
+       completes the access with the held address and data; the entry is then
+       written exactly as staged, never with zeros.
+   * - First access after the fabric reset ends
+     - Served normally; fabric registers read their reset values.
+   * - First core access after the core reset ends
+     - ERROR until ``CORE_STATUS`` bit 0 reads 1; served normally after that.
+   * - Beat presented in the first cycle after a core reset ends
+     - Not accepted until the configuration is loaded; the first symbol after
+       the reset is discarded up to its ``s_axis_tlast``.

@@ -1,0 +1,521 @@
+Sawatch-PNC specification
+=========================
+
+Sawatch-PNC removes phase noise from the equalized uplink resource elements
+(REs) of one 100 MHz FR2 component carrier at 120 kHz subcarrier spacing. It
+serves eight single-layer users of 792 subcarriers each. For every OFDM symbol
+it measures each user's common phase error (CPE) on the PT-RS tones, derives
+the phase slope across the symbol, and corrects every RE with a short complex
+filter across subcarriers that derotates the CPE and cancels the inter-carrier
+interference (ICI) that the slope causes.
+
+The block is one flat hard macro, ``sawatch_pnc``, on a 1.0625 GHz core clock
+(``clk``, 0.941 ns) with an AHB-Lite slave on a 400 MHz fabric clock
+(``hclk``). It holds seven ``fakeram_256x128`` macros: six form the symbol
+buffer and one holds the ICI coefficient table.
+
+This document is the reference for verification. Ports, registers, stream
+formats and the outcome of every collision are given in the interface
+description (Sawatch-PNC interface, all sections). The bit-exact reference
+model implements every rule below.
+
+Data flow
+---------
+
+A symbol arrives on the detector stream as 3,168 beats, two REs a beat. For
+each subcarrier *k* from 0 to 791 four beats carry the user pairs (0,1),
+(2,3), (4,5) and (6,7) in that order. Slot 0 of a beat holds the even user
+and slot 1 the odd user. The last beat of a symbol has ``s_axis_tlast`` set.
+
+Even users are handled by lane 0 and odd users by lane 1, from the writer to
+the output. The lanes are identical and run in lockstep, so slot 0 of each
+output beat comes from lane 0 and slot 1 from lane 1.
+
+.. code-block:: text
+
+   detector --> pnc_in --> pnc_writer --> pnc_symbuf (6 banks) --> pnc_lane x2 --> pnc_out --> demapper
+                  |                                                    ^
+                  +--> pnc_ptrs_corr --> pnc_angle --> pnc_phase --> pnc_tapgen (table)
+                                                                        ^
+   AHB-Lite --> pnc_ahb --> pnc_regs --> pnc_cdc -----------------------+
+
+1. The input stage registers each beat behind a two-entry skid buffer, checks
+   its tags and closes the symbol (see `Framing`_).
+2. The writer packs each user's REs five to a 128-bit word, in subcarrier
+   order, and writes the word into that user's ring in its lane's banks.
+3. The PT-RS correlator accumulates, for each user, the sum of every PT-RS
+   tone times the conjugate of its expected QPSK value, and the tone count.
+   At the symbol's close the eight sums move to holding registers and the
+   accumulators restart.
+4. The estimator takes the eight held sums one user a cycle through one
+   chain: normalize, CORDIC vectoring to a binary angle, phase history,
+   slope, slope quantization, then table lookup beside sine and cosine
+   generation, and the tap products.
+5. Taps are stored per user in two sets, so that one symbol's taps are
+   written while the lanes still use the previous symbol's.
+6. Each lane reads its users' words round robin and filters one RE a cycle.
+7. The output stage drives one beat a cycle on the demapper stream.
+
+Number formats
+--------------
+
+All values are two's complement unless stated. Two operations recur:
+
+* Rounding half up by *n* bits: ``rnd(v, n) = (v + 2**(n-1)) >> n``, where
+  ``>>`` is an arithmetic shift (floor). ``rnd(v, 0) = v``.
+* Saturation to *N* bits: ``sat(v, N)`` clamps *v* to
+  [-2\ :sup:`N-1`, 2\ :sup:`N-1` - 1].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale
+   * - RE (I and Q)
+     - 12 + 12
+     - integer; I in bits 11 to 0, Q in bits 23 to 12
+   * - PT-RS product and sum
+     - 14, 24
+     - integer
+   * - Binary angle (phase)
+     - 16, unsigned
+     - 65,536 units = 2π
+   * - Slope
+     - 16, signed
+     - binary-angle units per symbol
+   * - Quantized slope (table address)
+     - 8, signed
+     - slope / 2\ :sup:`shift`
+   * - ICI coefficient (I and Q)
+     - 12 + 12
+     - 1.0 = 1,024
+   * - Sine and cosine
+     - 14 + 14
+     - 1.0 = 4,096
+   * - Tap (I and Q)
+     - 14 + 14
+     - 1.0 = 4,096
+   * - Corrected RE (I and Q)
+     - 12 + 12
+     - integer
+
+Framing
+-------
+
+The input stage counts accepted beats in the current symbol from 0. A beat
+is consistent when slot 0 carries user 2 *p* and slot 1 user 2 *p* + 1, where
+*p* is the beat count modulo 4, both slots carry the symbol index of the
+symbol's first beat, and that index is 13 or less.
+
+A symbol closes at the first of:
+
+* a beat with ``s_axis_tlast``;
+* its 3,168th beat;
+* a beat whose slot 0 symbol index differs from the symbol's first beat (this
+  beat is not part of the symbol).
+
+A symbol is *accepted* when it closes on a beat with ``s_axis_tlast`` that is
+its 3,168th beat and every beat was consistent. Any other symbol is
+*dropped*: it produces no output and no phase update, the writer rewinds to
+the symbol's base word, the drop counter rises by one, and a sticky flag
+records each cause (early ``s_axis_tlast``, no ``s_axis_tlast`` on the
+3,168th beat, symbol index change, inconsistent tags).
+
+After a drop whose closing beat did not carry ``s_axis_tlast``, and after a
+core reset, the input stage discards beats up to and including the next beat
+with ``s_axis_tlast``. Discarded beats are accepted on the port
+(``s_axis_tready`` stays high) and have no other effect.
+
+Symbol buffer
+-------------
+
+Each RE is 24 bits (I in bits 11 to 0, Q in bits 23 to 12). The writer packs
+REs 5 *w* to 5 *w* + 4 of one user into word *w*, RE 5 *w* + *j* in bits
+24 *j* + 23 to 24 *j*. Bits 127 to 120 are zero. A user needs 159 words a
+symbol, and word 158 holds only REs 790 and 791 (its other slots are zero).
+
+Lane 0 owns banks 0 to 2 and users 0, 2, 4 and 6; lane 1 owns banks 3 to 5
+and users 1, 3, 5 and 7. A lane's 768 words are addressed 0 to 767, bank
+*a* div 256, row *a* mod 256. Lane-local user *j* (user 2 *j* or 2 *j* + 1)
+has a ring of 192 words at addresses 192 *j* to 192 *j* + 191.
+
+Every user's ring advances alike, so one ring offset, the *base word*, marks
+a symbol for all users. Word *w* of the symbol with base *b* lies at ring
+position (*b* + *w*) mod 192. An accepted symbol's successor starts at
+(*b* + 159) mod 192. A dropped symbol's successor starts at *b*.
+
+Each bank serves one access a cycle. Reads have priority. A write that finds
+its bank reading waits in its lane's four-entry write queue, which drains in
+order. The writer holds ``s_axis_tready`` low when a lane's write queue has
+fewer than two free entries, or when the next word would overwrite a ring
+position that the lanes have not yet released.
+
+In steady state a lane writes four words in four consecutive cycles every 20
+cycles and reads one word every five cycles on average. The worst pattern
+comes at the end of a symbol: words 157 and 158 of all four users arrive
+within 12 cycles while the lanes read as often as every third cycle. A read
+blocks at most one write a cycle, and reads come at most every third cycle,
+so at most two writes are delayed in any four-cycle burst and the queue never
+holds more than three words. The testbench asserts that peak.
+
+The occupancy of a ring is the symbol being read (159 words) plus the words of
+the next symbol that arrive before the lanes free the first words, about
+three at the latency below, so about 162 of 192.
+
+PT-RS correlation
+-----------------
+
+For each RE with its PT-RS flag set, with expected QPSK value bits
+(*b*\ :sub:`1`, *b*\ :sub:`0`), let *s*\ :sub:`I` = 1 - 2 *b*\ :sub:`0` and
+*s*\ :sub:`Q` = 1 - 2 *b*\ :sub:`1`. The product with the conjugate of the
+expected value is
+
+* P\ :sub:`I` = *s*\ :sub:`I` I + *s*\ :sub:`Q` Q
+* P\ :sub:`Q` = *s*\ :sub:`I` Q - *s*\ :sub:`Q` I
+
+Each user's 24-bit accumulators add these products, and a 10-bit counter
+counts the tones. No overflow is possible: 792 tones of at most 4,096 give at
+most 3,244,032.
+
+At the close of an accepted symbol the sums and counts move to holding
+registers and the accumulators clear in the same cycle, so the next symbol's
+first products are never mixed with this symbol's. At the close of a dropped
+symbol the accumulators clear and nothing is held.
+
+Estimation chain
+----------------
+
+The estimator processes the eight users of an accepted symbol in order 0 to
+7, one a cycle. User *u* has a PT-RS measurement when its tone count is not
+zero and its sum (*X*, *Y*) is not (0, 0). A user with tones whose products
+sum to zero is treated as a user without PT-RS.
+
+Normalization
+~~~~~~~~~~~~~
+
+Let rs(*v*) be the number of redundant sign bits of the 24-bit value *v*:
+23 minus the bit length of *v* for *v* >= 0, and 23 minus the bit length of
+-*v* - 1 for *v* < 0. With *s* = min(rs(*X*), rs(*Y*)), the normalized pair
+is X' = (*X* << *s*) >> 8 and Y' = (*Y* << *s*) >> 8, each 16 bits. The
+angle does not change, and the CORDIC sees at least 14 significant bits.
+
+Angle
+~~~~~
+
+The vectoring CORDIC works on 18-bit *x* and *y* and a 16-bit angle *z*
+(arithmetic modulo 65,536). With A = (8192, 4836, 2555, 1297, 651, 326, 163,
+81, 41, 20, 10, 5, 3, 1, 1, 0), the rounded arctangents of 2\ :sup:`-i` in
+binary-angle units:
+
+1. If X' < 0: *x* = -X', *y* = -Y', *z* = 32,768. Otherwise *x* = X',
+   *y* = Y', *z* = 0.
+2. For *i* = 0 to 15: if *y* < 0, then *x* ← *x* - (*y* >> *i*),
+   *y* ← *y* + (*x* >> *i*), *z* ← *z* - A\ :sub:`i`; otherwise
+   *x* ← *x* + (*y* >> *i*), *y* ← *y* - (*x* >> *i*), *z* ← *z* + A\ :sub:`i`.
+   Both updates use the values from before the iteration.
+3. The measured phase θ is *z*.
+
+Two iterations run in each cycle, so the angle takes eight cycles. Each
+iteration must resolve the sign of an 18-bit sum before the next starts,
+about 300 ps at the slow corner, so a third iteration would not fit.
+
+Phase history and slope
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each user keeps a history: a valid bit, the phase and symbol index of its
+last PT-RS symbol, its slope, and a gap counter. The gap counter counts
+``clk`` cycles from the user's last PT-RS estimate and stops at 65,535. The
+history is *current* for a symbol with index *n* when it is valid, *n* is
+greater than the stored index (the same slot) and the gap counter is at most
+the gap limit register (default 42,700 cycles, about 4.5 symbol periods of
+9,487 cycles). Let *d* = *n* minus the stored index.
+
+For a symbol **with** PT-RS:
+
+* If the history is current and *d* <= 4, the slope is
+  rnd(Δ × R\ :sub:`d`, 16), where Δ is θ minus the stored phase, taken as a
+  16-bit signed value, and R = (65,536, 32,768, 21,846, 16,384) for *d* = 1
+  to 4. Otherwise the slope is zero.
+* The phase used is θ.
+* The history takes θ, *n* and the slope, becomes valid, and the gap counter
+  restarts from zero.
+
+For a symbol **without** PT-RS:
+
+* If the history is current, the phase used is the stored phase plus the
+  stored slope times *d* (modulo 65,536), and the slope used is the stored
+  slope. The history is unchanged.
+* Otherwise the phase and slope used are zero, and the history becomes
+  invalid.
+
+A symbol with PT-RS whose history is not current starts a new track with
+slope zero. A slot boundary (the index does not rise), a gap beyond the limit
+and a core reset all break the track. The gap counter compares equal to the
+number of cycles between the acceptance of the two symbols' last beats,
+because every user passes the chain at a fixed offset from its symbol's
+close.
+
+Slope quantization
+~~~~~~~~~~~~~~~~~~
+
+The table address is q = sat(rnd(slope, *shift*), 8), as an 8-bit two's
+complement value, where *shift* is the slope shift register (0 to 15,
+default 4). Rounding half up makes -0.5 step to 0, not -1.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The derotation factor is exp(-jφ) for the phase used φ. A rotation CORDIC
+gives cos φ and sin φ:
+
+1. If bits 15 and 14 of φ differ, φ\ :sub:`r` = φ - 32,768 and the result is
+   negated; otherwise φ\ :sub:`r` = φ. φ\ :sub:`r` is read as a 16-bit signed
+   value in [-16,384, 16,383].
+2. *x* = 19,898 (32,768 divided by the CORDIC gain 1.64676), *y* = 0,
+   *z* = φ\ :sub:`r`, all 18 bits.
+3. For *i* = 0 to 13: if *z* >= 0, then *x* ← *x* - (*y* >> *i*),
+   *y* ← *y* + (*x* >> *i*), *z* ← *z* - A\ :sub:`i`; otherwise
+   *x* ← *x* + (*y* >> *i*), *y* ← *y* - (*x* >> *i*), *z* ← *z* + A\ :sub:`i`.
+4. c = rnd(*x*, 3) and s = rnd(*y*, 3), negated if step 1 said so. Both fit
+   14 bits, and 4,096 stands for 1.0.
+
+Table and taps
+~~~~~~~~~~~~~~
+
+Table entry *e* holds five complex coefficients for taps -2 to +2:
+coefficient *m* + 2 in bits 24(*m* + 2) + 23 to 24(*m* + 2), I in the low 12
+bits. Bits 127 to 120 are not used. The filter uses taps -*L* to *R*, where
+(*L*, *R*) is (1, 1) for ``NUM_TAPS`` = 3, (2, 1) for 4 and (2, 2) for 5.
+
+With the coefficient (C\ :sub:`I`, C\ :sub:`Q`) read at address q, tap *m*
+is exp(-jφ) times the coefficient:
+
+* T\ :sub:`I` = sat(rnd(c C\ :sub:`I` + s C\ :sub:`Q`, 10), 14)
+* T\ :sub:`Q` = sat(rnd(c C\ :sub:`Q` - s C\ :sub:`I`, 10), 14)
+
+Taps are written into the tap store set of the symbol (sets alternate with
+every accepted symbol, starting at set 0 after a core reset). A lookup and
+an AHB table write never meet in one cycle: the lookup goes first, and a
+write waits for a cycle without one. A lookup issued before the write's
+cycle reads the old entry.
+
+Correction filter
+-----------------
+
+For user *u* the corrected RE at subcarrier *k* is
+
+.. code-block:: text
+
+   y(k) = sum over m = -L..R of T(m) * x(k + m),   x(k) = 0 outside 0..791
+   out_I(k) = sat(rnd(y_I(k), 12), 12)
+   out_Q(k) = sat(rnd(y_Q(k), 12), 12)
+
+with the complex product (T\ :sub:`I` x\ :sub:`I` - T\ :sub:`Q` x\ :sub:`Q`)
++ j(T\ :sub:`I` x\ :sub:`Q` + T\ :sub:`Q` x\ :sub:`I`) and the sum taken
+exactly.
+
+Each lane reads word *w* of a user when it is about to produce that user's
+group *w*, and keeps the last *L* + *R* REs of the user's previous word. The
+filter reaches *R* REs ahead, so group *w* holds subcarriers 5 *w* - *R* to
+5 *w* + 4 - *R*, clipped to 0 to 791. For ``NUM_TAPS`` = 3 the first group
+of a symbol has 4 REs a user, the middle groups 5 and the last group 3. The
+output order is given in the interface description.
+
+Latency
+-------
+
+Latency is counted in ``clk`` cycles from the edge at which the beat with
+``s_axis_tlast`` is accepted to the edge at which the first output beat of
+that symbol is presented, with the lanes otherwise idle. It is fixed at the
+constant ``LATENCY`` of the RTL package, 32 cycles for the current RTL, and
+is the same in RTL and in every netlist. The requirement is at most 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - skid buffer, tag check and PT-RS product
+     - 2
+   * - accumulate, holding registers, user select
+     - 2
+   * - normalize
+     - 1
+   * - CORDIC vectoring, 16 iterations at two a cycle
+     - 8
+   * - phase history, slope, quantization
+     - 2
+   * - table read beside sine and cosine
+     - 7
+   * - tap products and tap store, user 1 one cycle behind
+     - 4
+   * - lane context, multiply, sum, round and saturate, output register
+     - 6
+
+The RTL sets the exact stage counts; the package constant states the total
+and the testbench fails on any other value. Users 2 to 7 follow one a cycle,
+and each is ready before its lanes reach it, four cycles after the user pair
+before it. The lanes fetch a symbol's first words before its taps exist, so
+no buffer read lies on this path.
+
+A lane starts a symbol only after the previous one has left it. Back-to-back
+symbols at the full input rate leave the output stream without gaps, so the
+throughput is exactly two REs a cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk``
+     - 0.941 ns
+     - datapath, buffer, table, estimator
+   * - ``hclk``
+     - 2.5 ns
+     - AHB-Lite slave, registers
+
+The clocks are asynchronous. Every crossing goes through ``pnc_sync``, three
+stages into ``clk`` and two into ``hclk``. Table and core-register accesses
+and the configuration use one four-phase request and acknowledge channel. The
+fabric side holds the address, the data and the kind of access in registers
+that are not reset, raises its request and waits. The core side copies the
+held registers in the cycle its synchronizer shows the request, performs the
+access, and raises its acknowledge with any read data held likewise. A reset
+on either side therefore never delivers zeroed data.
+
+Each clock has an active-low reset port, asynchronous at the port: ``rst_n``
+for ``clk`` and ``hresetn`` for ``hclk``. Each passes through
+``pnc_reset_sync`` (three stages for ``clk``, two for ``hclk``), and every
+register resets synchronously to its output, because ASAP7 has no scan
+flip-flop with an asynchronous reset. In test mode the synchronizers are
+bypassed. Only control, valid and state registers are reset.
+
+Core reset
+~~~~~~~~~~
+
+A core reset alone clears the input stage, the writer and ring pointers, the
+lanes, the output stage and the phase histories, and sets the tap store set
+to 0. The output stops at the fourth rising edge of ``clk`` after ``rst_n``
+falls, and the first-beat flag marks the next symbol output after the reset.
+``s_axis_tready`` is low from the same edge until the configuration has been
+loaded again after the reset, and the input stage then discards beats up to
+and including the next beat with ``s_axis_tlast``.
+
+The core's *active* flag rises 8 cycles after the synchronized reset ends,
+and only once the request synchronizer shows no request. The fabric side sees
+it through its two-stage synchronizer. Until it does, the AHB slave answers
+table and core-register accesses with an ERROR response. When it sees the
+core active again it pushes the configuration to the core, which then raises
+``s_axis_tready``.
+
+The minimum length of ``rst_n`` is 16 ``clk`` cycles. The core's active flag
+must fall and be seen by the fabric side, which then lowers any request it
+holds: 3 cycles through the reset synchronizer, 1 for the flag, 2 ``hclk``
+cycles (5.3 ``clk`` cycles) through the fabric's synchronizer and 1
+``hclk`` cycle to drop the request, about 12.4 cycles, rounded up to 16.
+
+Fabric reset
+~~~~~~~~~~~~
+
+A fabric reset alone returns the AHB slave to idle and the configuration
+registers to their defaults, and clears the table staging. The channel's held
+registers are not reset. If the core has already seen a request it completes
+the access with the held values; the fabric side waits for the acknowledge to
+fall before it issues another. After the reset the fabric side pushes the
+default configuration to the core, which uses it from the next symbol whose
+first beat it accepts.
+
+The minimum length of ``hresetn`` is 4 ``hclk`` cycles: 2 through the reset
+synchronizer and 2 more so that the request register's reset is sampled by
+the core's synchronizer.
+
+While a reset of either domain is asserted, the AHB slave drives
+``ahb_hreadyout`` high and ``ahb_hresp`` low and ignores transfers, and the
+detector stream accepts nothing.
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration registers (slope shift and gap limit) live on ``hclk``. A
+write updates them at once and marks them for a push, which the channel
+carries to the core's pending copy. The core copies the pending values into
+its active copy when it accepts the first beat of a symbol, so a write, a
+fabric reset or a core reset takes effect from the next whole symbol.
+
+Modes, scan and clock gating
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk`` 0.941 ns, ``hclk`` 2.5 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Scan is full: every flip-flop becomes a scan flip-flop after the floorplan and
+the chains are stitched by location after the first global placement. There
+are eight chains: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``. No chain
+crosses a domain or ends on a synchronizer's first stage. ``scan_out`` is tied
+low in the RTL and driven by the chains in the netlist.
+
+Clock gating has two levels. A root gate serves each unit: writer, buffer
+ports, correlator, estimator chain, phase history, tap generator, each lane,
+output stage and table port. Each opens one cycle before its unit has work,
+from registered enables, so that the enables close at 0.941 ns, and each is
+forced open while its domain is in reset so that gated registers see the
+reset. The input skid buffer and the AHB address-phase registers stay on the
+free clock, because a transfer can arrive without notice. Synthesis infers
+further gates below the root gates for enabled register banks. Each SRAM's
+clock is gated by its access. The gates are ASAP7 ICG cells with ``scan_en``
+on their test enable.
+
+Sizing
+------
+
+``NUM_TAPS`` (3, 4 or 5) is the sizing parameter, 3 by default. The planned
+size is 48,000 synthesized logic cells; hold, scan and clock-tree buffers are
+counted apart. The first synthesis count by unit is recorded in the run
+records.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is tall, sized at the first
+floorplan for 54% utilization of the core by the synthesized cells after scan
+replacement, the taps and the macros. The seven macros stand upright (R0 or
+MY) along the south edge: the six banks as three face-to-face pairs (0 and 1
+at the west, 2 and 3 in the middle, 4 and 5 at the east), the west macro of
+each pair mirrored so that both pin edges face a 12 um channel, and the table
+east of them with a channel of its own under the tap generator. The bank
+registers and the hold buffers of the macro inputs sit in the channels.
+
+The input stage and the packing registers take the west strip above the
+bank row, the correlator and estimator chain the middle, the tap generator
+the area above the table, and the lanes and output stage the east. Detector
+pins are on the west edge, demapper pins on the east edge, and AHB, clock,
+reset and test pins on the north edge, on M4 and M5 in bit order. Signals
+route up to M7; M8 and M9 carry the power mesh.
+
+Power
+-----
+
+The grid has M1 and M2 rails, straps on the intermediate layers that the via
+stacks need, and a mesh on M8 and M9 whose M9 straps are the block's supply
+pins. A macro grid crosses each SRAM's M4 supply stripes. Static drop is at
+most 3% of the supply on VDD and on VSS at the slow corner. Sign-off adds 3 mW
+to each macro's own power, which is pessimistic when the macro clocks are
+gated by access, as they are here.
+
+Idle power at the slow corner is mostly leakage, so SLVT cells are used only
+where slack needs them, and at most 35% of cells are SLVT.
