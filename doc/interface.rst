@@ -211,6 +211,7 @@ The stream has no back-pressure. ``m_axis_tdata``, ``m_axis_tuser`` and
    * - 16
      - first beat of the symbol
 
+The first-beat flag is set on the first beat of every symbol.
 ``m_axis_tlast`` is set on the last beat of a symbol (*k* = 791, *p* = 3).
 
 Output order

@@ -122,10 +122,18 @@ the symbol's base word, the drop counter rises by one, and a sticky flag
 records each cause (early ``s_axis_tlast``, no ``s_axis_tlast`` on the
 3,168th beat, symbol index change, inconsistent tags).
 
+Every cause that applies is recorded: inconsistent tags seen before the close
+are flagged together with the cause that closed the symbol. A symbol index
+above 13 counts as inconsistent tags. The tags of a beat that changes the
+symbol index are not checked, because that beat belongs to no symbol.
+
 After a drop whose closing beat did not carry ``s_axis_tlast``, and after a
 core reset, the input stage discards beats up to and including the next beat
-with ``s_axis_tlast``. Discarded beats are accepted on the port
-(``s_axis_tready`` stays high) and have no other effect.
+with ``s_axis_tlast``. A beat that changes the symbol index starts this
+discard and is itself discarded, so if it carries ``s_axis_tlast`` the
+discard ends on it. Discarded beats are accepted on the port
+(``s_axis_tready`` stays high) and have no other effect: they start no
+symbol and load no configuration.
 
 Symbol buffer
 -------------
@@ -216,6 +224,10 @@ binary-angle units:
    Both updates use the values from before the iteration.
 3. The measured phase θ is *z*.
 
+The arctangent table sums to an even number, so θ is always even and a slope
+at distance 1 is always even. The angle is within 5 units of the exact value
+and the sine and cosine within 3 units of 4,096 times the exact value.
+
 Two iterations run in each cycle, so the angle takes eight cycles. Each
 iteration must resolve the sign of an 18-bit sum before the next starts,
 about 300 ps at the slow corner, so a third iteration would not fit.
@@ -249,12 +261,15 @@ For a symbol **without** PT-RS:
 * Otherwise the phase and slope used are zero, and the history becomes
   invalid.
 
+A symbol without PT-RS carries the phase at any distance while the history
+is current; a symbol with PT-RS at a distance of 5 or more gets slope zero.
 A symbol with PT-RS whose history is not current starts a new track with
 slope zero. A slot boundary (the index does not rise), a gap beyond the limit
 and a core reset all break the track. The gap counter compares equal to the
 number of cycles between the acceptance of the two symbols' last beats,
 because every user passes the chain at a fixed offset from its symbol's
-close.
+close. The comparison is "at most the limit", so a gap limit of 65,535 never
+breaks a track by its gap.
 
 Slope quantization
 ~~~~~~~~~~~~~~~~~~
