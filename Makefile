@@ -1,0 +1,144 @@
+# Sawatch-PNC build
+#
+# Each stage reruns only when the content of its inputs changes (scripts/stage_stamp.py keeps a hash of them).
+# Tool command lines are in tools/tools.mk.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# ---------------------------------------------------------------------------
+# Design and kit
+
+DESIGN := sawatch_pnc
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/sawatch_pnc.sdc
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+STAMPS := $(BUILD)/stamps
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+STAGE = python3 scripts/stage_stamp.py --stamps $(STAMPS)
+
+export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST
+
+.PHONY: all synth floorplan macros pins power scan-swap global-place scan-stitch place timing image \
+  ci-flow flow-checks equivalence check-layout check-layout-selftest tool-versions clean-layout
+
+all: timing
+
+# ---------------------------------------------------------------------------
+# Synthesis
+
+synth:
+	$(STAGE) --name synth --log $(SYNTH_DIR)/synth.log \
+	  --inputs $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) \
+	  --outputs $(SYNTH_NETLIST) -- \
+	  $(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES)
+	python3 scripts/cell_counts.py $(SYNTH_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Layout stages, each saving build/layout/N_stage.odb and .def
+
+LAYOUT_COMMON := flow/settings.tcl $(FLOW_SDC)
+
+# $(call layout_stage,name,script,input,output)
+define layout_stage
+	$(STAGE) --name $(1) --log $(LAYOUT_DIR)/logs/$(1).log \
+	  --inputs $(LAYOUT_COMMON) flow/$(2).tcl $(3) \
+	  --outputs $(LAYOUT_DIR)/$(4).odb $(LAYOUT_DIR)/$(4).def -- \
+	  $(LAYOUT) flow/$(2).tcl
+endef
+
+floorplan: synth
+	$(call layout_stage,floorplan,floorplan,$(SYNTH_NETLIST),1_floorplan)
+
+macros: floorplan
+	$(call layout_stage,macros,macros,$(LAYOUT_DIR)/1_floorplan.odb,2_macros)
+
+pins: macros
+	$(call layout_stage,pins,pins,$(LAYOUT_DIR)/2_macros.odb,3_pins)
+
+power: pins
+	$(call layout_stage,power,power,$(LAYOUT_DIR)/3_pins.odb,4_power)
+
+scan-swap: power
+	$(call layout_stage,scan-swap,scan_swap,$(LAYOUT_DIR)/4_power.odb,5_scan_swap)
+
+global-place: scan-swap
+	$(call layout_stage,global-place,global_place,$(LAYOUT_DIR)/5_scan_swap.odb,6_global_place)
+
+scan-stitch: global-place
+	$(call layout_stage,scan-stitch,scan_stitch,$(LAYOUT_DIR)/6_global_place.odb,7_scan_stitch)
+
+place: scan-stitch
+	$(call layout_stage,detail-place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb,8_detail_place)
+
+timing: place
+	$(STAGE) --name timing --log $(LAYOUT_DIR)/logs/timing.log \
+	  --inputs $(LAYOUT_COMMON) flow/report.tcl $(LAYOUT_DIR)/8_detail_place.odb \
+	  --outputs $(LAYOUT_DIR)/reports/summary.txt -- \
+	  $(LAYOUT) flow/report.tcl
+	cat $(LAYOUT_DIR)/reports/summary.txt
+
+image: place
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(LAYOUT_DIR)/8_detail_place.def) \
+	  IMAGE_PNG=$(abspath $(LAYOUT_DIR)/placement.png) IMAGE_LAYERS="M4" IMAGE_RESOLUTION=0.15 \
+	  openroad -exit scripts/layout_image.tcl
+
+# ---------------------------------------------------------------------------
+# Continuous integration: the flow through global placement and stitching, its checks, and equivalence
+
+EQUIV_DIR := $(BUILD)/equivalence
+
+ci-flow: flow-checks equivalence
+
+flow-checks: scan-stitch
+	$(STAGE) --name flow-checks --log $(LAYOUT_DIR)/logs/flow-checks.log \
+	  --inputs $(LAYOUT_COMMON) flow/ci_checks.tcl $(LAYOUT_DIR)/7_scan_stitch.odb \
+	  --outputs $(LAYOUT_DIR)/7_scan_stitch.v -- \
+	  $(LAYOUT) flow/ci_checks.tcl
+	python3 scripts/check_flow_logs.py $(LAYOUT_DIR)/logs
+
+equivalence: flow-checks
+	$(STAGE) --name equivalence --log $(EQUIV_DIR)/run.log \
+	  --inputs $(RTL_FILES) $(LAYOUT_DIR)/7_scan_stitch.v tools/eqcheck_job.py \
+	  --outputs $(EQUIV_DIR)/job.yaml -- \
+	  bash -c '$(EQUIV_PREPARE) --folder $(EQUIV_DIR) --netlist $(LAYOUT_DIR)/7_scan_stitch.v \
+	    --hints $(SYNTH_DIR)/hints --libs $(SLOW_LIBS) && \
+	    $(EQUIV_REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) && \
+	    cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CHECK) job.yaml'
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets
+
+check-layout: place
+	python3 scripts/check_layout_targets.py --def $(LAYOUT_DIR)/8_detail_place.def \
+	  --floorplan-def $(LAYOUT_DIR)/2_macros.def --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl
+
+# The check must fail on a layout that breaks the targets
+check-layout-selftest:
+	@if python3 scripts/check_layout_targets.py --def tests/cases/layout_bad/placed.def \
+	    --floorplan-def tests/cases/layout_bad/placed.def --chains tests/cases/layout_bad/scan_chains.txt \
+	    --settings tests/cases/layout_bad/settings.tcl; then \
+	  echo "check-layout-selftest: the bad layout passed"; exit 1; \
+	else \
+	  echo "check-layout-selftest: the bad layout failed as expected"; \
+	fi
+
+# ---------------------------------------------------------------------------
+# Housekeeping
+
+tool-versions:
+	$(TOOL_VERSIONS)
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR) $(STAMPS)

@@ -1,0 +1,88 @@
+# Layout settings
+
+set design sawatch_pnc
+set platform_dir $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set flow_sdc $::env(FLOW_SDC)
+file mkdir $layout_dir
+
+# Kit files, slow corner
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeram_256x128.lef]
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# Cells the layout may not add
+# The small xp cells crowd M1 pin access, and every register must keep a scan twin.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*
+  ICGx1_* ICGx2p67DC_* ICGx3_* ICGx4* ICGx5* ICGx6p67DC_* ICGx8DC_*
+}
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.54
+set aspect_ratio 1.6
+# Die margin: a multiple of the row height, the site and the M4/M5 pitch, so macros and pins stay on track
+set core_margin 2.16
+set placement_grid 0.432
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Macros
+set macro_halo_x 1.08
+set macro_halo_y 2.16
+set bank_channel 12.0
+set west_strip 24.0
+
+# Layers
+set signal_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Placement
+set place_density 0.62
+
+# Scan
+set scan_chains_core 7
+set scan_chains_fabric 1
+
+set_thread_count 6
+
+# Read the kit and a saved stage
+proc open_stage {name {constraints 1}} {
+  global tech_lef cell_lefs liberty_files layout_dir flow_sdc platform_dir dont_use_cells signal_layers
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lib $liberty_files {
+    read_liberty $lib
+  }
+  read_db $layout_dir/$name.odb
+  if {$constraints} {
+    read_sdc $flow_sdc
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+  global layout_dir
+  write_db $layout_dir/$name.odb
+  write_def $layout_dir/$name.def
+  puts "saved $layout_dir/$name.odb and .def"
+}

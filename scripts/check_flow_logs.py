@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Constraint warnings in the layout logs."""
+
+import pathlib
+import re
+import sys
+
+# Warnings of the timer that mean a constraint named nothing or was dropped
+PATTERNS = [
+    re.compile(r"\bSTA-0349\b|\bSTA-0350\b|\bSTA-0351\b"),
+    re.compile(r"Warning: .* not found", re.IGNORECASE),
+    re.compile(r"\bno (cells|pins|ports|nets) match\b"),
+]
+
+
+def main():
+    folder = pathlib.Path(sys.argv[1])
+    logs = sorted(folder.glob("*.log"))
+    if not logs:
+        print(f"no logs in {folder}")
+        return 1
+    found = 0
+    for log in logs:
+        for number, line in enumerate(log.read_text(errors="replace").splitlines(), 1):
+            if any(pattern.search(line) for pattern in PATTERNS):
+                print(f"{log.name}:{number}: {line.strip()}")
+                found += 1
+    print(f"checked {len(logs)} logs: {found} constraint warnings")
+    return 1 if found else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
