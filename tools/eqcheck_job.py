@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Equivalence job for a layout netlist."""
+
+import argparse
+import os
+import re
+import shutil
+
+
+def strip_scan_outputs(source, target):
+    text = open(source).read()
+    header_end = text.index(");")
+    header = re.sub(r",\s*scan_out\b", "", text[:header_end])
+    header = re.sub(r"\bscan_out\s*,\s*", "", header)
+    body = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", lambda m: f"wire {m.group(1) or ''}scan_out;",
+                  text[header_end:], count=1)
+    open(target, "w").write(header + body)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--hints", required=True)
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--budget", type=int, default=1800)
+    options = parser.parse_args()
+
+    # The checker refuses links and inputs in its own folder, so inputs go one folder below the real path
+    folder = os.path.realpath(options.folder)
+    inputs = os.path.join(folder, "in")
+    os.makedirs(inputs, exist_ok=True)
+    strip_scan_outputs(options.netlist, os.path.join(inputs, "net.v"))
+    shutil.rmtree(os.path.join(inputs, "hints"), ignore_errors=True)
+    shutil.copytree(os.path.realpath(options.hints), os.path.join(inputs, "hints"))
+    libraries = []
+    for library in options.libs:
+        target = os.path.join(inputs, os.path.basename(library))
+        shutil.copyfile(library, target)
+        libraries.append(os.path.relpath(target, folder))
+
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        "verilog_design1_top: 'sawatch_pnc'",
+        "verilog_design2_top: 'sawatch_pnc'",
+        "liberty_files: [" + ", ".join(f"'{path}'" for path in libraries) + "]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: ['clk', 'hclk']",
+        "hints: ['in/hints']",
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        f"budget_wall_s: {options.budget}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    with open(os.path.join(folder, "job.yaml"), "w") as stream:
+        stream.write("\n".join(job) + "\n")
+    print(f"wrote {os.path.join(folder, 'job.yaml')}")
+
+
+if __name__ == "__main__":
+    main()
