@@ -81,8 +81,8 @@ set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 # reach every register through the synchronizer bypass in test mode, so each gets a budget on its own clock.
 set core_test_share 0.3
 set fabric_test_share 0.3
-set core_test_delay [expr {round($core_test_share * $clk_period)}]
-set fabric_test_delay [expr {round($fabric_test_share * $hclk_period)}]
+set core_test_delay [expr {$core_test_share * $clk_period}]
+set fabric_test_delay [expr {$fabric_test_share * $hclk_period}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_edge -max $core_test_delay $core_scan_in
@@ -100,9 +100,11 @@ set_input_delay {*}$fabric_edge -max $fabric_test_delay -add_delay $test_control
 set_input_delay {*}$fabric_edge -min 0 -add_delay $test_controls
 
 # The tester drives scan_en and test_mode in step with the clock of the registers they reach, so a change timed
-# on one clock never has to reach registers of the other.
-set_false_path -from [get_clocks hclk] -through $test_controls -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks hclk]
+# on one clock never has to reach registers of the other. Only the flow leaves them free; the modes hold them.
+if {$sdc_mode eq "flow"} {
+  set_false_path -from [get_clocks hclk] -through $test_controls -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks hclk]
+}
 
 # Resets
 set_input_delay {*}$core_edge -max $core_test_delay [get_ports rst_n]

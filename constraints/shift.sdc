@@ -1,0 +1,4 @@
+# Sawatch-PNC scan shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] sawatch_pnc.sdc]
