@@ -17,6 +17,7 @@
     "rtl/pnc_out.sv",
     "rtl/pnc_ahb.sv",
     "rtl/pnc_regs.sv",
+    "rtl/pnc_cdc_core.sv",
     "rtl/pnc_cdc.sv",
     "rtl/pnc_ctrl.sv",
     "rtl/sawatch_pnc.sv"

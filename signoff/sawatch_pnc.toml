@@ -28,6 +28,58 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
 
+# Streams and AHB-Lite in scan shift keep their functional budgets
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clock ports
+[[timing.port]]
+name = "*clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Resets, scan and test ports take 30% of their clock's period
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hresetn"
+input_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
