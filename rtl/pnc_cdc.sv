@@ -1,9 +1,9 @@
 // Fabric-to-core channel
 module pnc_cdc (
   input  logic          hclk,
-  input  logic          fabric_rst_n,
+  input  logic          hclk_rst_n,
   input  logic          clk,
-  input  logic          core_rst_n,
+  input  logic          rst_n,
   input  logic          scan_en,
 
   // Fabric side
@@ -73,14 +73,14 @@ module pnc_cdc (
     .STAGES(2)
   ) u_sync_fabric (
     .clk(hclk),
-    .rst_n(fabric_rst_n),
+    .rst_n(hclk_rst_n),
     .d({acknowledge, core_active_raw}),
     .q({acknowledge_seen, core_active})
   );
 
   pnc_clock_gate u_cg (
     .clk(hclk),
-    .enable(access_start | access_waiting | push_needed | (state != IDLE) | !core_active | !fabric_rst_n),
+    .enable(access_start | access_waiting | push_needed | (state != IDLE) | !core_active | !hclk_rst_n),
     .scan_en(scan_en),
     .gclk(gclk)
   );
@@ -100,7 +100,7 @@ module pnc_cdc (
 
   // Channel sequence
   always_ff @(posedge gclk) begin
-    if (!fabric_rst_n) begin
+    if (!hclk_rst_n) begin
       state <= IDLE;
       request <= 1'b0;
       serving_access <= 1'b0;
@@ -167,7 +167,7 @@ module pnc_cdc (
 
   pnc_cdc_core u_core (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .request(request),
     .request_config(request_config),
