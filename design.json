@@ -31,7 +31,7 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "pnc_tb",
-    "files": ["tb/pnc_tb.sv"],
+    "files": ["tb/pnc_tb_ahb_monitor.sv", "tb/pnc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

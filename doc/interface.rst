@@ -371,7 +371,11 @@ Accesses around resets
      - The AHB transfer is abandoned. If the core had seen the request it
        completes the access with the held address and data; the entry is then
        written exactly as staged, never with zeros.
-   * - First access after the fabric reset ends
+   * - Transfer sampled in the two ``hclk`` cycles after ``hresetn`` rises
+     - OKAY with no effect: the slave is still held by its reset
+       synchronizer.
+   * - First access after the fabric reset ends (address phase at the third
+       rising edge of ``hclk`` after ``hresetn`` rises)
      - Served normally; fabric registers read their reset values.
    * - First core access after the core reset ends
      - ERROR until ``CORE_STATUS`` bit 0 reads 1; served normally after that.

@@ -251,7 +251,7 @@ For a symbol **with** PT-RS:
   to 4. Otherwise the slope is zero.
 * The phase used is θ.
 * The history takes θ, *n* and the slope, becomes valid, and the gap counter
-  restarts from zero.
+  restarts, counting the cycle in which it is read as the first.
 
 For a symbol **without** PT-RS:
 
@@ -444,6 +444,14 @@ the access with the held values; the fabric side waits for the acknowledge to
 fall before it issues another. After the reset the fabric side pushes the
 default configuration to the core, which uses it from the next symbol whose
 first beat it accepts.
+
+The fabric reset ends at the second rising edge of ``hclk`` after
+``hresetn`` rises, when its synchronizer releases the slave, so the first
+transfer served is one whose address phase is sampled at the third rising
+edge. A transfer sampled earlier meets the slave still in reset: it gets an
+OKAY response with ``ahb_hreadyout`` high and has no effect. A master on a
+reset released at the same time as ``hresetn`` must therefore wait two
+``hclk`` cycles.
 
 The minimum length of ``hresetn`` is 4 ``hclk`` cycles: 2 through the reset
 synchronizer and 2 more so that the request register's reset is sampled by
