@@ -122,7 +122,7 @@ equivalence: flow-checks
 
 check-layout: place
 	python3 scripts/check_layout_targets.py --def $(LAYOUT_DIR)/8_detail_place.def \
-	  --floorplan-def $(LAYOUT_DIR)/2_macros.def --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl
+	  --floorplan-def $(LAYOUT_DIR)/5_scan_swap.def --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl
 
 # The check must fail on a layout that breaks the targets
 check-layout-selftest:

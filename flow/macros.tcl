@@ -38,30 +38,36 @@ set master [[lindex $banks 0 1] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
-proc snap {value} {
+proc grid_floor {value} {
   global placement_grid
-  expr {round($value / $placement_grid) * $placement_grid}
+  expr {floor($value / $placement_grid + 1e-6) * $placement_grid}
+}
+proc grid_ceil {value} {
+  global placement_grid
+  expr {ceil($value / $placement_grid - 1e-6) * $placement_grid}
 }
 
 # Spread the three bank pairs over the row
 # The pins of a fakeram lie on its west edge, so the west macro of each pair is mirrored and both pin edges
-# face the channel between them. The table stands flush with the east edge, its pins facing a channel of its own.
-set pair_width [expr {2 * $macro_width + $bank_channel}]
-set table_x [expr {$core_right - $macro_width}]
+# face the channel between them. The table stands at the east edge, its pins facing a channel of its own.
+# Positions are rounded onto the placement grid away from the channels, so no channel is narrower than set.
+set table_x [grid_floor [expr {$core_right - $macro_width}]]
 set row_start [expr {$core_left + $west_strip}]
 set row_end [expr {$table_x - $bank_channel}]
+set pair_offset [grid_ceil [expr {$macro_width + $bank_channel}]]
+set pair_width [expr {$pair_offset + $macro_width}]
 set pair_gap [expr {($row_end - $row_start - 3 * $pair_width) / 2.0}]
 if {$pair_gap < 2 * $macro_halo_x} {
   error "the core is too narrow for the bank row"
 }
-set y [snap $core_bottom]
+set y [grid_floor $core_bottom]
 for {set pair 0} {$pair < 3} {incr pair} {
-  set west_x [snap [expr {$row_start + $pair * ($pair_width + $pair_gap)}]]
-  set east_x [expr {ceil(($west_x + $macro_width + $bank_channel) / $placement_grid) * $placement_grid}]
+  set west_x [grid_floor [expr {$row_start + $pair * ($pair_width + $pair_gap)}]]
+  set east_x [expr {$west_x + $pair_offset}]
   place_macro -macro_name [[lindex $banks [expr {2 * $pair}] 1] getName] -location [list $west_x $y] -orientation MY
   place_macro -macro_name [[lindex $banks [expr {2 * $pair + 1}] 1] getName] -location [list $east_x $y] -orientation R0
 }
-place_macro -macro_name [$table getName] -location [list [snap $table_x] $y] -orientation R0
+place_macro -macro_name [$table getName] -location [list $table_x $y] -orientation R0
 
 foreach inst [concat [lmap entry $banks {lindex $entry 1}] $table] {
   $inst setPlacementStatus FIRM

@@ -183,7 +183,7 @@ set chains $ordered
 # Connect each chain from scan_in to scan_out
 # SDFH has only QN, so each flip-flop shifts in the complement of the one before it.
 set scan_file [open $layout_dir/scan_chains.txt w]
-puts $scan_file "chain\tdomain\tlength\tfirst\tlast"
+puts $scan_file "chain\tposition\tdomain\tflip_flop"
 set index 0
 foreach chain $chains {
   set domain [expr {$index < $scan_chains_core ? "clk" : "hclk"}]
@@ -193,7 +193,10 @@ foreach chain $chains {
     [$block findBTerm "scan_in\[$index\]"] connect $input_net
   }
   set previous $input_net
+  set position 0
   foreach inst $chain {
+    puts $scan_file "$index\t$position\t$domain\t[$inst getName]"
+    incr position
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -220,7 +223,6 @@ foreach chain $chains {
     }
   }
   $output_bterm connect $previous
-  puts $scan_file "$index\t$domain\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
   puts "chain $index ($domain): [llength $chain] flip-flops"
   incr index
 }
