@@ -26,6 +26,19 @@ foreach clock {clk hclk} {
 puts $summary "setup_wns\t[sta::worst_slack -max]"
 puts $summary "setup_tns\t[sta::total_negative_slack -max]"
 puts $summary "hold_wns\t[sta::worst_slack -min]"
+
+# Add the utilization of the core by cells, taps and macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts $summary [format "area_um2\t%.1f" $used]
+puts $summary [format "utilization_pct\t%.1f" [expr {100.0 * $used / $core_area}]]
 close $summary
 
 report_design_area

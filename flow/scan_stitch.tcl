@@ -180,6 +180,30 @@ foreach chain $chains {
 }
 set chains $ordered
 
+# Remove a net that nothing reads any more, with the tie cells and buffers that drove it
+proc remove_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} return
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unread $input
+  }
+}
+
 # Connect each chain from scan_in to scan_out
 # SDFH has only QN, so each flip-flop shifts in the complement of the one before it.
 set scan_file [open $layout_dir/scan_chains.txt w]
@@ -211,17 +235,7 @@ foreach chain $chains {
   set output_bterm [$block findBTerm "scan_out\[$index\]"]
   set constant_net [$output_bterm getNet]
   $output_bterm disconnect
-  if {$constant_net ne "NULL"} {
-    set readers [expr {[llength [$constant_net getITerms]] + [llength [$constant_net getBTerms]]}]
-    foreach iterm [$constant_net getITerms] {
-      set inst [$iterm getInst]
-      if {$readers == 1 && [string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $constant_net
-        break
-      }
-    }
-  }
+  remove_unread $constant_net
   $output_bterm connect $previous
   puts "chain $index ($domain): [llength $chain] flip-flops"
   incr index
