@@ -24,4 +24,7 @@ package pnc_pkg;
   // Estimation-to-correction latency in clk cycles, for users 0 and 1
   localparam int LATENCY = 32;
 
+  // Lane register stages between the schedule and the output register
+  localparam int LANE_STAGES = 5;
+
 endpackage
