@@ -343,33 +343,38 @@ Latency
 Latency is counted in ``clk`` cycles from the edge at which the beat with
 ``s_axis_tlast`` is accepted to the edge at which the first output beat of
 that symbol is presented, with the lanes otherwise idle. It is fixed at the
-constant ``LATENCY`` of the RTL package, 32 cycles for the current RTL, and
-is the same in RTL and in every netlist. The requirement is at most 40.
+constant ``LATENCY`` of the RTL package and is the same in RTL and in every
+netlist. The requirement is at most 40.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - skid buffer, tag check and PT-RS product
+   * - skid buffer, tag check and close
      - 2
-   * - accumulate, holding registers, user select
+   * - PT-RS product and holding registers
      - 2
-   * - normalize
+   * - user select
      - 1
+   * - normalize
+     - 2
    * - CORDIC vectoring, 16 iterations at two a cycle
      - 8
-   * - phase history, slope, quantization
-     - 2
-   * - table read beside sine and cosine
+   * - phase history, slope and quantization
+     - 1
+   * - sine and cosine, with the table read beside them
      - 7
-   * - tap products and tap store, user 1 one cycle behind
-     - 4
-   * - lane context, multiply, sum, round and saturate, output register
-     - 6
+   * - tap products
+     - 2
+   * - tap store, user 1 one cycle behind user 0
+     - 2
+   * - lane schedule, window, products, sum, rounding and output register
+     - 5
 
-The RTL sets the exact stage counts; the package constant states the total
-and the testbench fails on any other value. Users 2 to 7 follow one a cycle,
+The package constant states the total, 32 cycles, and the testbench fails on
+any other value. Eight cycles of the budget of 40 remain for stages that
+placed timing may still call for. Users 2 to 7 follow one a cycle,
 and each is ready before its lanes reach it, four cycles after the user pair
 before it. The lanes fetch a symbol's first words before its taps exist, so
 no buffer read lies on this path.
@@ -506,10 +511,47 @@ on their test enable.
 Sizing
 ------
 
-``NUM_TAPS`` (3, 4 or 5) is the sizing parameter, 3 by default. The planned
-size is 48,000 synthesized logic cells; hold, scan and clock-tree buffers are
-counted apart. The first synthesis count by unit is recorded in the run
-records.
+``NUM_TAPS`` (3, 4 or 5) is the sizing parameter. The requirement plans
+48,000 synthesized logic cells, with hold, scan and clock-tree buffers counted
+apart. The first synthesis at three taps, the smallest filter accepted, gave
+53,219 cells, 11% over, with 10,545 registers. Three taps is therefore the
+setting, and the planned size is corrected to the measured 53,200 cells
+rather than cutting function. The count by unit is in the first synthesis run
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - tap generator
+     - 12,232
+     - 2,241
+   * - lane 0 and lane 1
+     - 17,252
+     - 2,482
+   * - writer
+     - 6,042
+     - 1,855
+   * - angle
+     - 4,905
+     - 550
+   * - PT-RS correlator
+     - 4,152
+     - 1,017
+   * - phase history
+     - 3,010
+     - 739
+   * - symbol buffer ports
+     - 1,784
+     - 547
+   * - crossing, registers, AHB slave
+     - 2,036
+     - 588
+   * - input, control, output, resets
+     - 1,806
+     - 526
 
 Floorplan
 ---------
