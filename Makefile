@@ -91,7 +91,7 @@ timing: place
 
 image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(LAYOUT_DIR)/8_detail_place.def) \
-	  IMAGE_PNG=$(abspath $(LAYOUT_DIR)/placement.png) IMAGE_LAYERS="M4" IMAGE_RESOLUTION=0.15 \
+	  IMAGE_PNG=$(abspath $(LAYOUT_DIR)/placement.png) IMAGE_LAYERS="M4" IMAGE_RESOLUTION=0.2 \
 	  openroad -exit scripts/layout_image.tcl
 
 # ---------------------------------------------------------------------------
