@@ -128,5 +128,7 @@ Not checked
 -----------
 
 Clocks are ideal: the clock tree, its skew between gated and free branches, and routing are not in these figures,
-and hold is at the ideal clock only. The equivalence check of the stitched netlist did not give an answer in this
-run (see the flow's equivalence target).
+and hold is at the ideal clock only. The first equivalence jobs of the stitched netlist found no proof in 15
+minutes, because the reference keeps an out-of-range read in the symbol buffer as x. With x as don't-care and
+clock gates taken as enables, the stitched netlist proved equal to the RTL in about 25 s, and the whole CI flow
+(synthesis, layout through stitching, checks and equivalence) ran in 50 s from a clean build.
