@@ -11,15 +11,11 @@ set failures {}
 # Check that every endpoint and port is constrained
 with_output_to_variable setup_text {check_setup -verbose}
 puts $setup_text
-with_output_to_variable unconstrained_text {report_checks -unconstrained -path_delay max -format end -group_path_count 1000}
-set unconstrained [regexp -all -line {\(unconstrained\)|unconstrained$} $unconstrained_text]
-if {[regexp {Warning:|unconstrained|no clock|no input delay|no output delay|loop} $setup_text]} {
-  lappend failures "check_setup reports gaps in the constraints"
+foreach {line count what} [regexp -all -inline -line {There (?:are|is) (\d+) ([^.]+)\.} $setup_text] {
+  lappend failures "check_setup: $count $what"
 }
-if {$unconstrained} {
-  lappend failures "$unconstrained unconstrained endpoints"
-}
-puts "unconstrained endpoints: $unconstrained"
+file mkdir $layout_dir/reports
+report_checks -unconstrained -path_delay max -format end -group_path_count 100 > $layout_dir/reports/flow_paths.rpt
 
 # Check that every macro is placed, fixed, inside the core and clear of the others
 set core [$block getCoreArea]

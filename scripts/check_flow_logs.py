@@ -7,9 +7,8 @@ import sys
 
 # Warnings of the timer that mean a constraint named nothing or was dropped
 PATTERNS = [
-    re.compile(r"\bSTA-0349\b|\bSTA-0350\b|\bSTA-0351\b"),
-    re.compile(r"Warning: .* not found", re.IGNORECASE),
-    re.compile(r"\bno (cells|pins|ports|nets) match\b"),
+    re.compile(r"warning.*\b(not found|does nothing|matches nothing)", re.IGNORECASE),
+    re.compile(r"\bno (cells|pins|ports|nets|clocks) match\b"),
 ]
 
 

@@ -10,6 +10,7 @@ UTILIZATION = (0.54, 0.02)
 ASPECT_RATIO = (1.6, 0.01)
 BANK_CHANNEL_UM = 12.0
 ROW_HEIGHT_UM = 0.27
+SLVT_SHARE = 0.35
 UPRIGHT = {"N", "FN"}
 TOP_SIGNAL_LAYER = "M7"
 PIN_LAYERS = {"M4", "M5"}
@@ -194,6 +195,12 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed["components"] if c["master"] in sizes)
     print(f"info  placed utilization {100 * used / core_area:.1f}% of a {core_area:.0f} um2 core")
+    cells = [c for c in placed["components"] if re.search(r"_ASAP7_75t_(R|L|SL)$", c["master"])
+             and not c["master"].startswith("TAPCELL")]
+    slvt = sum(1 for c in cells if c["master"].endswith("_SL"))
+    report.check(cells and slvt <= SLVT_SHARE * len(cells),
+                 f"SLVT cells {slvt} of {len(cells)} ({100 * slvt / max(len(cells), 1):.1f}%, at most "
+                 f"{100 * SLVT_SHARE:.0f}%)")
 
     # Macros: upright, banks in face-to-face pairs along the south edge, table east of them
     macros = [c for c in placed["components"] if c["master"].startswith("fakeram")]
