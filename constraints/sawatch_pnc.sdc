@@ -77,8 +77,8 @@ set_output_delay {*}$fabric_edge -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # Test ports
-# Chains 0 to 6 shift on clk and chain 7 on hclk. Scan enable and test mode reach both domains, and the resets
-# reach every register through the synchronizer bypass in test mode, so each gets a budget on its own clock.
+# Chains 0 to 6 shift on clk and chain 7 on hclk. Scan enable and test mode reach both domains, so each gets a
+# budget on either clock.
 set core_test_share 0.3
 set fabric_test_share 0.3
 set core_test_delay [expr {$core_test_share * $clk_period}]
@@ -107,9 +107,12 @@ if {$sdc_mode eq "flow"} {
 }
 
 # Resets
-set_input_delay {*}$core_edge -max $core_test_delay [get_ports rst_n]
+# The budget times the synchronizer bypass of test mode. It is kept small because the same port delay also
+# counts against the one-period bound of the first synchronizer stage below.
+set reset_share 0.1
+set_input_delay {*}$core_edge -max [expr {$reset_share * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric_edge -max $fabric_test_delay [get_ports hresetn]
+set_input_delay {*}$fabric_edge -max [expr {$reset_share * $hclk_period}] [get_ports hresetn]
 set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
 
 # Reset synchronizers

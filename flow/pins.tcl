@@ -44,10 +44,15 @@ foreach pattern $east_groups {
     -region [format "right:%.3f-%.3f" $east_floor $die_height] -group -order
 }
 
-# AHB-Lite, clocks, resets and test on the north edge
+# Core clock in the middle of the north edge, where its tree starts nearest to all registers
+set die_width [expr {double([$die dx]) / $dbu}]
+set_io_pin_constraint -pin_names clk \
+  -region [format "top:%.3f-%.3f" [expr {$die_width / 2 - 4.0}] [expr {$die_width / 2 + 4.0}]]
+
+# AHB-Lite, fabric clock, resets and test on the north edge
 set north_groups {
   ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hreadyout ahb_hresp ahb_haddr* ahb_hwdata* ahb_hrdata*
-  clk rst_n hclk hresetn scan_en test_mode scan_in* scan_out*
+  rst_n hclk hresetn scan_en test_mode scan_in* scan_out*
 }
 foreach pattern $north_groups {
   set_io_pin_constraint -pin_names [port_names $pattern] -region top:* -group -order
@@ -55,7 +60,7 @@ foreach pattern $north_groups {
 
 # Check that every port has a side
 set placed_names {}
-foreach pattern [concat $west_groups $east_groups $north_groups] {
+foreach pattern [concat $west_groups $east_groups $north_groups clk] {
   lappend placed_names {*}[port_names $pattern]
 }
 foreach port [get_ports *] {
