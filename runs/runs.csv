@@ -2,3 +2,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 001,2026-12-25,b085a25,synth,0.000,,,,,17328
 001,2026-12-25,b085a25,global-place,-0.210,-41.866,,0.099,,18671
 001,2026-12-25,b085a25,place,0.019,0.000,0.029,,,18697
+002,2026-12-25,07fbd46,synth,0.003,,,,,17352
+002,2026-12-25,07fbd46,global-place,-0.083,-5.661,,0.099,,18693
+002,2026-12-25,07fbd46,place,0.045,0.000,0.024,,,18752
