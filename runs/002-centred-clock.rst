@@ -41,7 +41,7 @@ Results
      - +0.024
    * - ``hresetn`` to its first stage (slack, ns)
      - +0.142
-     - +0.642
+     - +0.624
 
 The CORDIC vectoring path of run 001 is no longer among the worst, since the angle unit was rebalanced in the
 committed RTL. The worst ``clk`` paths now end in the lanes' rounding registers::
@@ -58,7 +58,7 @@ exceptions) passed on this placed DEF with the reset entries at 10% in the port 
 Placement by unit
 -----------------
 
-The floorplan put the lanes and output stage in the east band. The placer instead set each lane beside its own
+The plan put the lanes and output stage in the east band. The placer instead set each lane beside its own
 banks: lane 0 between banks 1 and 2, and lane 1 between banks 3 and 4, reaching down into the gaps between the
 pairs. That keeps each lane's read data short, so the floorplan keeps these gaps open for them rather than
 fencing the lanes east. The rest follows the plan.
