@@ -106,7 +106,8 @@ flow-checks: scan-stitch
 	  --inputs $(LAYOUT_COMMON) flow/ci_checks.tcl $(LAYOUT_DIR)/7_scan_stitch.odb \
 	  --outputs $(LAYOUT_DIR)/7_scan_stitch.v -- \
 	  $(LAYOUT) flow/ci_checks.tcl
-	python3 scripts/check_flow_logs.py $(LAYOUT_DIR)/logs
+	python3 scripts/check_flow_logs.py $(foreach stage,floorplan macros pins power scan-swap global-place scan-stitch \
+	  flow-checks,$(LAYOUT_DIR)/logs/$(stage).log)
 
 equivalence: flow-checks
 	$(STAGE) --name equivalence --log $(EQUIV_DIR)/run.log \

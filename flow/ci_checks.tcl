@@ -42,17 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 # Check that every supply pin is on its net and that the grid is whole
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [$iterm getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
-      incr unconnected
-    }
-  }
-}
+set unconnected [unconnected_supply_pins]
 if {$unconnected} {
   lappend failures "$unconnected supply pins are not on their nets"
 }

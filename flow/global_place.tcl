@@ -16,19 +16,7 @@ report_tns -digits 3
 
 # Check that every supply pin is on its net and that the grid is whole
 # Cells are not on rows before legalization, so the grid is checked as at the floorplan.
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [$iterm getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$iterm getNet]
-    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-    if {$net eq "NULL" || [$net getName] ne $expected} {
-      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-      incr unconnected
-    }
-  }
-}
+set unconnected [unconnected_supply_pins]
 if {$unconnected} {
   error "$unconnected supply pins are not on their nets"
 }

@@ -79,6 +79,23 @@ proc open_stage {name {constraints 1}} {
   set_routing_layers -signal $signal_layers
 }
 
+# Count supply pins that are not on the net of their kind
+proc unconnected_supply_pins {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Save a stage as database and DEF
 proc save_stage {name} {
   global layout_dir

@@ -13,10 +13,10 @@ PATTERNS = [
 
 
 def main():
-    folder = pathlib.Path(sys.argv[1])
-    logs = sorted(folder.glob("*.log"))
-    if not logs:
-        print(f"no logs in {folder}")
+    logs = [pathlib.Path(name) for name in sys.argv[1:]]
+    missing = [str(log) for log in logs if not log.is_file()]
+    if not logs or missing:
+        print(f"missing logs: {' '.join(missing) or 'none named'}")
         return 1
     found = 0
     for log in logs:
