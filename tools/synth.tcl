@@ -44,6 +44,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Reset gates where the cells would keep an unknown value
+# A four-state simulation of the netlist must see every control output known after reset, as the RTL does.
+set_reset_gates -where_needed
+
 # Units stay apart so that cells carry their unit's name
 set units {
   pnc_in pnc_writer pnc_symbuf pnc_ptrs_corr pnc_angle pnc_phase pnc_tapgen
