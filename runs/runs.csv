@@ -5,3 +5,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 002,2026-12-25,07fbd46,synth,0.003,,,,,17352
 002,2026-12-25,07fbd46,global-place,-0.083,-5.661,,0.099,,18693
 002,2026-12-25,07fbd46,place,0.045,0.000,0.024,,,18752
+003,2026-12-25,2326098,synth,0.002,,,,,17487
+003,2026-12-25,2326098,global-place,-0.142,-29.390,,0.100,,18830
+003,2026-12-25,2326098,place,0.017,0.000,0.028,,,18879
