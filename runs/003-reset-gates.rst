@@ -32,7 +32,7 @@ keep the unknown value, and nowhere else (flow commit 2326098, RTL commit 1c94bd
      - +0.024
      - +0.028
    * - SLVT share placed
-     - 3.6%
+     - not recorded
      - 3.7%
 
 The gates cost 1,480 cells (2.8%). The loss of 28 ps on ``clk`` does not come from the reset gates, since none of
