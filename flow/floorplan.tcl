@@ -60,6 +60,14 @@ for {set i 0} {$i < 4} {incr i} {
 # Snap the core to whole rows and to the placement grid
 set core_width [expr {round($core_width / $placement_grid) * $placement_grid}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+# Take the frozen outline instead, once there is one
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts "outline frozen at $die_width x $die_height um"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "die %.3f x %.3f um (aspect %.3f), core %.3f x %.3f um, %d taps estimated, utilization %.1f%%" \
