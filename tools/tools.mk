@@ -17,3 +17,14 @@ EQUIV_CHECK = eqcheck --config
 
 # Simulation
 SIMULATE = poppy sim
+SIMULATE_OPTIONS = --timescale 1ns/1ps
+
+# Gate-level runs without cell delays, the kit's registers starting unknown
+SIMULATE_GATES = -nospecify
+
+# Whole workload runs start the kit's registers at random values and other registers at zero, as a powered-up
+# chip would, because the datapath registers are not reset
+SIMULATE_GATES_SEEDED = -nospecify -initreg random:1 --x-initial 0
+
+# Activity of one window as SAIF, from its start in ps to the end of the run
+SIMULATE_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start_ps}
