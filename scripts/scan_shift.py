@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of every chain"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist as netlist_reader  # noqa: E402
+import simulation  # noqa: E402
+
+HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
+CHAINS = 8
+CORE_CHAINS = 7
+EXTRA_CYCLES = 256
+SCAN_CELL = re.compile(r"^SDFH")
+BUFFER_CELL = re.compile(r"^(BUF|HB)")
+INVERTER_CELL = re.compile(r"^INV")
+
+
+def read_chains(path):
+    """Chain index -> (domain, flip-flop names in shift order) from the stitching stage's table."""
+    chains = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != ["chain", "position", "domain", "flip_flop"]:
+            raise ValueError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()[:80]}")
+            chain, position, domain, name = int(fields[0]), int(fields[1]), fields[2], fields[3]
+            entry = chains.setdefault(chain, (domain, []))
+            if entry[0] != domain or position != len(entry[1]):
+                raise ValueError(f"{path}:{number}: chain {chain} position {position} out of order")
+            entry[1].append(name.replace("\\", ""))
+    return chains
+
+
+def trace_chain(design, chain):
+    """Walk back from scan_out[chain] to scan_in[chain]; return the flip-flops in shift order and the inversions."""
+    net = design.resolve(f"scan_out[{chain}]")
+    flops = []
+    inversions = 0
+    for _ in range(200000):
+        if net == f"scan_in[{chain}]":
+            return list(reversed(flops)), inversions
+        driver = design.driver.get(net)
+        if driver is None:
+            raise ValueError(f"chain {chain}: net {net} has no driver")
+        instance, pin = driver
+        master = design.master(instance)
+        if SCAN_CELL.match(master):
+            flops.append(instance)
+            inversions += pin == "QN"
+            net = design.pin_net(instance, "SI")
+        elif BUFFER_CELL.match(master) or INVERTER_CELL.match(master):
+            inversions += bool(INVERTER_CELL.match(master))
+            net = design.single_input(instance)
+        else:
+            raise ValueError(f"chain {chain}: {instance} ({master}) lies on the chain")
+        if net is None:
+            raise ValueError(f"chain {chain}: {instance} has an open input")
+    raise ValueError(f"chain {chain}: no end found")
+
+
+def delay_of(stream_in, stream_out):
+    """Smallest delay and polarity at which every later output bit repeats the input, and the bits compared."""
+    for delay in range(1, len(stream_out)):
+        last = min(len(stream_out), len(stream_in) + delay)
+        for polarity in (0, 1):
+            matched = all(stream_out[cycle] == str(int(stream_in[cycle - delay]) ^ polarity)
+                          for cycle in range(delay, last))
+            if matched and last - delay >= EXTRA_CYCLES // 2:
+                return delay, polarity, last - delay
+    return None, None, 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="stitched or final netlist")
+    parser.add_argument("--chains", required=True, help="chain table written by the stitching stage")
+    parser.add_argument("--simulator", required=True, help="simulator command line")
+    parser.add_argument("--gate-options", default="", help="simulator options for a gate-level run")
+    parser.add_argument("--sram-model", required=True, help="simulation model of the SRAM macro")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--work", required=True, help="folder for the run")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds")
+    parser.add_argument("--figures", help="file to write the figures into")
+    options = parser.parse_args()
+    failures = []
+
+    def check(passed, text):
+        print(("PASS  " if passed else "FAIL  ") + text, flush=True)
+        if not passed:
+            failures.append(text)
+
+    # Read the chain table and trace each chain in the netlist
+    print(f"scan shift check of {options.netlist}", flush=True)
+    try:
+        chains = read_chains(options.chains)
+        cells = netlist_reader.read_lef(netlist_reader.kit_lefs(options.platform))
+        design = netlist_reader.Netlist(options.netlist, cells)
+    except (OSError, ValueError, netlist_reader.NetlistError) as error:
+        print(f"FAIL  cannot read the inputs: {error}")
+        return 1
+    check(sorted(chains) == list(range(CHAINS)), f"chain table lists chains {sorted(chains)}")
+    domains = [chains[index][0] if index in chains else "-" for index in range(CHAINS)]
+    check(domains == ["clk"] * CORE_CHAINS + ["hclk"] * (CHAINS - CORE_CHAINS),
+          f"chain clocks {', '.join(domains)}")
+    inversions = {}
+    for index in sorted(chains):
+        listed = chains[index][1]
+        try:
+            traced, inverting = trace_chain(design, index)
+        except ValueError as error:
+            check(False, f"chain {index}: {error}")
+            continue
+        # Each listed flip-flop inverts, and so does each inverter cell found on the way
+        inversions[index] = (len(listed) + inverting - len(traced)) % 2
+        same = traced == listed
+        first = next((i for i, (a, b) in enumerate(zip(traced, listed)) if a != b), min(len(traced), len(listed)))
+        check(same, f"chain {index}: netlist holds {len(traced)} flip-flops from scan_in to scan_out, table "
+              f"lists {len(listed)}" + ("" if same else f", first difference at position {first}")
+              + f"; {inverting} inversions")
+
+    # Shift a random pattern through all chains at once
+    longest = max((len(members) for _, members in chains.values()), default=0)
+    cycles = longest + EXTRA_CYCLES
+    try:
+        models = simulation.kit_models(options.platform, os.path.join(options.work, "cell_models"))
+        command = (simulation.words(options.simulator) + simulation.words(options.gate_options)
+                   + [options.netlist] + models + [options.sram_model, HARNESS, "--top", "scan_shift_tb",
+                                                     f"+cycles={cycles}", f"+seed={options.seed}"])
+        code, output = simulation.run(command, os.path.join(options.work, "scan_shift.log"), options.timeout)
+    except simulation.SimulationError as error:
+        print(f"FAIL  {error}")
+        return 1
+    check(code == 0, f"simulation exit code {code}")
+    streams = {(kind, int(index)): bits
+               for kind, index, bits in re.findall(r"^SCAN (IN|OUT) (\d+) ([01xzXZ]+)\s*$", output, re.M)}
+    check(len(streams) == 2 * CHAINS, f"{len(streams) // 2} of {CHAINS} chains reported by the harness")
+
+    # Find where each pattern emerges
+    results = {}
+    for index in sorted(chains):
+        if ("IN", index) not in streams or ("OUT", index) not in streams:
+            continue
+        stream_in = streams[("IN", index)]
+        stream_out = streams[("OUT", index)].lower()
+        length = len(chains[index][1])
+        expected_polarity = inversions.get(index, length % 2)
+        first_known = next((cycle for cycle, bit in enumerate(stream_out) if bit in "01"), None)
+        delay, polarity, compared = delay_of(stream_in, stream_out)
+        results[index] = delay
+        if delay is None:
+            check(False, f"chain {index}: the pattern never emerged at scan_out[{index}] in {cycles} cycles "
+                  f"(first known bit at cycle {first_known})")
+            continue
+        check(delay == length and polarity == expected_polarity and first_known == length,
+              f"chain {index}: pattern emerged after {delay} cycles (length {length}), "
+              f"{'inverted' if polarity else 'not inverted'} (expected "
+              f"{'inverted' if expected_polarity else 'not inverted'}), first known bit at cycle {first_known}, "
+              f"{compared} bits compared")
+
+    if options.figures:
+        with open(options.figures, "w") as handle:
+            for index in sorted(chains):
+                handle.write(f"scan_chain_{index}_length {len(chains[index][1])}\n")
+                handle.write(f"scan_chain_{index}_emerged_cycles {results.get(index)}\n")
+            handle.write(f"scan_failures {len(failures)}\n")
+    print(f"scan shift: {len(failures)} checks failed" if failures else "scan shift: every chain shifts its pattern")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
