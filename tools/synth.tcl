@@ -63,7 +63,7 @@ set_layout_estimate -figures {leak_price 0.3}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/worst_paths.txt
