@@ -8,3 +8,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 003,2026-12-25,2326098,synth,0.002,,,,,17487
 003,2026-12-25,2326098,global-place,-0.142,-29.390,,0.100,,18830
 003,2026-12-25,2326098,place,0.017,0.000,0.028,,,18879
+004,2026-12-25,740711b,synth,0.000,,,,,17236
+004,2026-12-25,740711b,global-place,-0.164,-38.626,,0.100,,18586
+004,2026-12-25,740711b,place,0.018,0.000,0.024,,,18607
