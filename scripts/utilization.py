@@ -139,7 +139,8 @@ def main():
         describe("final", final)
         same_outline = all(abs(a - b) < 0.001 for a, b in zip(final["die"] + final["core"],
                                                                floorplan["die"] + floorplan["core"]))
-        print(f"{'PASS' if same_outline else 'FAIL'}  final die {final['die']} and core {final['core']} um "
+        print(f"{'PASS' if same_outline else 'FAIL'}  final die {[round(v, 3) for v in final['die']]} and core "
+              f"{[round(v, 3) for v in final['core']]} um "
               f"{'equal' if same_outline else 'differ from'} the floorplan's", flush=True)
         failures += not same_outline
         print(f"  final utilization {100 * final['specified']:.2f}% by the specification's measure, "
