@@ -49,9 +49,13 @@ The stitched netlist still proves equal to the RTL, and all layout targets are m
 
 .. image:: 003-reset-gates.png
 
-Not checked
------------
+Four-state result
+-----------------
 
-Whether the unknown outputs are gone was not rerun in this record; the four-state check belongs to the sign-off
-scripts and runs on this netlist next. Whether the layout's repair keeps the gates is checked by the same run
-on the placed netlist.
+The reset gates did not remove the unknown ``s_axis_tready``: the sign-off scripts' all-unknown run of this
+netlist still reads it as x from about 33 ns on. Tracing the run back from the output found the cause outside
+synthesis. ``u_in.beat_first`` has no reset and stays unknown until the first beat, and it feeds the enable of
+the root clock gate of ``u_cdc.u_core``. Once ``core_active`` rises the enable is unknown, so the gated clock
+is unknown, and the cell models load x into ``state`` and ``cfg_loaded`` on that edge, while an RTL register
+loads its known data. The fix belongs in the RTL (reset ``beat_first``, or qualify it with ``beat_valid`` in
+the enable), and the reset gates stay, since they cover the registers whose reset synthesis folded into logic.
