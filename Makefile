@@ -143,3 +143,4 @@ tool-versions:
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)
+include flow/backend.mk
