@@ -75,7 +75,7 @@ module pnc_cdc_core
 
   pnc_clock_gate u_cg (
     .clk(clk),
-    .enable(request_seen | (state != IDLE) | close_valid | beat_first | !core_active | !rst_n),
+    .enable(request_seen | (state != IDLE) | close_valid | (beat_valid & beat_first) | !core_active | !rst_n),
     .scan_en(scan_en),
     .gclk(gclk)
   );
