@@ -57,17 +57,18 @@ load_ff = 10
 name = "*clk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# Resets, scan and test ports take 30% of their clock's period
+# Resets take a tenth of their clock's period, because the same delay counts against the 941 ps bound of the first reset synchronizer stage
 [[timing.port]]
 name = "rst_n"
-input_pct = [0, 30]
+input_pct = [0, 10]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "hresetn"
-input_pct = [0, 30]
+input_pct = [0, 10]
 driver = "BUFx4_ASAP7_75t_R"
 
+# Scan and test ports take 30% of their clock's period
 [[timing.port]]
 name = "scan_*"
 input_pct = [0, 30]
