@@ -136,6 +136,25 @@ check-layout-selftest:
 	fi
 
 # ---------------------------------------------------------------------------
+# Tests, as continuous integration runs them
+
+SIGNOFF_CONFIG := signoff/sawatch_pnc.toml
+CI_THREADS ?= 8
+
+.PHONY: ci test-model test-bench early
+
+test-model:
+	python3 -m pytest -q tests/model
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS)
+
+ci: test-model test-bench ci-flow early check-layout check-layout-selftest
+
+# ---------------------------------------------------------------------------
 # Housekeeping
 
 tool-versions:
