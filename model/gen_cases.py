@@ -318,14 +318,17 @@ def check_density(case, result):
 EDGE_SHIFT = 3
 EDGE_INDICES = (0, 1, 3, 5)
 
+# Idle cycles before each symbol; index 1 stops the input while index 0 is estimated
+EDGE_PAUSES = (0, 3, 0, 0)
+
 # Per user and symbol: the target angle, "zero" for a zero PT-RS sum, "full" for PT-RS on
-# every RE at the largest product, None without PT-RS. The measured angle is always even,
-# so odd slopes come from a distance of 2 or 4.
+# every RE at the largest product, "imaginary" for a sum of (0, 3,000), None without PT-RS.
+# The measured angle is always even, so odd slopes come from a distance of 2 or 4.
 EDGE_ANGLES = (
     (1000, 1004, 1010, 1000),
     (30000, 29996, 32034, 34074),
     (20000, 19988, "zero", 19974),
-    (None, None, None, None),
+    (16184, None, None, "imaginary"),
     (8192, 8192, 8192, 8192),
     ("full", 57344, 57344, 57344),
     (100, 32868, 98, 63576),
@@ -343,6 +346,14 @@ EDGE_ADDRESSES = (
     (0, 128, 127, 128),
     (0, 38, 38, 38),
 )
+
+# Tone count where a user and symbol need a given one: the sum rides on some tones and the
+# others cancel in pairs.
+EDGE_TONES = {(3, 0): 512}
+
+# Angle measured for a sum on the positive imaginary axis
+IMAGINARY_SUM = (0, 3000)
+IMAGINARY_ANGLE = 16384
 
 # Expected slope of each user and symbol.
 EDGE_SLOPES = (
@@ -390,7 +401,7 @@ def split_sum(total, parts):
     return head + [tail]
 
 
-def edge_user_symbol(rng, user, target, extremes):
+def edge_user_symbol(rng, user, target, extremes, tones=None):
     if extremes:
         res = [(rng.choice((2047, -2048)), rng.choice((2047, -2048))) for _ in range(pm.SUBCARRIERS)]
     else:
@@ -409,13 +420,28 @@ def edge_user_symbol(rng, user, target, extremes):
         return res, marks
 
     if target is not None:
-        total = sum_for_angle(target)
+        total = IMAGINARY_SUM if target == "imaginary" else sum_for_angle(target)
         parts = max(abs(total[0]), abs(total[1])) // 1500 + 2
+        if tones is not None and (tones - parts) % 2:
+            parts += 1
+        # Put the tones on odd subcarriers, since the other cases give even users even ones only
         for number, product in enumerate(split_sum(total, parts)):
-            k = ptrs_offset(user) + PTRS_SPACING * 5 * number
+            k = (ptrs_offset(user) | 1) + PTRS_SPACING * 5 * number
             bits = rng.randrange(4)
             res[k] = tone_for_product(product, bits)
             marks[k] = bits
+
+        # Pad to the tone count with pairs of opposite products
+        if tones is not None:
+            free = [k for k in range(pm.SUBCARRIERS) if marks[k] is None]
+            places = sorted(rng.sample(free, tones - parts))
+            for first, second in zip(places[0::2], places[1::2]):
+                value = 2 * rng.randrange(-600, 601)
+                product = (value, value + 2 * rng.randrange(-300, 301))
+                for k, sign in ((first, 1), (second, -1)):
+                    bits = rng.randrange(4)
+                    res[k] = tone_for_product((sign * product[0], sign * product[1]), bits)
+                    marks[k] = bits
     return res, marks
 
 
@@ -427,19 +453,24 @@ def edges_case():
         marks = []
         for user in range(pm.USERS):
             target = EDGE_ANGLES[user][position]
-            user_res, user_marks = edge_user_symbol(rng, user, target, user in (4, 5))
+            user_res, user_marks = edge_user_symbol(rng, user, target, user in (4, 5),
+                                                    EDGE_TONES.get((user, position)))
             res.append(user_res)
             marks.append(user_marks)
-        beats += symbol_beats(index, res, marks)
+        beats += with_idle(symbol_beats(index, res, marks), EDGE_PAUSES[position])
 
-    notes = ("Four symbols (indices 0, 1, 3 and 5) at full rate with a slope shift of 3. "
+    notes = ("Four symbols (indices 0, 1, 3 and 5) at full rate with a slope shift of 3, "
+             "except for three idle cycles before index 1. "
              "Users 0, 1 and 6 step their angle so that the slopes sit on the quantizer's "
              "rounding edges (4, 3, -4, -5, 1,019) and beyond its range (1,020, -1,029, "
              "16,383, -32,768). User 2 has a zero PT-RS sum on index 3 and a distance of 4 "
-             "after it. User 3 has no PT-RS. Users 4 and 5 carry REs at +2,047 and -2,048 and "
-             "use table entries at the 12-bit extremes, so that taps and outputs saturate. "
-             "User 5 has PT-RS on every RE of index 0, the largest possible sum. User 7 has "
-             "no PT-RS after index 1 and carries its phase forward.")
+             "after it. User 3 has 512 PT-RS tones on index 0, carries its phase through "
+             "indices 1 and 3, and has a sum of (0, 3,000) at a distance of 5 on index 5, "
+             "which gives slope zero. Users 4 and 5 carry REs at +2,047 and -2,048 and use "
+             "table entries at the 12-bit extremes, so that taps and outputs saturate. User 5 "
+             "has PT-RS on every RE of index 0, the largest possible sum. User 7 has no PT-RS "
+             "after index 1 and carries its phase forward. The tones that carry each sum lie "
+             "on odd subcarriers.")
     return dict(beats=beats, table=edge_table(), config=(EDGE_SHIFT, 42700), notes=notes)
 
 
@@ -460,6 +491,15 @@ def check_edges(case, result):
     assert (full.tones, full.sum_i, full.sum_q) == (792, 3244032, 0)
     zero = result.symbols[2].users[2]
     assert zero.tones == 2 and (zero.sum_i, zero.sum_q) == (0, 0) and zero.theta is None
+
+    # user 3: a count of 512, carried phase, and a sum on the imaginary axis at distance 5
+    track = [record.users[3] for record in result.symbols]
+    assert track[0].tones == 512 and track[0].theta == EDGE_ANGLES[3][0]
+    assert [estimate.theta for estimate in track[1:3]] == [None, None]
+    assert [estimate.phase for estimate in track[1:3]] == [EDGE_ANGLES[3][0]] * 2
+    assert (track[3].sum_i, track[3].sum_q) == IMAGINARY_SUM
+    assert track[3].theta == track[3].phase == IMAGINARY_ANGLE
+    assert EDGE_INDICES[3] - EDGE_INDICES[0] == 5 and track[3].slope == 0
 
     # taps and outputs saturate both ways
     tap_values = {value for record in result.symbols for estimate in record.users
