@@ -542,7 +542,10 @@ def test_case_files_match_generator(tmp_path):
     gen_cases.main(["--out", str(tmp_path)])
     committed = ROOT / "tests" / "cases"
     names = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
-    on_disk = sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
+    # Other checks keep their own cases beside the generator's
+    generated = {name.parts[0] for name in names}
+    on_disk = sorted(path.relative_to(committed) for path in committed.rglob("*")
+                     if path.is_file() and path.relative_to(committed).parts[0] in generated)
     assert names == on_disk
     for name in names:
         assert filecmp.cmp(tmp_path / name, committed / name, shallow=False), name
