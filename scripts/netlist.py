@@ -74,7 +74,7 @@ def _bits(tokens):
 
 
 class Netlist:
-    """Instances, their pin connections and the nets' drivers of one flat module."""
+    """Instances, their pin connections and the drivers of the nets of one flat module."""
 
     def __init__(self, path, cells):
         self.path = path
@@ -160,7 +160,6 @@ class Netlist:
 
     def _index(self):
         self.driver = {}
-        self.loads = {}
         unknown = set()
         for name, (master, pins) in self.instances.items():
             cell = self.cells.get(master)
@@ -174,11 +173,8 @@ class Netlist:
                 for position, net in enumerate(nets):
                     # Concatenations list the most significant bit first
                     bit = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - position}]"
-                    net = self.resolve(net)
                     if direction == "OUTPUT":
-                        self.driver[net] = (name, bit)
-                    else:
-                        self.loads.setdefault(net, []).append((name, bit))
+                        self.driver[self.resolve(net)] = (name, bit)
         if unknown:
             raise NetlistError(f"cells without LEF: {', '.join(sorted(unknown)[:5])}")
 

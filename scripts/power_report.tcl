@@ -1,0 +1,52 @@
+# Power of one activity window at the slow corner
+
+set platform_dir $::env(PLATFORM_DIR)
+set def_file $::env(POWER_DEF)
+set sdc_file $::env(POWER_SDC)
+set saif_file $::env(POWER_SAIF)
+set saif_scope $::env(POWER_SCOPE)
+set spef_file [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+
+# Read the kit at the slow corner
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# Read the layout and the functional constraints
+read_def $def_file
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Take parasitics from a SPEF, else extract them from the routed layout, else estimate them from placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef_file ne ""} {
+  puts "parasitics: $spef_file"
+  read_spef $spef_file
+} elseif {$routed} {
+  puts "parasitics: extracted from the routed layout"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  puts "parasitics: estimated from placement, because the layout has no routing"
+  estimate_parasitics -placement
+}
+
+# Report the window's power
+read_saif -scope $saif_scope $saif_file
+report_power
