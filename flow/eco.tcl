@@ -4,30 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 open_corners 11_detail_route
 
-set block [ord::get_db_block]
 set report_dir $layout_dir/reports
 file mkdir $report_dir
-set setup_margin 0
-set hold_margin 10
-
-# Find what is left on the routed design
-set markers [router_markers $report_dir/eco_check_before.rpt]
-set antennas [check_antennas]
-extract_corners $layout_dir/11_detail_route.spef
-report_corners "before ECO"
-set setup_slack [corner_slack slow max]
-set hold_slack [expr {min([corner_slack slow min], [corner_slack fast min])}]
-puts "before ECO: setup $setup_slack ps, hold $hold_slack ps, $markers router markers, $antennas antenna violations"
-
-# Keep the routed design where nothing is left
-# Extraction drops the router's patches from this session, so the saved stage is copied rather than written.
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $markers == 0 && $antennas == 0} {
-  puts "nothing to mend, 11_detail_route is kept as 12_eco"
-  foreach extension {odb def} {
-    file copy -force $layout_dir/11_detail_route.$extension $layout_dir/12_eco.$extension
-  }
-  return
-}
 
 # Record each cell's master, place and nets
 proc cell_records {} {
@@ -79,38 +57,58 @@ proc touched_nets {before} {
   return $nets
 }
 
-# Repair on the extracted wires
-# Only new and resized cells and their neighbours move, and the router redoes the nets that they touch.
-remove_fillers
-set before [cell_records]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
+# Find what is left on the routed design
+set markers [router_markers $report_dir/eco_check_before.rpt]
+set antennas [check_antennas]
+extract_corners $layout_dir/11_detail_route.spef
+report_corners "before ECO"
+set setup_slack [corner_slack slow max]
+set hold_slack [expr {min([corner_slack slow min], [corner_slack fast min])}]
+puts "before ECO: setup $setup_slack ps, hold $hold_slack ps, $markers router markers, $antennas antenna violations"
 
-# Remove the wires of the touched nets
-set touched [touched_nets $before]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Keep the routed design where nothing fails
+# Extraction drops the router's patches from this session, so the saved stage is copied rather than written.
+if {$setup_slack >= 0 && $hold_slack >= 0 && $markers == 0 && $antennas == 0} {
+  puts "nothing to mend, 11_detail_route is kept as 12_eco"
+  foreach extension {odb def} {
+    file copy -force $layout_dir/11_detail_route.$extension $layout_dir/12_eco.$extension
   }
-}
-puts "ECO touched [llength $touched] nets"
-global_route -end_incremental
+} else {
+  # Repair on the extracted wires
+  # Repairs aim at the margins of the earlier stages. Only new and resized cells and their neighbours move, and
+  # the router redoes the nets that they touch.
+  set hold_margin 10
+  remove_fillers
+  set before [cell_records]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
 
-# Route again, mend what the check finds, and fill
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-set markers [router_markers $report_dir/eco_check_after.rpt]
-if {$markers} {
+  # Remove the wires of the touched nets
+  set touched [touched_nets $before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO touched [llength $touched] nets"
+  global_route -end_incremental
+
+  # Route again, mend what the check finds, and fill
   detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
   set markers [router_markers $report_dir/eco_check_after.rpt]
-}
-puts "after ECO: $markers router markers, [check_antennas] antenna violations"
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement
+  if {$markers} {
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    set markers [router_markers $report_dir/eco_check_after.rpt]
+  }
+  puts "after ECO: $markers router markers, [check_antennas] antenna violations"
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement
 
-save_stage 12_eco
+  save_stage 12_eco
+}
