@@ -107,12 +107,12 @@ if {$sdc_mode eq "flow"} {
 }
 
 # Resets
-# The budget times the synchronizer bypass of test mode. It is kept small because the same port delay also
-# counts against the one-period bound of the first synchronizer stage below.
-set reset_share 0.1
-set_input_delay {*}$core_edge -max [expr {$reset_share * $clk_period}] [get_ports rst_n]
+# The budget times the synchronizer bypass of test mode. It is a tenth of the functional period in every mode,
+# because the same port delay also counts against the 941 ps bound of the first synchronizer stage below, which
+# holds in shift mode too.
+set_input_delay {*}$core_edge -max 94 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric_edge -max [expr {$reset_share * $hclk_period}] [get_ports hresetn]
+set_input_delay {*}$fabric_edge -max 250 [get_ports hresetn]
 set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
 
 # Reset synchronizers

@@ -57,15 +57,15 @@ load_ff = 10
 name = "*clk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# Resets take a tenth of their clock's period, because the same delay counts against the 941 ps bound of the first reset synchronizer stage
+# Resets take a tenth of their clock's functional period in both modes, because the same delay counts against the 941 ps bound of the first reset synchronizer stage
 [[timing.port]]
 name = "rst_n"
-input_pct = [0, 10]
+input_ns = [0.0, 0.094]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "hresetn"
-input_pct = [0, 10]
+input_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 
 # Scan and test ports take 30% of their clock's period
