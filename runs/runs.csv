@@ -11,3 +11,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 004,2026-12-25,740711b,synth,0.000,,,,,17236
 004,2026-12-25,740711b,global-place,-0.164,-38.626,,0.100,,18586
 004,2026-12-25,740711b,place,0.018,0.000,0.024,,,18607
+005,2026-12-25,78c222a,cts,0.025,0.000,0.010,,,18828
+005,2026-12-25,78c222a,global-route,0.021,0.000,0.010,0,,18920
+005,2026-12-25,78c222a,route,0.026,0.000,0.010,0,0,18920
+005,2026-12-25,78c222a,eco,0.027,0.000,0.012,0,0,18997
+006,2026-12-25,802f35c,route,0.026,0.000,0.010,0,0,18920
