@@ -48,5 +48,5 @@ final: gds
 
 final-image: final-layout
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(FINAL_DEF)) \
-	  IMAGE_PNG=$(abspath $(FINAL_DIR)/$(DESIGN).png) IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" IMAGE_RESOLUTION=0.2 \
+	  IMAGE_PNG=$(abspath $(FINAL_DIR)/$(DESIGN).png) IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_RESOLUTION=0.25 \
 	  openroad -exit scripts/layout_image.tcl
