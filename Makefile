@@ -163,3 +163,4 @@ tool-versions:
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)
 include flow/backend.mk
+include flow/views.mk

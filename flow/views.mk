@@ -1,0 +1,59 @@
+# Hand-off views of the final layout
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+VIEW_CORNERS := SS FF
+MODEL_SDC_DIR := $(VIEWS_WORK)/constraints
+MODEL_SDC := $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/$(notdir $(FLOW_SDC))
+
+export VIEWS_DIR VIEWS_WORK
+
+.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc \
+  $(VIEW_CORNERS:%=views-lib-%)
+
+views: views-gds views-lef $(VIEW_CORNERS:%=views-lib-%) views-netlist views-spef views-sdc
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR) $(VIEWS_WORK):
+	mkdir -p $@
+
+# $(call view_stage,name,script,inputs,outputs[,environment])
+define view_stage
+	$(STAGE) --name views-$(1) --log $(LAYOUT_DIR)/logs/views-$(1).log \
+	  --inputs flow/settings.tcl flow/$(2).tcl $(3) \
+	  --outputs $(4) -- \
+	  $(if $(5),env $(5)) $(LAYOUT) flow/$(2).tcl
+endef
+
+# Layout and parasitics, copied as they are
+views-gds: gds | $(VIEWS_DIR)
+	$(STAGE) --name views-gds --inputs $(FINAL_GDS) --outputs $(VIEWS_DIR)/$(DESIGN).gds -- \
+	  cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+
+views-spef: final-layout | $(VIEWS_DIR)
+	$(STAGE) --name views-spef --inputs $(FINAL_SPEF) --outputs $(VIEWS_DIR)/$(DESIGN).spef -- \
+	  cp $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN).spef
+
+views-lef: final-layout | $(VIEWS_DIR)
+	$(call view_stage,lef,views_abstract,$(FINAL_ODB),$(VIEWS_DIR)/$(DESIGN).lef)
+
+views-netlist: final-layout | $(VIEWS_DIR)
+	$(call view_stage,netlist,views_netlist,$(FINAL_ODB),$(VIEWS_DIR)/$(DESIGN).v)
+
+views-sdc: final-layout | $(VIEWS_DIR)
+	$(call view_stage,sdc,views_sdc,$(CORNERS_TCL) constraints/func.sdc $(FLOW_SDC) $(FINAL_ODB) $(FINAL_SPEF),\
+	  $(VIEWS_DIR)/$(DESIGN).sdc)
+
+# Functional constraints for the timing models, without the input driving cell
+# The model would count the driver's delay into every arc, and the chip brings its own drivers.
+views-model-sdc: | $(VIEWS_WORK)
+	$(STAGE) --name views-model-sdc --inputs constraints/func.sdc $(FLOW_SDC) --outputs $(MODEL_SDC) -- \
+	  bash -c 'mkdir -p $(MODEL_SDC_DIR) && for file in constraints/func.sdc $(FLOW_SDC); do \
+	    sed "/^[[:space:]]*set_driving_cell/d" $$file > $(MODEL_SDC_DIR)/$$(basename $$file); done'
+
+# Timing model of each corner, each written with that corner alone
+$(VIEW_CORNERS:%=views-lib-%): views-lib-%: final-layout views-model-sdc | $(VIEWS_DIR)
+	$(call view_stage,lib-$*,views_timing,$(CORNERS_TCL) $(MODEL_SDC) $(FINAL_ODB) $(FINAL_SPEF),\
+	  $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK)/arcs_$*.txt,\
+	  VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_ARCS=$(VIEWS_WORK)/arcs_$*.txt)
