@@ -6,10 +6,11 @@ FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
 VIEW_CORNERS := SS FF
 MODEL_SDC_DIR := $(VIEWS_WORK)/constraints
 MODEL_SDC := $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/$(notdir $(FLOW_SDC))
+MODEL_TIMER := sta -no_splash -exit
 
 export VIEWS_DIR VIEWS_WORK
 
-.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc \
+.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc check-views \
   $(VIEW_CORNERS:%=views-lib-%)
 
 views: views-gds views-lef $(VIEW_CORNERS:%=views-lib-%) views-netlist views-spef views-sdc
@@ -57,3 +58,10 @@ $(VIEW_CORNERS:%=views-lib-%): views-lib-%: final-layout views-model-sdc | $(VIE
 	$(call view_stage,lib-$*,views_timing,$(CORNERS_TCL) $(MODEL_SDC) $(FINAL_ODB) $(FINAL_SPEF),\
 	  $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK)/arcs_$*.txt,\
 	  VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_ARCS=$(VIEWS_WORK)/arcs_$*.txt)
+
+# Abstract read back against the layout, and each model timed against the layout
+check-views: views
+	$(LAYOUT) flow/check_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/check_abstract.log
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(MODEL_TIMER) flow/check_models.tcl 2>&1 | tee $(VIEWS_WORK)/check_model_$$corner.log; \
+	done
