@@ -1,0 +1,121 @@
+Verification
+============
+
+The specification and the bit-exact reference model (``model/pnc_model.py``)
+came before the RTL. The model's generator writes the test cases in
+``tests/cases/``, and the self-checking testbench (``tb/pnc_tb.sv``), written
+from the specification by an author other than the RTL's, compares every
+output beat, tag and flag with them. ``signoff`` runs the bench in Verilator on
+the RTL, measures coverage and draws mutants; its gate simulation runs the
+same bench on the synthesized and the final netlist.
+
+Model tests
+-----------
+
+``python3 -m pytest -q tests/model`` runs 118 unit cases that pin each formula
+at its edges (rounding half up at negative halves, saturation, normalization,
+both CORDICs, slope by distance, quantization), the phase-history rules
+(slot boundary, gap at and beyond the limit, densities 2 and 4, the real
+9,487-cycle symbol spacing, symbols without PT-RS after a broken track), the
+output order for three, four and five taps, and each framing case. One case
+checks that the committed case files equal the generator's output.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Six symbols back to back, then an idle window; every output; latency
+       of every symbol equal to ``LATENCY``; throughput of exactly 2.0 REs a
+       cycle; the figures for power windows
+   * - ``framing``
+     - Early, missing and late ``s_axis_tlast``, wrong tags and an index
+       change; outputs of the good symbols, drop flags and counters, and
+       clearing of the flags
+   * - ``density``
+     - PT-RS every symbol, every second and every fourth, users without
+       PT-RS, the 9,487-cycle symbol spacing, a slot boundary and a gap beyond
+       the limit
+   * - ``edges``
+     - Saturation and rounding of REs, taps and outputs, quantizer edges, a
+       zero PT-RS sum, a 512-tone user, an imaginary-axis sum and distance 5
+   * - ``reset_core``
+     - Core reset alone at its minimum length in mid-traffic; output stop,
+       ``s_axis_tready``, ERROR on core accesses until the core is active, a
+       beat in the first cycle after the reset, and the whole case again
+   * - ``reset_fabric``
+     - Fabric reset alone at its minimum length in mid-traffic and in a table
+       write; traffic unaffected; the entry wholly old or new; a write in the
+       release window ignored; the first access after the reset served
+   * - ``reset_both``
+     - Both resets together from the power-up state, then the whole case
+   * - ``reset_sweep``
+     - Each reset alone at every cycle offset of a table write and of a core
+       register read; the outcome the interface description gives; the test
+       mode bypass of both reset synchronizers
+   * - ``ahb``
+     - Registers, ERROR cases, IDLE and BUSY transfers, table staging and
+       read-back, table writes swept around the lookups
+   * - ``idle_start``
+     - Traffic and an AHB access straight out of a long idle
+
+Coverage and mutants
+--------------------
+
+Line and branch coverage and the mutant check pass their bars in ``make
+ci``. Every mutant that survived a draw got a directed check where the ports
+can show it. These survivors change nothing that the specification defines at
+the ports, and stay as listed weaknesses:
+
+* A clock gate held open, at an SRAM or in the tap generator. This changes
+  power only, which the idle-power check measures on the layout.
+* The lane reloading its taps every cycle instead of at a group start. The
+  taps in use are never rewritten while a symbol passes, because accepted
+  symbols close at least 3,168 cycles apart.
+* A tone count cleared to a non-zero value at the close. The next symbol's
+  first beat restarts every count before it is read.
+* Extra writes to the idle tap set, which the next symbol rewrites before any
+  lane reads it.
+* An inverted load condition of the table address register, whose source
+  cannot change during an access.
+* A two-stage core synchronizer in place of three. An access then completes
+  about one ``clk`` cycle sooner, which the specification does not fix. The
+  stage count is a structural property that sign-off's crossing check reads.
+
+The write queue's peak depth cannot be seen at the ports. An assertion in the
+writer checks in every run that the queue never holds more than three words.
+
+Project checks
+--------------
+
+``make signoff`` runs, besides ``signoff``, the project's own checks of what
+sign-off does not measure. Each fails when its target is missed or when it
+cannot run, and ``make check-selftests`` shows each failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+   * - ``check-scan``
+     - A pattern shifted through each of the eight chains of the final
+       netlist emerges after the chain's length with its polarity
+   * - ``check-reset-x``
+     - No control output is unknown after the resets, in a four-state
+       simulation of the RTL and the final netlist from all unknown
+   * - ``check-cell-mix``
+     - At most 35% SLVT cells, at least 90% of flip-flops behind clock gates
+   * - ``check-utilization``
+     - 54% utilization at the floorplan, by the specification's measure
+   * - ``check-power``
+     - Idle standard-cell power at most 15% of full load, from the workload
+       run's windows on the final netlist at the slow corner
+   * - ``check-latency``
+     - ``latency_cycles`` equal to ``LATENCY`` in the RTL and both netlists
+   * - ``check-layout``
+     - Outline, utilization, keep-outs, pin sides, macro orientation, chains
+       and routing layers of the placed design
