@@ -49,4 +49,4 @@ if {$spef_file ne ""} {
 
 # Report the window's power
 read_saif -scope $saif_scope $saif_file
-report_power
+report_power -digits 5
