@@ -164,3 +164,4 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)
 include flow/backend.mk
 include flow/views.mk
+include flow/signoff.mk

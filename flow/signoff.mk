@@ -1,0 +1,132 @@
+# Sign-off: the whole build, the sign-off command and the project's own checks
+
+OWN_DIR := $(BUILD)/own_checks
+REPORTS_DIR := $(BUILD)/reports
+OWN_REPORT := $(REPORTS_DIR)/own_checks.txt
+OWN_FIGURES := $(REPORTS_DIR)/own_checks
+FINAL_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
+SRAM_MODEL := sim/fakeram_256x128.sv
+RTL_CELL_MODELS := sim/ICGx2_ASAP7_75t_R.sv
+POWER_ANALYSIS := openroad -exit -no_init
+
+# Checked layout and its netlist, the hand-off netlist of the final layout unless pointed at an earlier stage
+# The checks read these files as they are, and only make signoff builds them first.
+CHECK_LAYOUT ?= $(FINAL_DEF)
+CHECK_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF ?=
+
+# A dry run must not start the sign-off command or the checks, so the recipes call make through a variable
+SUBMAKE = $(MAKE) --no-print-directory
+
+SIMULATOR_ARGS = --simulator "$(SIMULATE) $(SIMULATE_OPTIONS)" --sram-model $(SRAM_MODEL)
+OWN_CHECKS := check-scan check-reset-x check-cell-mix check-utilization check-power check-latency
+
+.PHONY: signoff own-checks check-selftests $(OWN_CHECKS)
+
+# Sign-off runs every check even when one fails, and fails when any did
+# The power check reads the parasitics that the sign-off command extracted, where it got that far.
+SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+
+signoff: final views-netlist
+	mkdir -p $(REPORTS_DIR)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(REPORTS_DIR)/signoff.log || status=1; \
+	$(SUBMAKE) own-checks $$(test -f $(SIGNOFF_SPEF) && echo POWER_SPEF=$(SIGNOFF_SPEF)) || status=1; \
+	exit $$status
+
+$(OWN_FIGURES):
+	mkdir -p $@
+
+# Own checks, each with its log and figures in build/reports/own_checks
+own-checks:
+	mkdir -p $(OWN_FIGURES)
+	failed=""; \
+	echo "Own sign-off checks of $(CHECK_LAYOUT)" > $(OWN_REPORT); \
+	for check in $(OWN_CHECKS); do \
+	  rm -f $(OWN_FIGURES)/$$check.txt; \
+	  if $(SUBMAKE) $$check > $(OWN_FIGURES)/$$check.log 2>&1; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed="$$failed $$check"; \
+	  fi; \
+	  echo "$$verdict  $$check"; \
+	  echo "$$verdict  $$check (log $(OWN_FIGURES)/$$check.log)" >> $(OWN_REPORT); \
+	  if [ -f $(OWN_FIGURES)/$$check.txt ]; then sed 's/^/    /' $(OWN_FIGURES)/$$check.txt >> $(OWN_REPORT); fi; \
+	done; \
+	echo "figures in $(OWN_REPORT)"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Scan shift through every chain
+check-scan: | $(OWN_FIGURES)
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES)" --work $(OWN_DIR)/scan \
+	  --figures $(OWN_FIGURES)/$@.txt
+
+# Control outputs known after reset, RTL and netlist
+check-reset-x: | $(OWN_FIGURES)
+	python3 scripts/reset_x.py --rtl --rtl-models $(RTL_CELL_MODELS) --netlist $(CHECK_NETLIST) \
+	  $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES)" --work $(OWN_DIR)/reset_x \
+	  --figures $(OWN_FIGURES)/$@.txt
+
+# SLVT share and clock gating
+check-cell-mix: | $(OWN_FIGURES)
+	python3 scripts/cell_mix.py --netlist $(CHECK_NETLIST) --figures $(OWN_FIGURES)/$@.txt
+
+# Utilization as specified, at the floorplan and on the checked layout
+check-utilization: | $(OWN_FIGURES)
+	python3 scripts/utilization.py --synth $(SYNTH_NETLIST) --floorplan $(LAYOUT_DIR)/5_scan_swap.def \
+	  --final $(CHECK_LAYOUT) --figures $(OWN_FIGURES)/$@.txt
+
+# Idle and full-load power of the workload
+check-power: | $(OWN_FIGURES)
+	python3 scripts/power_windows.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
+	  --activity-options="$(SIMULATE_ACTIVITY)" --power-tool "$(POWER_ANALYSIS)" --work $(OWN_DIR)/power \
+	  --figures $(OWN_FIGURES)/$@.txt
+
+# Workload latency in the RTL and both netlists
+check-latency: | $(OWN_FIGURES)
+	python3 scripts/latency.py --rtl --rtl-models $(RTL_CELL_MODELS) --netlist synth=$(SYNTH_NETLIST) \
+	  --netlist final=$(CHECK_NETLIST) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
+	  --work $(OWN_DIR)/latency --figures $(OWN_FIGURES)/$@.txt
+
+COMMA := ,
+
+# Each check must fail on its bad input, with the failure that the input was made for
+SELFTEST_DIR := $(OWN_DIR)/selftests
+
+# $(call expect_failure,name,expected text,command)
+define expect_failure
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(3) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): the bad input passed (log $(SELFTEST_DIR)/$(1).log)"; exit 1; \
+	elif ! grep -q "$(2)" $(SELFTEST_DIR)/$(1).log; then \
+	  echo "$(1): failed, but not with '$(2)' (log $(SELFTEST_DIR)/$(1).log)"; exit 1; \
+	else \
+	  echo "$(1): the bad input failed as expected: $$(grep -m1 "$(2)" $(SELFTEST_DIR)/$(1).log)"; \
+	fi
+endef
+
+check-selftests:
+	$(call expect_failure,scan,FAIL  chain 3: pattern emerged after 2 cycles,\
+	  python3 scripts/scan_shift.py --netlist tests/cases/scan_bad/netlist.v \
+	  --chains tests/cases/scan_bad/scan_chains.txt $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES)" \
+	  --work $(SELFTEST_DIR)/scan)
+	$(call expect_failure,reset-x,FAIL  netlist: [1-9][0-9]* unknown values,\
+	  python3 scripts/reset_x.py --netlist tests/cases/reset_x_bad/netlist.v $(SIMULATOR_ARGS) \
+	  --gate-options="$(SIMULATE_GATES)" --work $(SELFTEST_DIR)/reset_x)
+	$(call expect_failure,cell-mix,FAIL  SLVT share,\
+	  python3 scripts/cell_mix.py --netlist tests/cases/cell_mix_bad/netlist.v)
+	$(call expect_failure,cell-mix-gating,FAIL  25.0% of flip-flops behind clock gates,\
+	  python3 scripts/cell_mix.py --netlist tests/cases/cell_mix_bad/netlist.v)
+	$(call expect_failure,utilization,FAIL  floorplan utilization 30.00%,\
+	  python3 scripts/utilization.py --synth tests/cases/utilization_bad/synth.v \
+	  --floorplan tests/cases/utilization_bad/floorplan.def --final tests/cases/utilization_bad/final.def)
+	$(call expect_failure,latency,FAIL  synth: latency 32 cycles$(COMMA) LATENCY 34,\
+	  python3 scripts/latency.py --package tests/cases/latency_stale/pnc_pkg.sv --netlist synth=$(SYNTH_NETLIST) \
+	  $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" --work $(SELFTEST_DIR)/latency)
+	$(call expect_failure,power,FAIL  idle standard-cell power,\
+	  sed -f tests/cases/power_gates_open/open_root_gates.sed $(CHECK_NETLIST) > $(SELFTEST_DIR)/gates_open.v && \
+	  python3 scripts/power_windows.py --netlist $(SELFTEST_DIR)/gates_open.v --layout $(CHECK_LAYOUT) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
+	  --activity-options="$(SIMULATE_ACTIVITY)" --power-tool "$(POWER_ANALYSIS)" --work $(SELFTEST_DIR)/power)
