@@ -15,6 +15,22 @@ module pnc_reset_sync #(
     stage <= {stage[STAGES-2:0], rst_n_in};
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage[STAGES-1];
+  // Select the bypass in test mode
+  // The select is built from kit cells so that synthesis keeps it as an AND-OR. Left to itself it chose a
+  // form with a consensus term that passes the raw port on even with test_mode held low.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A(test_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(functional_mode),
+    .B2(stage[STAGES-1]),
+    .Y(rst_n_out)
+  );
 
 endmodule
