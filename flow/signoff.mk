@@ -6,7 +6,7 @@ OWN_REPORT := $(REPORTS_DIR)/own_checks.txt
 OWN_FIGURES := $(REPORTS_DIR)/own_checks
 FINAL_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 SRAM_MODEL := sim/fakeram_256x128.sv
-RTL_CELL_MODELS := sim/ICGx2_ASAP7_75t_R.sv
+RTL_CELL_MODELS := sim/ICGx2_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/AO22x1_ASAP7_75t_R.sv
 POWER_ANALYSIS := openroad -exit -no_init
 
 # Checked layout and its netlist, the hand-off netlist of the final layout unless pointed at an earlier stage

@@ -81,6 +81,42 @@ name = "test_mode"
 input_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 
+# Four-phase channel between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request"]
+stages = 3
+reason = "the channel's request level enters the core through three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_core.acknowledge", "u_cdc.u_core.core_active"]
+stages = 2
+reason = "the acknowledge level and the core's active flag enter the fabric side through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.request_data", "u_cdc.request_address", "u_cdc.request_write", "u_cdc.request_table", "u_cdc.request_config"]
+reason = "held registers that stay still from the request's rise until the acknowledge is back; the core copies them only in the cycle its synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_core.core_response"]
+reason = "held read data that stays still while the acknowledge is high; the fabric side copies it only when its synchronizer shows the acknowledge"
+
+# Reset ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous at the port, each taken through its own reset synchronizer"
+
+# AHB-Lite NONSEQ and SEQ transfers are served alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only bit 1 of htrans tells a transfer from IDLE or BUSY, and this slave serves NONSEQ and SEQ alike"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
