@@ -23,7 +23,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # Via pitches
 # The default via arrays break the deck's cut spacing above M6, so the stacks to the mesh get wider pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Stacks from M5 to M8 keep to 8 rows of cuts, because their M6 pads are as tall as the cut array and M6 may be
+# at most 0.64 um tall (8 rows give 0.60). Equal V6 and V7 rows also let the M7 pad enclose the end V7 cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
@@ -32,7 +34,7 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.36 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 
