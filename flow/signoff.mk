@@ -27,10 +27,13 @@ OWN_CHECKS := check-scan check-reset-x check-cell-mix check-utilization check-po
 # The power check reads the parasitics that the sign-off command extracted, where it got that far.
 SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
 
+# Extra options of the sign-off command, such as --record or -j
+SIGNOFF_FLAGS ?=
+
 signoff: final views-netlist
 	mkdir -p $(REPORTS_DIR)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(REPORTS_DIR)/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(REPORTS_DIR)/signoff.log || status=1; \
 	$(SUBMAKE) own-checks $$(test -f $(SIGNOFF_SPEF) && echo POWER_SPEF=$(SIGNOFF_SPEF)) || status=1; \
 	exit $$status
 
