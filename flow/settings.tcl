@@ -40,7 +40,7 @@ set placement_grid 0.432
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 # Die width and height in um once the outline is frozen; while empty, the core is sized from the netlist
-set frozen_die {}
+set frozen_die {238.896 149.31}
 
 # Macros
 set macro_halo_x 1.08
