@@ -558,7 +558,11 @@ Floorplan
 
 The die is a rectangle 1.6 times as wide as it is tall, sized at the first
 floorplan for 54% utilization of the core by the synthesized cells after scan
-replacement, the taps and the macros. The seven macros stand upright (R0 or
+replacement, the taps and the macros. With about 8,500 um2 of cells after scan
+replacement and 9,831 um2 of macros, the core needs about 34,000 um2. The
+outline is frozen at 238.896 x 149.310 um (35,670 um2), with a 2.16 um margin
+around a core of 234.576 x 144.990 um, and the final layout fills it to 54.0%
+by this measure. The seven macros stand upright (R0 or
 MY) along the south edge: the six banks as three face-to-face pairs (0 and 1
 at the west, 2 and 3 in the middle, 4 and 5 at the east), the west macro of
 each pair mirrored so that both pin edges face a 12 um channel, and the table
@@ -577,8 +581,15 @@ Power
 
 The grid has M1 and M2 rails, straps on the intermediate layers that the via
 stacks need, and a mesh on M8 and M9 whose M9 straps are the block's supply
-pins. A macro grid crosses each SRAM's M4 supply stripes. Static drop is at
-most 3% of the supply on VDD and on VSS at the slow corner. Sign-off adds 3 mW
+pins. A macro grid crosses each SRAM's M4 supply stripes. The supply via stacks
+from M5 to M8 are limited to eight rows of cuts, which keeps their M6 pads
+under the 0.64 um width limit.
+
+The chip's grid feeds the block over the M9 straps that are its supply pins,
+20 for VDD and 20 for VSS, and sign-off takes those pins as the feed points.
+Static drop is at most 3% of the supply on VDD and on VSS at the slow corner;
+the block's own share is about 1%, which leaves the rest to the chip's grid
+above it. Sign-off adds 3 mW
 to each macro's own power, which is pessimistic when the macro clocks are
 gated by access, as they are here.
 

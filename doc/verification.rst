@@ -119,3 +119,41 @@ cannot run, and ``make check-selftests`` shows each failing on a bad input.
    * - ``check-layout``
      - Outline, utilization, keep-outs, pin sides, macro orientation, chains
        and routing layers of the placed design
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found by
+     - Case
+     - Outcome
+   * - ``+test=reset_fabric``
+     - An AHB read in the first ``hclk`` cycle after ``hresetn`` rose was
+       answered OKAY with zero data, because the slave was still held by its
+       two-stage reset synchronizer.
+     - The specification now states that the fabric reset ends two cycles
+       after ``hresetn`` rises and that a transfer in those cycles has no
+       effect; the bench checks both the ignored transfer and the first one
+       served.
+   * - ``check-reset-x``
+     - In a four-state run of the netlist from all unknown,
+       ``s_axis_tready`` stayed unknown after reset: a first-beat flag without
+       reset opened the crossing's clock gate.
+     - The gate enable takes the flag only with its valid bit; the check
+       passes on the RTL and both netlists.
+   * - Sign-off ``crossings``
+     - Synthesis mapped the reset synchronizer's test bypass to a gate with a
+       consensus term, so the raw reset port reached the core's logic past
+       the synchronizer even with ``test_mode`` held low.
+     - The bypass is built from kit cells (an inverter and an AND-OR) that
+       synthesis keeps.
+   * - Sign-off ``slack`` in ``shift``
+     - A reset budget of a tenth of the 10 ns shift period exceeded the
+       941 ps bound of the first reset synchronizer stage.
+     - The reset budget is a tenth of the functional period in every mode.
+   * - Sign-off ``drc``
+     - The supply via stacks from M5 to M8 made M6 pads wider than 0.64 um
+       and left V7 cuts without M7 enclosure.
+     - The stacks are limited to eight rows of cuts.
