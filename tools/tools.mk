@@ -11,7 +11,8 @@ LAYOUT = laypnr -exit
 
 # Equivalence of a layout netlist with the RTL
 # The reference drops scan_out, which the RTL ties low and the chains drive; scan_en is held low.
-EQUIV_PREPARE = python3 tools/eqcheck_job.py
+EQUIV_JOB = tools/equivalence_job.py
+EQUIV_PREPARE = python3 $(EQUIV_JOB)
 EQUIV_REFERENCE = gatesyn ref --top sawatch_pnc --remove-port scan_out
 EQUIV_CHECK = eqcheck --config
 
