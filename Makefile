@@ -111,7 +111,7 @@ flow-checks: scan-stitch
 
 equivalence: flow-checks
 	$(STAGE) --name equivalence --log $(EQUIV_DIR)/run.log \
-	  --inputs $(RTL_FILES) $(LAYOUT_DIR)/7_scan_stitch.v tools/eqcheck_job.py \
+	  --inputs $(RTL_FILES) $(LAYOUT_DIR)/7_scan_stitch.v $(EQUIV_JOB) \
 	  --outputs $(EQUIV_DIR)/job.yaml -- \
 	  bash -c '$(EQUIV_PREPARE) --folder $(EQUIV_DIR) --netlist $(LAYOUT_DIR)/7_scan_stitch.v \
 	    --hints $(SYNTH_DIR)/hints --libs $(SLOW_LIBS) && \
