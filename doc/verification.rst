@@ -157,3 +157,7 @@ Findings
      - The supply via stacks from M5 to M8 made M6 pads wider than 0.64 um
        and left V7 cuts without M7 enclosure.
      - The stacks are limited to eight rows of cuts.
+
+The constraints set no slew limit on clock paths, so no own clock-slew check
+is needed; sign-off's ``clocks`` check holds the slew at every register clock
+pin to 60 ps at the typical corner (27 ps in run 008).

@@ -19,3 +19,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 007,2026-12-25,ef7ec30,route,0.027,0.000,0.009,0,0,18925
 008,2026-12-25,920706e,signoff,0.023,0.000,0.008,0,0,18765
 009,2026-12-25,4f3ec8c,route,0.027,0.000,0.010,0,0,18919
+010,2026-12-25,1c3cf4a,signoff,0.023,0.000,0.008,0,0,18765
