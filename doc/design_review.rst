@@ -65,8 +65,8 @@ the model's unit tests, and layout runs by their record in ``runs/``.
        780 ps usable.
      - high
      - Two iterations a cycle, eight cycles for the angle.
-     - Placement run record in ``runs/`` naming the angle and sine-cosine
-       paths
+     - Runs 001 and 002, which name the vectoring and sine-cosine paths among
+       the worst at placement
    * - R7
      - Root clock gates opened "one cycle before work" on the input stage
        and AHB side lose a beat that arrives in the first cycle of
@@ -81,7 +81,7 @@ the model's unit tests, and layout runs by their record in ``runs/``.
      - medium
      - All macros upright (R0 or MY), the table in the bank row.
      - ``scripts/check_layout_targets.py`` in CI; sign-off ``macros`` and
-       ``grid`` at the first full pass
+       ``grid`` in run 008
    * - R9
      - A read scheduler at "one read in five cycles" needs 3,180 cycles for
        636 words against 3,168, and the queue proof assumed four writes in
@@ -97,7 +97,8 @@ the model's unit tests, and layout runs by their record in ``runs/``.
      - medium
      - The 3 mW stands as a pessimistic figure; macro clocks are gated by
        access.
-     - Sign-off ``power`` and ``ir`` at the first full pass
+     - Sign-off ``power`` and ``ir`` in run 008 (macros 23.6 of 36.2 mW,
+       drop 1.05%)
    * - R11
      - The latency fixed at first synthesis and a stage added later from
        placed timing: the bench fails until the figure is reissued.
@@ -112,7 +113,7 @@ the model's unit tests, and layout runs by their record in ``runs/``.
      - medium
      - 48,000 is the synthesized logic count; buffers are reported apart;
        only control registers are reset.
-     - First synthesis cell count by unit in ``runs/``
+     - First synthesis cell count by unit in run 001
    * - R13
      - The next symbol's PT-RS products for users 2 to 7 reached their
        accumulators before those users were selected, mixing two symbols.
@@ -126,7 +127,8 @@ the model's unit tests, and layout runs by their record in ``runs/``.
      - medium
      - The flow's SDC leaves ``scan_en`` free; sign-off's ``shift`` mode sets
        it.
-     - Sign-off timing in ``shift`` mode at the first full pass
+     - Sign-off ``slack`` in ``shift`` mode in runs 007 and 008 (the reset
+       budget failed in run 005 and was mended)
    * - R15
      - Slope quantization by a plain right shift rounds -0.5 to -1 and biases
        the table address.
@@ -158,7 +160,8 @@ the model's unit tests, and layout runs by their record in ``runs/``.
      - medium
      - SLVT only where slack needs it; leakage recovery by slack after
        closure.
-     - Idle and full-load power from the workload run on the final netlist
+     - ``check-power`` on the final netlist in run 008 (idle 13.09% of full
+       load, 5.53% SLVT)
    * - S1
      - A default gap limit of 14,000 cycles disables the slope for PT-RS
        symbols two or more apart at the real symbol spacing (9,487 cycles a

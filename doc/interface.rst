@@ -184,9 +184,10 @@ in the specification's Framing section.
 
 * from the fourth rising edge after ``rst_n`` falls until the configuration
   has been loaded after the core reset ends;
-* while a lane's write queue has fewer than two free entries;
-* while the next word would overwrite a ring position that the lanes have
-  not released.
+* from the cycle after a lane's write queue is left with fewer than two free
+  entries, until it has two again;
+* from the cycle after the next word would overwrite a ring position that the
+  lanes have not released, until they release it.
 
 In normal operation, with the demapper stream free-running, the last two never
 occur and the stream accepts one beat every cycle.
