@@ -134,6 +134,14 @@ check-layout-selftest:
 	else \
 	  echo "check-layout-selftest: the bad layout failed as expected"; \
 	fi
+	python3 scripts/check_layout_targets.py --def tests/cases/outline_bad/placed.def \
+	  --floorplan-def tests/cases/outline_bad/placed.def --chains tests/cases/outline_bad/scan_chains.txt \
+	  --settings tests/cases/outline_bad/settings.tcl > $(BUILD)/outline_bad.log || true
+	@if grep -q "^FAIL  die outline" $(BUILD)/outline_bad.log && grep -q "^PASS  die .* aspect" $(BUILD)/outline_bad.log; then \
+	  echo "check-layout-selftest: the outline of the frozen area but another shape failed as expected"; \
+	else \
+	  echo "check-layout-selftest: the outline of another shape was not caught"; exit 1; \
+	fi
 
 # ---------------------------------------------------------------------------
 # Tests, as continuous integration runs them

@@ -8,6 +8,7 @@ import sys
 
 UTILIZATION = (0.54, 0.02)
 ASPECT_RATIO = (1.6, 0.01)
+FROZEN_DIE_UM = (238.896, 149.310)
 BANK_CHANNEL_UM = 12.0
 ROW_HEIGHT_UM = 0.27
 SLVT_SHARE = 0.35
@@ -116,7 +117,14 @@ def read_settings(path):
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+        match = re.match(r"\s*set\s+frozen_die\s+\{\s*([\d.]+)\s+([\d.]+)\s*\}", line)
+        if match:
+            settings["frozen_die"] = (float(match.group(1)), float(match.group(2)))
     return settings
+
+
+def same_outline(width, height):
+    return abs(width - FROZEN_DIE_UM[0]) < 0.0005 and abs(height - FROZEN_DIE_UM[1]) < 0.0005
 
 
 def box_of(component, sizes):
@@ -167,6 +175,9 @@ def main():
                  f"settings: target utilization {settings.get('target_utilization')} (want {UTILIZATION[0]})")
     report.check(float(settings.get("aspect_ratio", 0)) == ASPECT_RATIO[0],
                  f"settings: aspect ratio {settings.get('aspect_ratio')} (want {ASPECT_RATIO[0]})")
+    frozen = settings.get("frozen_die", (0.0, 0.0))
+    report.check(same_outline(*frozen), f"settings: frozen die {frozen[0]:.3f} x {frozen[1]:.3f} um "
+                 f"(want {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f})")
     top_layer = settings.get("signal_layers", "-").split("-")[-1]
     report.check(top_layer == TOP_SIGNAL_LAYER, f"settings: top signal layer {top_layer} (want {TOP_SIGNAL_LAYER})")
     pin_layers = {settings.get("pin_layer_horizontal"), settings.get("pin_layer_vertical")}
@@ -191,6 +202,8 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     report.check(abs(width / height - ASPECT_RATIO[0]) <= ASPECT_RATIO[1] * ASPECT_RATIO[0],
                  f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f} (want {ASPECT_RATIO[0]})")
+    report.check(same_outline(width, height), f"die outline {width:.3f} x {height:.3f} um, {width * height:.1f} um2 "
+                 f"(want the frozen {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f})")
     core = placed["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed["components"] if c["master"] in sizes)
