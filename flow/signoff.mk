@@ -21,7 +21,7 @@ SUBMAKE = $(MAKE) --no-print-directory
 SIMULATOR_ARGS = --simulator "$(SIMULATE) $(SIMULATE_OPTIONS)" --sram-model $(SRAM_MODEL)
 OWN_CHECKS := check-scan check-reset-x check-cell-mix check-utilization check-power check-latency
 
-.PHONY: signoff own-checks check-selftests $(OWN_CHECKS)
+.PHONY: signoff own-checks check-selftests path-report $(OWN_CHECKS)
 
 # Sign-off runs every check even when one fails, and fails when any did
 # The power check reads the parasitics that the sign-off command extracted, where it got that far.
@@ -133,3 +133,21 @@ check-selftests:
 	  python3 scripts/power_windows.py --netlist $(SELFTEST_DIR)/gates_open.v --layout $(CHECK_LAYOUT) \
 	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
 	  --activity-options="$(SIMULATE_ACTIVITY)" --power-tool "$(POWER_ANALYSIS)" --work $(SELFTEST_DIR)/power)
+
+# Worst paths of the sign-off timing reports, and the worst path into and out of each SRAM at SS and FF
+SIGNOFF_TIMING := $(BUILD)/signoff/$(DESIGN)/timing
+PATHS_DIR := $(REPORTS_DIR)/paths
+
+path-report:
+	mkdir -p $(PATHS_DIR)
+	python3 scripts/worst_paths.py func-SS-setup=$(SIGNOFF_TIMING)/func/SS/setup.rpt \
+	  func-FF-hold=$(SIGNOFF_TIMING)/func/FF/hold.rpt shift-SS-setup=$(SIGNOFF_TIMING)/shift/SS/setup.rpt \
+	  shift-SS-hold=$(SIGNOFF_TIMING)/shift/SS/hold.rpt shift-FF-hold=$(SIGNOFF_TIMING)/shift/FF/hold.rpt \
+	  > $(PATHS_DIR)/worst_paths.tsv
+	for corner in SS FF; do \
+	  PATH_CORNER=$$corner PATH_REPORT=$(PATHS_DIR)/macro_paths_$$corner.txt \
+	    PATH_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/$$corner.spef $(LAYOUT) flow/macro_paths.tcl \
+	    > $(PATHS_DIR)/macro_paths_$$corner.log; \
+	done
+	column -t -s "$$(printf '\t')" $(PATHS_DIR)/worst_paths.tsv
+	grep -h -v "^#" $(PATHS_DIR)/macro_paths_SS.txt $(PATHS_DIR)/macro_paths_FF.txt | grep -P "^(SS|FF)\t"

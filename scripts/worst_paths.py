@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Worst paths of the sign-off timing reports as a table."""
+
+import argparse
+import re
+import sys
+
+ROW = re.compile(r"^\s*(?:(\d+)\s+)?(?:([\d.]+)\s+)?([\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$")
+CLOCK_EDGE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock (\S+) \((rise|fall) edge\)")
+
+
+def unit_of(name):
+    name = name.split("/")[0]
+    match = re.match(r"^(g_lane\[\d+\]\.u_\w+|u_\w+(?:\.g_bank\[\d+\])?|u_\w+)", name)
+    if match:
+        return match.group(1)
+    return "port" if "/" not in name and "." not in name else name.split(".")[0]
+
+
+def read_paths(path):
+    text = open(path).read()
+    blocks = re.split(r"\n(?=Startpoint: )", text)
+    paths = []
+    for block in blocks:
+        if not block.startswith("Startpoint: "):
+            continue
+        lines = block.splitlines()
+        record = {
+            "start": re.search(r"^Startpoint: (\S+)", block, re.M).group(1),
+            "end": re.search(r"^Endpoint: (\S+)", block, re.M).group(1),
+            "group": re.search(r"^Path Group: (.+)$", block, re.M).group(1).strip(),
+            "type": re.search(r"^Path Type: (\S+)", block, re.M).group(1),
+        }
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not slack:
+            raise ValueError(f"{path}: no slack line for {record['start']} -> {record['end']}")
+        record["slack"] = float(slack.group(1))
+
+        # Split the launch and capture halves at the data arrival line
+        arrival_index = next(i for i, line in enumerate(lines) if line.strip().endswith("data arrival time"))
+        launch = [ROW.match(line) for line in lines[:arrival_index]]
+        launch = [match for match in launch if match]
+        capture = [ROW.match(line) for line in lines[arrival_index:]]
+        capture = [match for match in capture if match]
+
+        # Find the launch point: the startpoint's clock pin, or an input port
+        start_pin = next((i for i, m in enumerate(launch) if m.group(7).startswith(record["start"] + "/")
+                          and launch[i].group(1) is None), None)
+        if start_pin is None:
+            start_pin = next((i for i, m in enumerate(launch) if m.group(7) == record["start"]), None)
+            launch_clock = 0.0
+        else:
+            launch_clock = float(launch[start_pin].group(5))
+        if start_pin is None:
+            raise ValueError(f"{path}: launch point of {record['start']} not found")
+        data = launch[start_pin + 1:]
+        drivers = [m for m in data if m.group(1) is not None]
+        record["depth"] = max(len(drivers) - 1, 0)
+        record["launch_clock"] = launch_clock
+        record["first_stage"] = float(drivers[0].group(4)) if drivers else 0.0
+        stage_delays = [float(m.group(4)) for m in drivers[1:]]
+        record["logic"] = sum(stage_delays)
+        record["largest_stage"] = max(stage_delays) if stage_delays else 0.0
+        record["fanout"] = max((int(m.group(1)) for m in drivers), default=0)
+        record["arrival"] = float(launch[-1].group(5)) if launch else 0.0
+
+        # Capture clock at the endpoint's clock pin, if the endpoint is a register or a macro
+        end_base = record["end"]
+        capture_pin = [m for m in capture if m.group(7).startswith(end_base + "/") or m.group(7) == end_base]
+        edge = None
+        for line in lines[arrival_index:]:
+            edge_match = CLOCK_EDGE.match(line)
+            if edge_match:
+                edge = float(edge_match.group(2))
+                break
+        if capture_pin and edge is not None and "/" in capture_pin[-1].group(7):
+            record["capture_clock"] = float(capture_pin[-1].group(5)) - edge
+        else:
+            record["capture_clock"] = None
+        paths.append(record)
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+", help="LABEL=REPORT, such as func-SS-setup=.../func/SS/setup.rpt")
+    parser.add_argument("--count", type=int, default=5, help="paths to list from each report")
+    parser.add_argument("--groups", default="all", help="path groups to list, comma separated, or all")
+    options = parser.parse_args()
+    groups = options.groups.split(",")
+
+    print("report\tgroup\tslack_ps\tdepth\tstart_unit\tend_unit\tlaunch_clock_ps\tcapture_clock_ps\t"
+          "clock_to_q_ps\tlogic_ps\tlargest_stage_ps\tmax_fanout\tstartpoint\tendpoint")
+    for item in options.reports:
+        label, _, path = item.partition("=")
+        print(f"reading {path}", file=sys.stderr, flush=True)
+        paths = [p for p in read_paths(path) if "all" in groups or p["group"] in groups]
+        if not paths:
+            raise SystemExit(f"{path}: no paths in groups {groups}")
+        paths.sort(key=lambda p: p["slack"])
+        for record in paths[:options.count]:
+            capture = "-" if record["capture_clock"] is None else f"{1000 * record['capture_clock']:.1f}"
+            print("\t".join([
+                label, record["group"], f"{1000 * record['slack']:.1f}", str(record["depth"]),
+                unit_of(record["start"]), unit_of(record["end"]), f"{1000 * record['launch_clock']:.1f}", capture,
+                f"{1000 * record['first_stage']:.1f}", f"{1000 * record['logic']:.1f}",
+                f"{1000 * record['largest_stage']:.1f}", str(record["fanout"]), record["start"], record["end"]]))
+
+
+if __name__ == "__main__":
+    main()
