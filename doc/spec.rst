@@ -569,12 +569,25 @@ each pair mirrored so that both pin edges face a 12 um channel, and the table
 east of them with a channel of its own under the tap generator. The bank
 registers and the hold buffers of the macro inputs sit in the channels.
 
-The input stage and the packing registers take the west strip above the
-bank row, the correlator and estimator chain the middle, the tap generator
-the area above the table, and the lanes and output stage the east. Detector
-pins are on the west edge, demapper pins on the east edge, and AHB, clock,
-reset and test pins on the north edge, on M4 and M5 in bit order. Signals
-route up to M7; M8 and M9 carry the power mesh.
+The input stage and the packing registers take the west end of the logic
+band above the bank row, the correlator and estimator chain the middle, the
+tap generator the area above the table, and the lanes and output stage the
+east.
+
+The bank row starts 24 um inside the west core edge. The strip that this
+leaves beside bank 0, below the logic band, holds only taps and filler (about
+1,600 um2). Nothing pulls cells into it. Bank 0 turns its pins east into its
+channel, and the detector pins stand above the bank row. At 54% utilization
+the placer, which packs to a density of 62%, leaves about a third of the free
+core empty, and it leaves it where the pull of pins and nets is weakest. Moving the bank row to
+the west edge only moved the empty area to the corner above bank 0, and cost
+2.7% of placed wire length and 5.7 ps of placed setup slack. Holding the
+detector pins beside the strip left it empty and missed setup after
+placement. The strip is therefore kept as free area.
+
+Detector pins are on the west edge, demapper pins on the east edge, and AHB,
+clock, reset and test pins on the north edge, on M4 and M5 in bit order.
+Signals route up to M7, and M8 and M9 carry the power mesh.
 
 Power
 -----

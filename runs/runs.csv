@@ -20,3 +20,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 008,2026-12-25,920706e,signoff,0.023,0.000,0.008,0,0,18765
 009,2026-12-25,4f3ec8c,route,0.027,0.000,0.010,0,0,18919
 010,2026-12-25,1c3cf4a,signoff,0.023,0.000,0.008,0,0,18765
+011,2026-12-25,f304d13,global-place,-0.114,-28.528,,0.099,,18596
+011,2026-12-25,f304d13,place,0.013,0.000,0.024,,,18617
+012,2026-12-25,f304d13,global-place,-0.124,-15.938,,0.099,,18608
+012,2026-12-25,f304d13,place,-0.009,-0.055,0.028,,,18622
