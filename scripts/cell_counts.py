@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--table", help="write the counts by unit to this file")
     options = parser.parse_args()
 
+    # Count cells by unit and threshold voltage
     units = collections.Counter()
     registers = collections.Counter()
     voltages = collections.Counter()
@@ -31,6 +32,8 @@ def main():
         flavor = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
         if not flavor:
             continue
+
+        # Take the unit from the instance name
         name = name.lstrip("\\")
         unit = name.split(".")[0] if "." in name else "top"
         unit = re.sub(r"^g_lane\[(\d+)\]$", r"u_lane\1", unit)

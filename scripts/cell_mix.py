@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells and clock gating of the flip-flops"""
+"""SLVT share and clock gating of a netlist"""
 
 import argparse
 import collections
@@ -81,6 +81,8 @@ def main():
             physical += 1
         else:
             flavours[netlist_reader.vt_of(master) or "other"] += 1
+
+    # Judge the SLVT share
     cells = sum(flavours.values())
     slvt = flavours["SL"] / cells if cells else 1.0
     print(f"  {cells} standard cells: {flavours['R']} RVT, {flavours['L']} LVT, {flavours['SL']} SLVT, "
@@ -106,12 +108,16 @@ def main():
             gates.add(source)
         elif kind == "port":
             ports[source] += 1
+
+    # Report the sources of the flip-flop clocks
     gated = kinds["gate"]
     share = gated / len(flops) if flops else 0.0
-    print(f"  {len(flops)} flip-flops: {gated} behind {len(gates)} clock gates, "
-          + ", ".join(f"{ports[port]} on the free {port}" for port in CLOCK_PORTS)
-          + "".join(f", {count} {kind} (such as {examples[kind]})" for kind, count in sorted(kinds.items())
-                    if kind not in ("gate", "port")))
+    free = ", ".join(f"{ports[port]} on the free {port}" for port in CLOCK_PORTS)
+    others = "".join(f", {count} {kind} (such as {examples[kind]})" for kind, count in sorted(kinds.items())
+                     if kind not in ("gate", "port"))
+    print(f"  {len(flops)} flip-flops: {gated} behind {len(gates)} clock gates, {free}{others}")
+
+    # Judge the gated share
     unexpected = [port for port in ports if port not in CLOCK_PORTS]
     passed = bool(flops) and share >= GATED_MINIMUM and not unexpected
     print(f"{'PASS' if passed else 'FAIL'}  {100 * share:.1f}% of flip-flops behind clock gates "
@@ -119,6 +125,7 @@ def main():
           + (f"; clocked from other ports {unexpected}" if unexpected else ""), flush=True)
     failures += not passed
 
+    # Write the figures
     if options.figures:
         with open(options.figures, "w") as handle:
             handle.write(f"standard_cells {cells}\nslvt_cells {flavours['SL']}\nslvt_pct {100 * slvt:.2f}\n")

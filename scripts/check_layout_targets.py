@@ -132,7 +132,7 @@ def box_of(component, sizes):
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
 
 
-def pin_order_ok(pins, names, axis):
+def buses_out_of_order(pins, names, axis):
     bits = []
     for name in names:
         match = re.match(r"^(.*)\[(\d+)\]$", name)
@@ -182,11 +182,11 @@ def main():
     report.check(top_layer == TOP_SIGNAL_LAYER, f"settings: top signal layer {top_layer} (want {TOP_SIGNAL_LAYER})")
     pin_layers = {settings.get("pin_layer_horizontal"), settings.get("pin_layer_vertical")}
     report.check(pin_layers == PIN_LAYERS, f"settings: pin layers {sorted(filter(None, pin_layers))} (want M4 and M5)")
-    chains_set = (int(settings.get("scan_chains_core", 0)), int(settings.get("scan_chains_fabric", 0)))
-    report.check(chains_set == (CORE_CHAINS, FABRIC_CHAINS),
-                 f"settings: scan chains {chains_set[0]} on clk and {chains_set[1]} on hclk")
+    chain_counts = (int(settings.get("scan_chains_core", 0)), int(settings.get("scan_chains_fabric", 0)))
+    report.check(chain_counts == (CORE_CHAINS, FABRIC_CHAINS),
+                 f"settings: scan chains {chain_counts[0]} on clk and {chain_counts[1]} on hclk")
 
-    # Utilization at the floorplan, after scan replacement, with taps and macros
+    # Floorplan utilization and scan replacement
     core = floorplan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"] if c["master"] in sizes)
@@ -197,7 +197,7 @@ def main():
     plain_flops = [c["name"] for c in floorplan["components"] if c["master"].startswith("DFF")]
     report.check(not plain_flops, f"scan replacement: {len(plain_flops)} plain flip-flops left")
 
-    # Outline
+    # Outline and threshold voltages
     die = placed["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     report.check(abs(width / height - ASPECT_RATIO[0]) <= ASPECT_RATIO[1] * ASPECT_RATIO[0],
@@ -215,13 +215,15 @@ def main():
                  f"SLVT cells {slvt} of {len(cells)} ({100 * slvt / max(len(cells), 1):.1f}%, at most "
                  f"{100 * SLVT_SHARE:.0f}%)")
 
-    # Macros: upright, banks in face-to-face pairs along the south edge, table east of them
+    # Macros upright on the south edge
     macros = [c for c in placed["components"] if c["master"].startswith("fakeram")]
     report.check(len(macros) == 7, f"{len(macros)} SRAM macros (want 7)")
     for macro in macros:
         report.check(macro.get("orient") in UPRIGHT, f"{macro['name']} orientation {macro.get('orient')} (want N or FN)")
         report.check(macro.get("status") in ("FIXED", "FIRM"), f"{macro['name']} is {macro.get('status')}")
         report.check(abs(macro["y"] - core[1]) < 0.01, f"{macro['name']} at y {macro['y']:.3f} on the south core edge")
+
+    # Bank pairs face to face, table east of them
     banks = []
     for macro in macros:
         match = re.match(r"^u_symbuf\D*(\d+)", macro["name"])
@@ -248,12 +250,15 @@ def main():
         report.check(table_box[0] > last_bank[2], "table stands east of the banks")
         report.check(pin_side_gap >= BANK_CHANNEL_UM - 0.01, f"table channel {pin_side_gap:.3f} um on its pin side")
 
-    # Keep-outs: soft blockages over the pin channels, and no row under a macro
-    for pair in range(3) if len(banks) == 6 else []:
-        west, east = box_of(banks[2 * pair][1], sizes), box_of(banks[2 * pair + 1][1], sizes)
-        covered = any(b["soft"] and b["box"][0] <= west[2] + 0.01 and b["box"][2] >= east[0] - 0.01
-                      for b in placed["blockages"])
-        report.check(covered, f"pair {pair}: channel under a soft placement blockage")
+    # Soft blockages over the pin channels
+    if len(banks) == 6:
+        for pair in range(3):
+            west, east = box_of(banks[2 * pair][1], sizes), box_of(banks[2 * pair + 1][1], sizes)
+            covered = any(b["soft"] and b["box"][0] <= west[2] + 0.01 and b["box"][2] >= east[0] - 0.01
+                          for b in placed["blockages"])
+            report.check(covered, f"pair {pair}: channel under a soft placement blockage")
+
+    # No row within 1 um of a macro
     overlapping = 0
     for x0, y0, x1 in placed["rows"]:
         for macro in macros:
@@ -276,12 +281,12 @@ def main():
                      + (f", {len(wrong)} elsewhere such as {wrong[0]}" if wrong else ""))
         layers = {pins[n]["layer"] for n in names}
         report.check(layers <= PIN_LAYERS, f"pins of {pattern.pattern} on {sorted(layers)}")
-        broken = pin_order_ok(pins, names, "y" if side in ("west", "east") else "x")
+        broken = buses_out_of_order(pins, names, "y" if side in ("west", "east") else "x")
         report.check(not broken, f"pins of {pattern.pattern} in bit order" + (f", not {broken}" if broken else ""))
     sided = [name for name in pins if any(pattern.search(name) for pattern, _ in PIN_SIDES)]
     report.check(len(sided) == len(pins), f"{len(pins) - len(sided)} pins without a side")
 
-    # Scan chains: count, order by connection, clock domain of every member, and the ends
+    # Index the placed nets by pin
     pin_net = {}
     for net, members in placed["nets"].items():
         for member in members:
@@ -304,6 +309,7 @@ def main():
                 return ("none", component)
         return ("none", net)
 
+    # Scan chain count and clock order
     chains = {}
     for line in open(options.chains).read().splitlines()[1:]:
         index, position, domain, name = line.split("\t")
@@ -314,6 +320,8 @@ def main():
     scan_flops = sum(1 for c in placed["components"] if c["master"].startswith("SDFH"))
     stitched = sum(len(members) for members in chains.values())
     report.check(stitched == scan_flops, f"{stitched} flip-flops in chains of {scan_flops} scan flip-flops")
+
+    # Clock, order and ends of each chain
     for index in sorted(chains):
         members = [name for _, _, name in sorted(chains[index])]
         domain = chains[index][0][1]

@@ -78,12 +78,14 @@ def main():
         for line in output.splitlines():
             if "latency" in line:
                 print(f"  {line}")
-        good = code == 0 and passed and figure is not None and int(figure) == latency <= LATENCY_LIMIT
+        good = (code == 0 and passed and figure is not None and int(figure) == latency
+                and latency <= LATENCY_LIMIT)
         print(f"{'PASS' if good else 'FAIL'}  {name}: latency {figure} cycles, LATENCY {latency}; bench "
               f"{'passed' if passed else 'failed'} with exit code {code}"
               + (f", first error: {errors[0]}" if errors else ""), flush=True)
         failures += not good
 
+    # Write the figures
     if options.figures:
         with open(options.figures, "w") as handle:
             handle.write(f"latency_stated_cycles {latency}\n")

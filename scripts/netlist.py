@@ -73,6 +73,33 @@ def _bits(tokens):
     return names
 
 
+def _connections(tokens):
+    """Pin name -> net names of the named connections in an instance's tokens."""
+    pins = {}
+    index = 3
+    while index < len(tokens):
+        if tokens[index] != "." or index + 2 >= len(tokens):
+            index += 1
+            continue
+
+        # Find the parenthesis that closes this pin's expression
+        pin = tokens[index + 1]
+        depth = 0
+        start = index + 3
+        end = start
+        while end < len(tokens):
+            if tokens[end] == "(":
+                depth += 1
+            elif tokens[end] == ")":
+                if depth == 0:
+                    break
+                depth -= 1
+            end += 1
+        pins[pin] = _bits(tokens[start:end])
+        index = end + 1
+    return pins
+
+
 class Netlist:
     """Instances, their pin connections and the drivers of the nets of one flat module."""
 
@@ -89,6 +116,8 @@ class Netlist:
     def _read(self, path):
         if not os.path.isfile(path):
             raise NetlistError(f"no netlist {path}")
+
+        # Strip comments and find the one module
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
         text = re.sub(r"//[^\n]*", " ", text)
@@ -96,6 +125,8 @@ class Netlist:
         if len(modules) != 1:
             raise NetlistError(f"{path} holds {len(modules)} modules, one flat module expected")
         self.top = _name(modules[0])
+
+        # Read declarations, assignments and instances
         body = text[text.index(";") + 1:text.rindex("endmodule")]
         for statement in body.split(";"):
             tokens = TOKEN.findall(statement)
@@ -104,7 +135,8 @@ class Netlist:
             head = tokens[0]
             if head in ("input", "output", "inout", "wire"):
                 width = tokens[1] if len(tokens) > 1 and tokens[1].startswith("[") else None
-                names = [_name(t) for t in tokens[2 if width else 1:] if t != ","]
+                first = 2 if width else 1
+                names = [_name(t) for t in tokens[first:] if t != ","]
                 for name in names:
                     bits = [name]
                     if width:
@@ -125,37 +157,17 @@ class Netlist:
                     self.alias[target] = source
             elif len(tokens) >= 3 and tokens[2] == "(":
                 master, name = tokens[0], _name(tokens[1])
-                pins = {}
-                index = 3
-                while index < len(tokens):
-                    if tokens[index] == "." and index + 2 < len(tokens):
-                        pin = tokens[index + 1]
-                        depth = 0
-                        start = index + 3
-                        end = start
-                        while end < len(tokens):
-                            if tokens[end] == "(":
-                                depth += 1
-                            elif tokens[end] == ")":
-                                if depth == 0:
-                                    break
-                                depth -= 1
-                            end += 1
-                        pins[pin] = _bits(tokens[start:end])
-                        index = end + 1
-                    else:
-                        index += 1
-                self.instances[name] = (master, pins)
+                self.instances[name] = (master, _connections(tokens))
             else:
                 raise NetlistError(f"unparsed statement: {statement.strip()[:120]}")
         if not self.instances:
             raise NetlistError(f"no instances in {path}")
 
     def resolve(self, net):
-        seen = 0
-        while net in self.alias and seen < 64:
+        hops = 0
+        while net in self.alias and hops < 64:
             net = self.alias[net]
-            seen += 1
+            hops += 1
         return net
 
     def _index(self):

@@ -1,13 +1,7 @@
 # Power of one activity window at the slow corner
 
-set platform_dir $::env(PLATFORM_DIR)
-set def_file $::env(POWER_DEF)
-set sdc_file $::env(POWER_SDC)
-set saif_file $::env(POWER_SAIF)
-set saif_scope $::env(POWER_SCOPE)
-set spef_file [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
-
 # Read the kit at the slow corner
+set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -22,8 +16,8 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
 
 # Read the layout and the functional constraints
-read_def $def_file
-read_sdc $sdc_file
+read_def $::env(POWER_DEF)
+read_sdc $::env(POWER_SDC)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -35,6 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+set spef_file [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 if {$spef_file ne ""} {
   puts "parasitics: $spef_file"
   read_spef $spef_file
@@ -48,5 +43,5 @@ if {$spef_file ne ""} {
 }
 
 # Report the window's power
-read_saif -scope $saif_scope $saif_file
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_power -digits 5

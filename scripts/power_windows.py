@@ -221,20 +221,27 @@ def main():
         pad = rows["Pad"][3] * 1e3
         cells = total - macro - pad
         power[window] = (cells, macro, total, rows)
-        print(f"  {window}: standard cells {cells:.3f} mW (internal {rows['Total'][0] * 1e3 - rows['Macro'][0] * 1e3:.3f}, "
-              f"switching {rows['Total'][1] * 1e3 - rows['Macro'][1] * 1e3:.3f}, leakage "
-              f"{rows['Total'][2] * 1e3 - rows['Macro'][2] * 1e3:.3f}, clock {rows['Clock'][3] * 1e3:.3f}), "
-              f"macros {macro:.3f} mW from their Liberty model ({100 * macro / total:.1f}% of {total:.3f} mW); "
-              f"{annotated} pins annotated; parasitics {parasitics}",
+
+        # Report standard-cell power by kind
+        internal = rows["Total"][0] * 1e3 - rows["Macro"][0] * 1e3
+        switching = rows["Total"][1] * 1e3 - rows["Macro"][1] * 1e3
+        leakage = rows["Total"][2] * 1e3 - rows["Macro"][2] * 1e3
+        clock = rows["Clock"][3] * 1e3
+        print(f"  {window}: standard cells {cells:.3f} mW (internal {internal:.3f}, switching {switching:.3f}, "
+              f"leakage {leakage:.3f}, clock {clock:.3f}), macros {macro:.3f} mW from their Liberty model "
+              f"({100 * macro / total:.1f}% of {total:.3f} mW); {annotated} pins annotated; parasitics {parasitics}",
               flush=True)
         if annotated < 0.9 * covered:
             failures.append(f"{window}: the power analysis annotated {annotated} of {covered} pins")
             print(f"FAIL  {failures[-1]}")
+
+    # Judge the idle share
     ratio = power["idle"][0] / power["load"][0] if power["load"][0] > 0 else float("inf")
     within = ratio <= IDLE_LIMIT
     print(f"{'PASS' if within else 'FAIL'}  idle standard-cell power {power['idle'][0]:.3f} mW is "
           f"{100 * ratio:.1f}% of full load {power['load'][0]:.3f} mW (limit {100 * IDLE_LIMIT:.0f}%)", flush=True)
 
+    # Write the figures
     if options.figures:
         with open(options.figures, "w") as handle:
             for window in ("load", "idle"):

@@ -65,6 +65,14 @@ def trace_chain(design, chain):
     raise ValueError(f"chain {chain}: no end found")
 
 
+def first_difference(traced, listed):
+    """Position of the first flip-flop in which the traced and listed chains differ."""
+    for position, (found, wanted) in enumerate(zip(traced, listed)):
+        if found != wanted:
+            return position
+    return min(len(traced), len(listed))
+
+
 def delay_of(stream_in, stream_out):
     """Smallest delay and polarity at which every later output bit repeats the input, and the bits compared."""
     for delay in range(1, len(stream_out)):
@@ -121,7 +129,7 @@ def main():
         # Each listed flip-flop inverts, and so does each inverter cell found on the way
         inversions[index] = (len(listed) + inverting - len(traced)) % 2
         same = traced == listed
-        first = next((i for i, (a, b) in enumerate(zip(traced, listed)) if a != b), min(len(traced), len(listed)))
+        first = first_difference(traced, listed)
         check(same, f"chain {index}: netlist holds {len(traced)} flip-flops from scan_in to scan_out, table "
               f"lists {len(listed)}" + ("" if same else f", first difference at position {first}")
               + f"; {inverting} inversions")
@@ -165,6 +173,7 @@ def main():
               f"{'inverted' if expected_polarity else 'not inverted'}), first known bit at cycle {first_known}, "
               f"{compared} bits compared")
 
+    # Write the figures
     if options.figures:
         with open(options.figures, "w") as handle:
             for index in sorted(chains):

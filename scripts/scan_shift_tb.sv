@@ -23,7 +23,7 @@ module scan_shift_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
 
-  // Shift mode: scan enable and test mode high, resets released, functional inputs idle
+  // Hold shift mode, with the resets released and the functional inputs idle
   sawatch_pnc dut (
     .clk(clk),
     .rst_n(1'b1),

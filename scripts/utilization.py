@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--figures", help="file to write the figures into")
     options = parser.parse_args()
 
+    # Read the cells, the synthesized netlist and both layouts
     try:
         cells = netlist_reader.read_lef(netlist_reader.kit_lefs(options.platform))
         synth = netlist_reader.Netlist(options.synth, cells)
@@ -126,7 +127,7 @@ def main():
               + ", ".join(f"{result['count'][kind]} {kind} {result['area'][kind]:.1f} um2" for kind in result["area"])
               + f"; {result['missing']} synthesized cells removed by the layout", flush=True)
 
-    # Floorplan: the specification's utilization at its target
+    # Floorplan utilization against the target
     describe("floorplan", floorplan)
     passed = abs(floorplan["specified"] - TARGET) <= TOLERANCE
     print(f"{'PASS' if passed else 'FAIL'}  floorplan utilization {100 * floorplan['specified']:.2f}% "
@@ -134,7 +135,7 @@ def main():
           f"{100 * TARGET:.0f} +- {100 * TOLERANCE:.0f}%)", flush=True)
     failures += not passed
 
-    # Final database: the same measure, with the outline kept from the floorplan
+    # Final utilization and outline
     if final:
         describe("final", final)
         same_outline = all(abs(a - b) < 0.001 for a, b in zip(final["die"] + final["core"],
@@ -147,6 +148,7 @@ def main():
               f"{100 * final['all']:.2f}% with the {final['count']['added']} cells the layout added "
               f"(fill and decap left out)", flush=True)
 
+    # Write the figures
     if options.figures:
         with open(options.figures, "w") as handle:
             handle.write(f"utilization_floorplan_pct {100 * floorplan['specified']:.2f}\n")

@@ -5,7 +5,9 @@ import argparse
 import re
 import sys
 
-ROW = re.compile(r"^\s*(?:(\d+)\s+)?(?:([\d.]+)\s+)?([\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$")
+# Columns of a path row: fanout, capacitance, slew, delay, time, edge, pin and cell
+ROW = re.compile(r"^\s*(?:(?P<fanout>\d+)\s+)?(?:(?P<cap>[\d.]+)\s+)?(?P<slew>[\d.]+)\s+(?P<delay>-?[\d.]+)\s+"
+                 r"(?P<time>-?[\d.]+)\s+(?P<edge>[\^v])\s+(?P<pin>\S+)\s+\((?P<cell>\S+)\)\s*$")
 CLOCK_EDGE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock (\S+) \((rise|fall) edge\)")
 
 
@@ -43,38 +45,39 @@ def read_paths(path):
         capture = [ROW.match(line) for line in lines[arrival_index:]]
         capture = [match for match in capture if match]
 
-        # Find the launch point: the startpoint's clock pin, or an input port
-        start_pin = next((i for i, m in enumerate(launch) if m.group(7).startswith(record["start"] + "/")
-                          and launch[i].group(1) is None), None)
+        # Find the launch point at the startpoint's clock pin or input port
+        start_pin = next((i for i, m in enumerate(launch) if m.group("pin").startswith(record["start"] + "/")
+                          and m.group("fanout") is None), None)
         if start_pin is None:
-            start_pin = next((i for i, m in enumerate(launch) if m.group(7) == record["start"]), None)
+            start_pin = next((i for i, m in enumerate(launch) if m.group("pin") == record["start"]), None)
             launch_clock = 0.0
         else:
-            launch_clock = float(launch[start_pin].group(5))
+            launch_clock = float(launch[start_pin].group("time"))
         if start_pin is None:
             raise ValueError(f"{path}: launch point of {record['start']} not found")
         data = launch[start_pin + 1:]
-        drivers = [m for m in data if m.group(1) is not None]
+        drivers = [m for m in data if m.group("fanout") is not None]
         record["depth"] = max(len(drivers) - 1, 0)
         record["launch_clock"] = launch_clock
-        record["first_stage"] = float(drivers[0].group(4)) if drivers else 0.0
-        stage_delays = [float(m.group(4)) for m in drivers[1:]]
+        record["first_stage"] = float(drivers[0].group("delay")) if drivers else 0.0
+        stage_delays = [float(m.group("delay")) for m in drivers[1:]]
         record["logic"] = sum(stage_delays)
         record["largest_stage"] = max(stage_delays) if stage_delays else 0.0
-        record["fanout"] = max((int(m.group(1)) for m in drivers), default=0)
-        record["arrival"] = float(launch[-1].group(5)) if launch else 0.0
+        record["fanout"] = max((int(m.group("fanout")) for m in drivers), default=0)
+        record["arrival"] = float(launch[-1].group("time")) if launch else 0.0
 
         # Capture clock at the endpoint's clock pin, if the endpoint is a register or a macro
         end_base = record["end"]
-        capture_pin = [m for m in capture if m.group(7).startswith(end_base + "/") or m.group(7) == end_base]
+        capture_pin = [m for m in capture
+                       if m.group("pin").startswith(end_base + "/") or m.group("pin") == end_base]
         edge = None
         for line in lines[arrival_index:]:
             edge_match = CLOCK_EDGE.match(line)
             if edge_match:
                 edge = float(edge_match.group(2))
                 break
-        if capture_pin and edge is not None and "/" in capture_pin[-1].group(7):
-            record["capture_clock"] = float(capture_pin[-1].group(5)) - edge
+        if capture_pin and edge is not None and "/" in capture_pin[-1].group("pin"):
+            record["capture_clock"] = float(capture_pin[-1].group("time")) - edge
         else:
             record["capture_clock"] = None
         paths.append(record)
