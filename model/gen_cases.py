@@ -41,11 +41,11 @@ def smooth_table():
 def edge_table():
     table = smooth_table()
 
-    # Entry 0 saturates the taps at phases near 45 degrees.
+    # Entry 0 saturates the taps at phases near 45 degrees
     table[0] = pm.pack_entry([(2047, -2048), (-2048, -2048), (2047, 2047),
                               (-2048, -2048), (2047, -2048)])
 
-    # Entries 127 and 128 are the quantizer's saturation values.
+    # Entries 127 and 128 at the quantizer's saturation values
     table[127] = pm.pack_entry([(-2048, 2047), (2047, 2047), (-2048, 2047),
                                 (2047, 2047), (-2048, 2047)])
     table[128] = pm.pack_entry([(-2048, 0), (-2048, 2047), (2047, -2048),
@@ -84,7 +84,7 @@ def user_symbol(rng, user, cpe, slope, with_ptrs, offset):
             ideal.append(data_point(rng, user))
             marks.append(None)
 
-    # leak neighbours by the phase slope, then rotate and add noise
+    # Leak the neighbours by the phase slope, then rotate and add noise
     res = []
     for k in range(pm.SUBCARRIERS):
         before = ideal[k - 1] if k > 0 else (0, 0)
@@ -200,18 +200,18 @@ def framing_case():
                 symbol[position] = symbol[position]._replace(idle=rng.randrange(1, 4))
         return with_idle(symbol, rng.randrange(0, 8))
 
-    # good
+    # Good symbol 0
     beats += next_symbol(0)
 
-    # early tlast on beat 2,000
+    # Early tlast on beat 2,000
     symbol = next_symbol(1)[:2000]
     symbol[-1] = symbol[-1]._replace(tlast=1)
     beats += symbol
 
-    # good
+    # Good symbol 2
     beats += next_symbol(2)
 
-    # no tlast on beat 3,168, then 100 more beats up to a tlast
+    # No tlast on beat 3,168, then 100 more beats up to a tlast
     symbol = next_symbol(3)
     symbol[-1] = symbol[-1]._replace(tlast=0)
     tail = next_symbol(3)[:100]
@@ -219,20 +219,20 @@ def framing_case():
     tail[-1] = tail[-1]._replace(tlast=1)
     beats += symbol + tail
 
-    # good
+    # Good symbol 4
     beats += next_symbol(4)
 
-    # wrong user in slot 1 of beat 1,234
+    # Wrong user in slot 1 of beat 1,234
     symbol = next_symbol(5)
     symbol[1234] = symbol[1234]._replace(tuser=symbol[1234].tuser & ~(7 << 10) | 7 << 10)
     beats += symbol
 
-    # index 6 changes to 7 at beat 1,500, the rest of the symbol follows as index 7
+    # Index 6 changing to 7 at beat 1,500
     symbol = next_symbol(6)
     symbol = symbol[:1500] + [retag(beat, 7) for beat in symbol[1500:]]
     beats += symbol
 
-    # good
+    # Good symbol 8
     beats += next_symbol(8)
 
     notes = ("Eight symbols with small gaps: good symbols 0, 2, 4 and 8, and four dropped "
@@ -288,7 +288,7 @@ def check_density(case, result):
     assert result.symbol_count == len(DENSITY_PLAN) and result.drop_count == 0
     gap_limit = case["config"][1]
 
-    # gaps well clear of the limit
+    # Gaps well clear of the limit
     for user in range(pm.USERS):
         last_cycle = None
         for record in result.symbols:
@@ -300,14 +300,17 @@ def check_density(case, result):
     def estimate(position, user):
         return result.symbols[position].users[user]
 
-    # density 4 gives a slope over four symbols
+    # Density 4 gives a slope over four symbols
     assert estimate(4, 4).theta is not None and estimate(4, 4).slope != 0
-    # density 2 carries the phase forward
+
+    # Density 2 carries the phase forward
     assert estimate(3, 2).theta is None and estimate(3, 2).slope == estimate(2, 2).slope != 0
-    # slot boundary breaks every track
+
+    # Slot boundary breaks every track
     assert all(estimate(5, user).slope == 0 for user in range(6))
     assert (estimate(5, 3).phase, estimate(5, 5).phase) == (0, 0)
-    # gap beyond the limit breaks every track
+
+    # Gap beyond the limit breaks every track
     assert all(estimate(7, user).slope == 0 for user in range(6))
     assert estimate(7, 4).theta is None and estimate(7, 4).phase == 0
     assert estimate(8, 4).phase == 0 and estimate(8, 0).slope != 0
@@ -335,7 +338,7 @@ EDGE_ANGLES = (
     (45000, 45300, None, None),
 )
 
-# Expected table address of each user and symbol with a slope shift of 3.
+# Expected table address of each user and symbol, with a slope shift of 3
 EDGE_ADDRESSES = (
     (0, 1, 0, 255),
     (0, 0, 127, 127),
@@ -355,7 +358,7 @@ EDGE_TONES = {(3, 0): 512}
 IMAGINARY_SUM = (0, 3000)
 IMAGINARY_ANGLE = 16384
 
-# Expected slope of each user and symbol.
+# Expected slope of each user and symbol
 EDGE_SLOPES = (
     (0, 4, 3, -5),
     (0, -4, 1019, 1020),
@@ -424,7 +427,7 @@ def edge_user_symbol(rng, user, target, extremes, tones=None):
         parts = max(abs(total[0]), abs(total[1])) // 1500 + 2
         if tones is not None and (tones - parts) % 2:
             parts += 1
-        # Put the tones on odd subcarriers, since the other cases give even users even ones only
+        # Put the tones on odd subcarriers, where the other cases give even users none
         for number, product in enumerate(split_sum(total, parts)):
             k = (ptrs_offset(user) | 1) + PTRS_SPACING * 5 * number
             bits = rng.randrange(4)
@@ -492,7 +495,7 @@ def check_edges(case, result):
     zero = result.symbols[2].users[2]
     assert zero.tones == 2 and (zero.sum_i, zero.sum_q) == (0, 0) and zero.theta is None
 
-    # user 3: a count of 512, carried phase, and a sum on the imaginary axis at distance 5
+    # User 3 with 512 tones, a carried phase and an imaginary sum at distance 5
     track = [record.users[3] for record in result.symbols]
     assert track[0].tones == 512 and track[0].theta == EDGE_ANGLES[3][0]
     assert [estimate.theta for estimate in track[1:3]] == [None, None]
@@ -501,7 +504,7 @@ def check_edges(case, result):
     assert track[3].theta == track[3].phase == IMAGINARY_ANGLE
     assert EDGE_INDICES[3] - EDGE_INDICES[0] == 5 and track[3].slope == 0
 
-    # taps and outputs saturate both ways
+    # Taps and outputs saturate both ways
     tap_values = {value for record in result.symbols for estimate in record.users
                   for tap in estimate.taps for value in tap}
     assert {8191, -8192} <= tap_values

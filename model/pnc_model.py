@@ -295,13 +295,14 @@ class Model:
             cycle += beat.idle + 1
             pending = config_changes.get(position, pending)
 
+            # Discard through the next tlast after a reset, a missing tlast or an index change
             if discarding:
                 discarding = not beat.tlast
                 continue
 
             slot0_index = beat.tuser >> 3 & 15
 
-            # close on index change, then discard from this beat
+            # Close on an index change and discard from this beat
             if symbol and slot0_index != first_index:
                 self._drop(result, causes | DROP_INDEX_CHANGE)
                 symbol = []
@@ -313,7 +314,7 @@ class Model:
                 first_index = slot0_index
                 active = pending
 
-            # check tags
+            # Check the tags
             pair = len(symbol) % 4
             user0, index0, _, _ = split_tag(beat.tuser)
             user1, index1, _, _ = split_tag(beat.tuser >> 10)
@@ -322,7 +323,7 @@ class Model:
                 causes |= DROP_TAGS
             symbol.append(beat)
 
-            # close on tlast or length
+            # Close on tlast or at full length
             if beat.tlast:
                 if len(symbol) < BEATS_PER_SYMBOL:
                     causes |= DROP_EARLY_TLAST
@@ -349,7 +350,7 @@ class Model:
         slope_shift, gap_limit = config
         result.symbol_count = (result.symbol_count + 1) & 0xFFFF
 
-        # unpack REs and correlate PT-RS
+        # Unpack the REs and correlate PT-RS
         res = [[None] * SUBCARRIERS for _ in range(USERS)]
         tones = [0] * USERS
         sums = [[0, 0] for _ in range(USERS)]
@@ -366,7 +367,7 @@ class Model:
                     sums[user][1] += product_q
                     tones[user] += 1
 
-        # estimate users in order
+        # Estimate each user in order
         estimates = []
         for user in range(USERS):
             sum_i, sum_q = sums[user]
@@ -381,7 +382,7 @@ class Model:
                                           address, user_taps))
         result.symbols.append(SymbolRecord(index, cycle, slope_shift, gap_limit, estimates))
 
-        # correct every RE
+        # Correct every RE
         left, right = reach(self.num_taps)
         zero = (0, 0)
         corrected = []
@@ -391,7 +392,7 @@ class Model:
             width = left + right + 1
             corrected.append([filter_re(user_taps, padded[k:k + width]) for k in range(SUBCARRIERS)])
 
-        # emit in output order
+        # Emit in output order
         last = len(self.order) - 1
         for position, (k, pair) in enumerate(self.order):
             tdata = pack_re(*corrected[2 * pair][k]) | pack_re(*corrected[2 * pair + 1][k]) << 24

@@ -53,7 +53,7 @@ def test_sat_clamps_to_width():
 # PT-RS product
 
 def test_ptrs_product_conjugates_expected_value():
-    # (3 + 5j) times conj of (1+j), (-1+j), (1-j), (-1-j)
+    # (3 + 5j) times the conjugate of (1+j), (-1+j), (1-j) and (-1-j)
     assert ptrs_product(3, 5, 0) == (8, 2)
     assert ptrs_product(3, 5, 1) == (2, -8)
     assert ptrs_product(3, 5, 2) == (-2, 8)
