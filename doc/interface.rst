@@ -1,10 +1,12 @@
 Sawatch-PNC interface
 =====================
 
-This page gives what you see at the ports and registers of ``sawatch_pnc``:
-the ports, the two streams and their order, the register map and the table
-window, and the outcome wherever two requests meet on one address or
-resource. The processing itself is in the Sawatch-PNC specification.
+``sawatch_pnc`` takes equalized REs from the MIMO detector on an AXI4-Stream
+input, corrects their phase noise and sends them to the demapper on a
+valid-only stream. Its configuration registers and coefficient table are
+reached over AHB-Lite on the fabric clock. This page gives what you see at
+these ports and registers, and the outcome wherever two requests meet on one
+address or resource. The Sawatch-PNC specification describes the processing.
 
 Ports
 -----
@@ -13,7 +15,7 @@ Ports
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Clock
      - Function
@@ -66,7 +68,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - output beat valid; no back-pressure
+     - output beat valid, without back-pressure
    * - ``m_axis_tdata``
      - out
      - 48
@@ -96,7 +98,7 @@ Ports
      - in
      - 2
      - ``hclk``
-     - transfer type; NONSEQ (2) and SEQ (3) start a transfer
+     - transfer type, where NONSEQ (2) and SEQ (3) start a transfer
    * - ``ahb_hwrite``
      - in
      - 1
@@ -136,28 +138,28 @@ Ports
      - in
      - 1
      - both
-     - scan shift enable; 0 in functional mode
+     - scan shift enable, 0 in functional mode
    * - ``test_mode``
      - in
      - 1
      - both
-     - bypasses the reset synchronizers; 0 in functional mode
+     - bypasses the reset synchronizers, 0 in functional mode
    * - ``scan_in``
      - in
      - 8
      - both
-     - chain inputs; chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+     - chain inputs, with chains 0 to 6 on ``clk`` and chain 7 on ``hclk``
    * - ``scan_out``
      - out
      - 8
      - both
-     - chain outputs; low in the RTL, driven by the chains in the netlist
+     - chain outputs, low in the RTL and driven by the chains in the netlist
 
 Detector stream
 ---------------
 
-An RE is 24 bits: I in bits 11 to 0 and Q in bits 23 to 12, both 12-bit two's
-complement. Each slot's 10-bit tag is:
+An RE is 24 bits, with I in bits 11 to 0 and Q in bits 23 to 12, both in
+12-bit two's complement. Each slot carries a 10-bit tag:
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +173,8 @@ complement. Each slot's 10-bit tag is:
    * - 7
      - PT-RS flag
    * - 9 to 8
-     - expected QPSK value: bit 8 gives the sign of I, bit 9 the sign of Q
-       (0 for +1, 1 for -1)
+     - expected QPSK value, with bit 8 giving the sign of I and bit 9 the
+       sign of Q (0 for +1, 1 for -1)
 
 A symbol is 3,168 beats. For subcarrier *k* = 0 to 791, beats 4 *k* to
 4 *k* + 3 carry user pairs (0,1), (2,3), (4,5) and (6,7), the even user in
@@ -180,17 +182,17 @@ slot 0. ``s_axis_tlast`` is set on beat 3,167 only. Beats may come with any
 gaps. The framing rules, and what happens to a symbol that breaks them, are
 in the specification's Framing section.
 
-``s_axis_tready`` is low
+In normal operation the block accepts one beat every cycle.
+``s_axis_tready`` is low only in these cases:
 
 * from the fourth rising edge after ``rst_n`` falls until the configuration
-  has been loaded after the core reset ends;
+  has been loaded after the core reset ends
 * from the cycle after a lane's write queue is left with fewer than two free
-  entries, until it has two again;
+  entries, until it has two again
 * from the cycle after the next word would overwrite a ring position that the
-  lanes have not released, until they release it.
+  lanes have not released, until they release it
 
-In normal operation, with the demapper stream free-running, the last two never
-occur and the stream accepts one beat every cycle.
+With the demapper stream free-running, the last two never occur.
 
 Demapper stream
 ---------------
@@ -206,21 +208,21 @@ The stream has no back-pressure. ``m_axis_tdata``, ``m_axis_tuser`` and
    * - 9 to 0
      - subcarrier *k*
    * - 11 to 10
-     - user pair *p*: slot 0 is user 2 *p*, slot 1 user 2 *p* + 1
+     - user pair *p*, with user 2 *p* in slot 0 and user 2 *p* + 1 in slot 1
    * - 15 to 12
      - symbol index
    * - 16
      - first beat of the symbol
 
-The first-beat flag is set on the first beat of every symbol.
 ``m_axis_tlast`` is set on the last beat of a symbol (*k* = 791, *p* = 3).
 
 Output order
 ~~~~~~~~~~~~
 
-With (*L*, *R*) the filter's reach (1, 1 for ``NUM_TAPS`` = 3; 2, 1 for 4;
-2, 2 for 5), group *w* for *w* = 0 to 158 covers subcarriers
-max(0, 5 *w* - *R*) to min(791, 5 *w* + 4 - *R*). A symbol is output as
+The filter reaches *L* subcarriers below and *R* above, with (*L*, *R*) equal
+to (1, 1) for ``NUM_TAPS`` = 3, (2, 1) for 4 and (2, 2) for 5. Group *w*, for
+*w* = 0 to 158, covers subcarriers max(0, 5 *w* - *R*) to
+min(791, 5 *w* + 4 - *R*). A symbol is output in this order:
 
 .. code-block:: text
 
@@ -229,7 +231,7 @@ max(0, 5 *w* - *R*) to min(791, 5 *w* + 4 - *R*). A symbol is output as
            for k in group(w):
                beat (k, p)
 
-so 3,168 beats in all. For ``NUM_TAPS`` = 3 the groups are 0..3, 4..8,
+This gives 3,168 beats in all. For ``NUM_TAPS`` = 3 the groups are 0..3, 4..8,
 9..13, ..., 784..788 and 789..791. Within a symbol, and between back-to-back
 symbols at the full input rate, the beats come in consecutive cycles.
 
@@ -238,10 +240,11 @@ Register map
 
 Registers lie at 0x0000 to 0x00FF and the coefficient table at 0x1000 to
 0x1FFF. Only word transfers (``ahb_hsize`` = 2) at word-aligned addresses are
-accepted; any other transfer, and any transfer to 0x0100 to 0x0FFF, gets an
+accepted. Any other transfer, and any transfer to 0x0100 to 0x0FFF, gets an
 ERROR response and has no effect. Unlisted register addresses read zero and
 ignore writes. *Core* registers and the table are reached through the
-crossing and insert wait states.
+crossing and insert wait states. Core registers reset with the core, and
+fabric registers with the fabric.
 
 .. list-table::
    :header-rows: 1
@@ -252,75 +255,97 @@ crossing and insert wait states.
      - Side
      - Reset
      - Bits
+     - Function
    * - 0x000
      - ``ID``
      - RO
      - fabric
      - 0x504E4301
+     - 31 to 0
      - identification
    * - 0x004
      - ``SLOPE_SHIFT``
      - RW
      - fabric
      - 4
-     - 3 to 0: right shift of the slope before the table address
+     - 3 to 0
+     - right shift of the slope before the table address
    * - 0x008
      - ``GAP_LIMIT``
      - RW
      - fabric
      - 42,700
-     - 15 to 0: longest gap, in ``clk`` cycles, over which a phase history
-       stays current
+     - 15 to 0
+     - longest gap, in ``clk`` cycles, over which a phase history stays
+       current
    * - 0x00C
      - ``CORE_STATUS``
      - RO
      - fabric
      - 0
-     - 0: core active as seen by the fabric side; 1: a configuration push is
-       pending
+     - 1 to 0
+     - bit 0 is set while the fabric side sees the core active, and bit 1
+       while a configuration push is pending
    * - 0x010
      - ``DROP_FLAGS``
      - RW1C
      - core
      - 0
-     - sticky causes: 0 early ``s_axis_tlast``; 1 no ``s_axis_tlast`` on the
-       3,168th beat; 2 symbol index change; 3 inconsistent tags
+     - 3 to 0
+     - sticky causes of dropped symbols, below
    * - 0x014
      - ``DROP_COUNT``
      - RO
      - core
      - 0
-     - 15 to 0: dropped symbols, stops at 65,535
+     - 15 to 0
+     - dropped symbols, stops at 65,535
    * - 0x018
      - ``SYMBOL_COUNT``
      - RO
      - core
      - 0
-     - 15 to 0: accepted symbols, wraps
+     - 15 to 0
+     - accepted symbols, wraps
 
-Core registers reset with the core and fabric registers with the fabric.
+Each bit of ``DROP_FLAGS`` stands for one cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Cause
+   * - 0
+     - early ``s_axis_tlast``
+   * - 1
+     - no ``s_axis_tlast`` on the 3,168th beat
+   * - 2
+     - symbol index change
+   * - 3
+     - inconsistent tags
 
 Coefficient table
 -----------------
 
-Entry *e* (0 to 255) lies at 0x1000 + 16 *e*, four 32-bit words. Word *j*
-holds entry bits 32 *j* + 31 to 32 *j*. Coefficient *m* + 2 of tap *m* sits in
-entry bits 24(*m* + 2) + 23 to 24(*m* + 2), I in the low 12 bits, 1.0 =
-1,024. The table is not reset; you must load every entry that the slopes can
-reach before the first symbol.
+Entry *e* (0 to 255) lies at 0x1000 + 16 *e* and spans four 32-bit words.
+Word *j* holds entry bits 32 *j* + 31 to 32 *j*. Tap *m* takes coefficient
+*m* + 2, which sits in entry bits 24(*m* + 2) + 23 to 24(*m* + 2) with I in
+the low 12 bits. A coefficient of 1.0 is written as 1,024. The table is not
+reset, so you must load every entry that the slopes can reach before the
+first symbol.
 
 Writes are staged on the fabric side. The staging register holds one entry
 address and words 0 to 2.
 
 * A write to word 0, 1 or 2 of the staged entry stores that word.
-* A write to any word of another entry restarts the staging for that entry:
-  the stored words are cleared to zero and then the written word is stored.
+* A write to any word of another entry restarts the staging for that entry.
+  The stored words are cleared to zero, and then the written word is stored.
 * A write to word 3 of the staged entry (or of a new entry, after the
   restart) writes the whole entry to the table with the stored words 0 to 2
   and this word 3, and empties the staging. The transfer completes when the
   table has taken the entry.
 
-A read of any word returns that word of the entry as the table holds it; it
+A read of any word returns that word of the entry as the table holds it, and
 does not change the staging.
 
 Collisions and order
@@ -332,25 +357,26 @@ Collisions and order
    * - Requests that meet
      - Outcome
    * - Bank read and write queue head on one bank
-     - The read goes first; the write waits in the queue, whose order is kept.
+     - The read goes first. The write waits in the queue, whose order is kept.
    * - Table lookup and table write from AHB
      - The lookup goes first. The write takes the next cycle without a lookup.
-       A lookup issued before that cycle reads the old entry; one issued after
-       it reads the new entry.
+       A lookup issued before that cycle reads the old entry, and one issued
+       after it reads the new entry.
    * - Table read from AHB and lookup
-     - As for a write: the AHB read takes a free cycle.
+     - As for a write, the AHB read takes a cycle without a lookup.
    * - Two AHB accesses to core registers or the table
-     - AHB-Lite issues one at a time; each completes before the next starts.
+     - AHB-Lite issues one at a time, and each completes before the next
+       starts.
    * - A configuration push and an AHB core access
-     - The channel serves one at a time, in the order they became ready; the
-       AHB access waits.
+     - The channel serves one at a time, in the order they became ready, and
+       the AHB access waits.
    * - A configuration write during a symbol
      - The core uses the new value from the next symbol whose first beat it
        accepts after the push completes.
    * - Write of ``DROP_FLAGS`` and a new drop in one cycle
-     - The new cause is set; the write clears the other written bits.
+     - The new cause is set, and the write clears the other written bits.
    * - Staged writes to two entries
-     - The second entry restarts the staging; the first is never written.
+     - The second entry restarts the staging, and the first is never written.
 
 Accesses around resets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -365,21 +391,21 @@ Accesses around resets
      - ERROR response, no effect.
    * - Core reset while a core access is waiting
      - The access completes if the core acknowledged before the reset
-       reached it; otherwise it ends with an ERROR response when the fabric
+       reached it. Otherwise it ends with an ERROR response when the fabric
        side sees the core inactive. A table write that ends with ERROR may or
        may not have been written.
    * - Fabric reset while a core access is waiting
-     - The AHB transfer is abandoned. If the core had seen the request it
-       completes the access with the held address and data; the entry is then
-       written exactly as staged, never with zeros.
+     - The AHB transfer is abandoned. If the core had seen the request, it
+       completes the access with the held address and data, and the entry is
+       then written as staged, never with zeros.
    * - Transfer sampled in the two ``hclk`` cycles after ``hresetn`` rises
-     - OKAY with no effect: the slave is still held by its reset
+     - OKAY with no effect, because the slave is still held by its reset
        synchronizer.
    * - First access after the fabric reset ends (address phase at the third
        rising edge of ``hclk`` after ``hresetn`` rises)
-     - Served normally; fabric registers read their reset values.
+     - Served normally. Fabric registers read their reset values.
    * - First core access after the core reset ends
-     - ERROR until ``CORE_STATUS`` bit 0 reads 1; served normally after that.
+     - ERROR until ``CORE_STATUS`` bit 0 reads 1, then served normally.
    * - Beat presented in the first cycle after a core reset ends
-     - Not accepted until the configuration is loaded; the first symbol after
+     - Not accepted until the configuration is loaded. The first symbol after
        the reset is discarded up to its ``s_axis_tlast``.
