@@ -6,8 +6,9 @@ came before the RTL. The model's generator writes the test cases in
 ``tests/cases/``, and the self-checking testbench (``tb/pnc_tb.sv``), written
 from the specification by an author other than the RTL's, compares every
 output beat, tag and flag with them. ``signoff`` runs the bench in Verilator on
-the RTL, measures coverage and draws mutants; its gate simulation runs the
-same bench on the synthesized and the final netlist.
+the RTL, measures coverage and draws mutants. Its gate simulation runs the
+same bench on the synthesized and the final netlist, which passed in runs 008
+and 010.
 
 Model tests
 -----------
@@ -29,47 +30,51 @@ Testbench runs
    * - Run
      - What it checks
    * - ``workload``
-     - Six symbols back to back, then an idle window; every output; latency
-       of every symbol equal to ``LATENCY``; throughput of exactly 2.0 REs a
-       cycle; the figures for power windows
+     - Six symbols back to back, then an idle window. Every output, the
+       latency of every symbol against ``LATENCY``, a throughput of at least
+       2.0 REs a cycle, and the figures for the power windows.
    * - ``framing``
      - Early, missing and late ``s_axis_tlast``, wrong tags and an index
-       change; outputs of the good symbols, drop flags and counters, and
-       clearing of the flags
+       change. Outputs of the good symbols, drop flags and counters, and
+       clearing of the flags.
    * - ``density``
      - PT-RS every symbol, every second and every fourth, users without
        PT-RS, the 9,487-cycle symbol spacing, a slot boundary and a gap beyond
-       the limit
+       the limit.
    * - ``edges``
      - Saturation and rounding of REs, taps and outputs, quantizer edges, a
-       zero PT-RS sum, a 512-tone user, an imaginary-axis sum and distance 5
+       zero PT-RS sum, a 512-tone user, an imaginary-axis sum and distance 5.
    * - ``reset_core``
-     - Core reset alone at its minimum length in mid-traffic; output stop,
-       ``s_axis_tready``, ERROR on core accesses until the core is active, a
-       beat in the first cycle after the reset, and the whole case again
+     - Core reset alone at its minimum length in mid-traffic. The output
+       stop, ``s_axis_tready``, ERROR on core accesses until the core is
+       active, a beat in the first cycle after the reset, and the whole case
+       again.
    * - ``reset_fabric``
      - Fabric reset alone at its minimum length in mid-traffic and in a table
-       write; traffic unaffected; the entry wholly old or new; a write in the
-       release window ignored; the first access after the reset served
+       write. Traffic is unaffected, the entry reads wholly old or new, a write
+       in the release window is ignored and the first access after the reset
+       is served.
    * - ``reset_both``
-     - Both resets together from the power-up state, then the whole case
+     - Both resets together at their minimum lengths from the simulator's
+       start state, with no reset before them, then the whole case.
    * - ``reset_sweep``
      - Each reset alone at every cycle offset of a table write and of a core
-       register read; the outcome the interface description gives; the test
-       mode bypass of both reset synchronizers
+       register read, against the outcomes in the interface description, and
+       the test-mode bypass of both reset synchronizers.
    * - ``ahb``
      - Registers, ERROR cases, IDLE and BUSY transfers, table staging and
-       read-back, table writes swept around the lookups
+       read-back, and table writes swept around the lookups.
    * - ``idle_start``
-     - Traffic and an AHB access straight out of a long idle
+     - Traffic and an AHB access straight out of a long idle.
 
 Coverage and mutants
 --------------------
 
-Line and branch coverage and the mutant check pass their bars in ``make
-ci``. Every mutant that survived a draw got a directed check where the ports
-can show it. These survivors change nothing that the specification defines at
-the ports, and stay as listed weaknesses:
+``make ci`` runs line and branch coverage and the mutant check with the
+bench. In run 008 both passed their bars, with 99.8% of lines and 98.6% of
+branches covered and 96.7% of the drawn mutants caught (90.0% of those in
+control logic). The draws have left the survivors below. They change nothing
+that the specification defines at the ports, and stay as listed weaknesses:
 
 * A clock gate held open, at an SRAM or in the tap generator. This changes
   power only, which the idle-power check measures on the layout.
@@ -87,7 +92,8 @@ the ports, and stay as listed weaknesses:
   stage count is a structural property that sign-off's crossing check reads.
 
 The write queue's peak depth cannot be seen at the ports. An assertion in the
-writer checks in every run that the queue never holds more than three words.
+writer (``queue_depth``) checks in every bench run on the RTL that neither
+queue holds more than three words.
 
 Project checks
 --------------
@@ -135,14 +141,14 @@ Findings
        two-stage reset synchronizer.
      - The specification now states that the fabric reset ends two cycles
        after ``hresetn`` rises and that a transfer in those cycles has no
-       effect; the bench checks both the ignored transfer and the first one
+       effect. The bench checks both the ignored transfer and the first one
        served.
    * - ``check-reset-x``
      - In a four-state run of the netlist from all unknown,
-       ``s_axis_tready`` stayed unknown after reset: a first-beat flag without
-       reset opened the crossing's clock gate.
-     - The gate enable takes the flag only with its valid bit; the check
-       passes on the RTL and both netlists.
+       ``s_axis_tready`` stayed unknown after reset, because a first-beat flag
+       without reset opened the crossing's clock gate (run 003).
+     - The gate enable takes the flag only with its valid bit. The check
+       passes on the RTL and the final netlist in runs 008 and 010.
    * - Sign-off ``crossings``
      - Synthesis mapped the reset synchronizer's test bypass to a gate with a
        consensus term, so the raw reset port reached the core's logic past
@@ -156,8 +162,9 @@ Findings
    * - Sign-off ``drc``
      - The supply via stacks from M5 to M8 made M6 pads wider than 0.64 um
        and left V7 cuts without M7 enclosure.
-     - The stacks are limited to eight rows of cuts.
+     - The stacks are limited to eight rows of cuts (run 009).
 
-The constraints set no slew limit on clock paths, so no own clock-slew check
-is needed; sign-off's ``clocks`` check holds the slew at every register clock
-pin to 60 ps at the typical corner (27 ps in run 008).
+The constraints set no slew limit on clock paths, so the project has no
+clock-slew check of its own. Sign-off's ``clocks`` check holds the slew at
+every register clock pin to 60 ps at the typical corner, and run 008 measured
+27 ps.
