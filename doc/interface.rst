@@ -183,7 +183,7 @@ gaps. The framing rules, and what happens to a symbol that breaks them, are
 in the specification's Framing section.
 
 In normal operation the block accepts one beat every cycle.
-``s_axis_tready`` is low only in these cases:
+``s_axis_tready`` is low in these cases:
 
 * from the fourth rising edge after ``rst_n`` falls until the configuration
   has been loaded after the core reset ends
