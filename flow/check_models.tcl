@@ -56,7 +56,7 @@ create_clock -name clk -period $period [get_ports clk]
 # The model's delay arcs leave the derates out and its checks include them, so the top's derates must be the
 # block's own for the figures to agree.
 set_propagated_clock [all_clocks]
-set constraints [open $views_dir/$design.sdc]
+set constraints [open $views_dir/${design}_func.sdc]
 foreach line [split [read $constraints] \n] {
   if {[string match set_timing_derate* $line] && ![string match *get_lib_cells* $line]} {
     puts "applied: $line"

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+set_thread_count 4
 set corner $::env(VIEW_CORNER)
 set final_dir $::env(FINAL_DIR)
 set views_dir $::env(VIEWS_DIR)
@@ -17,11 +18,10 @@ foreach lib [corner_liberty $corner] {
 }
 read_db $final_dir/$design.odb
 
-# Time the functional mode on the extracted wires
+# Time the functional mode on the hand-off parasitics
 # The SDC is a copy without the input driving cells, so neither the model nor the figures below count a driver's
 # delay, which belongs to the chip.
-source $platform_dir/setRC.tcl
-read_spef $final_dir/$design.spef
+read_spef $views_dir/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
