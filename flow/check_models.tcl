@@ -4,7 +4,6 @@ set design sawatch_pnc
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(VIEWS_WORK)
-set tolerance 5.0
 
 # Collect the ports of the netlist view
 set ports {}
@@ -25,7 +24,7 @@ if {![llength $ports]} {
 
 # Wrap the model in a top with the same ports
 set top ${design}_model_top
-set wrapper $work_dir/$top.v
+set wrapper $work_dir/${top}_$corner.v
 set stream [open $wrapper w]
 puts $stream "module $top ([join $ports {, }]);"
 puts $stream [join $declarations \n]
@@ -49,8 +48,24 @@ while {[gets $stream line] >= 0} {
   lappend figures [split $line \t]
 }
 close $stream
-set period [lindex [lsearch -index 0 -inline $figures period] 2]
-create_clock -name clk -period $period [get_ports clk]
+set results [open $work_dir/model_arcs_$corner.txt w]
+foreach figure $figures {
+  if {[lindex $figure 0] eq "clock"} {
+    lassign $figure - clock period
+    create_clock -name $clock -period $period [get_ports $clock]
+    puts $results [join $figure \t]
+  }
+}
+
+# Report the area and each input's capacitance
+set cell [lindex [get_lib_cells */$design] 0]
+puts $results [format "area\t%.4f" [get_property $cell area]]
+puts "model area [get_property $cell area] um2"
+foreach pin [get_pins model/*] {
+  if {[get_property $pin direction] ne "input"} continue
+  set name [get_property $pin lib_pin_name]
+  puts $results [format "capacitance\t%s\t%.4f" $name [get_property [get_lib_pins */$design/$name] capacitance]]
+}
 
 # Time the model as the chip does after its tree, with the derates of the constraints view
 # The model's delay arcs leave the derates out and its checks include them, so the top's derates must be the
@@ -66,33 +81,38 @@ foreach line [split [read $constraints] \n] {
 close $constraints
 
 # Time the same ports through the model
-set failed 0
 foreach figure $figures {
-  lassign $figure kind port layout load
-  if {$kind eq "setup"} {
-    set_input_delay 0 -clock clk [get_ports $port]
-    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
-  } elseif {$kind eq "clock_to_output"} {
-    set_load $load [get_ports $port]
-    set_output_delay 0 -clock clk [get_ports $port]
-    set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
+  lassign $figure record interface kind clock port layout load
+  if {$record ne "arc"} continue
+  set period [get_property [get_clocks $clock] period]
+  set object [get_ports $port]
+  if {$kind in {setup hold}} {
+    set_input_delay 0 -clock $clock $object
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set path [lindex [find_timing_paths -from $object -path_delay $delay] 0]
   } else {
-    continue
+    set_load $load $object
+    set_output_delay 0 -clock $clock $object
+    set delay [expr {$kind eq "clock_to_output_max" ? "max" : "min"}]
+    set path [lindex [find_timing_paths -to $object -path_delay $delay] 0]
   }
   if {$path eq ""} {
-    puts "FAIL  $corner $kind $port: no path through the model"
-    incr failed
+    puts "no $delay path through the model at $port"
     continue
   }
-  set model [expr {$period - [get_property $path slack]}]
-  set difference [expr {$model - $layout}]
-  set verdict [expr {abs($difference) <= $tolerance ? "PASS" : "FAIL"}]
-  if {$verdict eq "FAIL"} {
-    incr failed
+  set slack [get_property $path slack]
+  switch $kind {
+    setup - clock_to_output_max {
+      set value [expr {$period - $slack}]
+    }
+    hold {
+      set value [expr {-$slack}]
+    }
+    clock_to_output_min {
+      set value $slack
+    }
   }
-  puts [format "%s  %s %s %s: model %.1f ps, layout %.1f ps, difference %+.1f ps" $verdict $corner $kind $port \
-    $model $layout $difference]
+  puts $results [format "arc\t%s\t%s\t%s\t%s\t%.2f\t%.2f" $interface $kind $clock $port $value $load]
+  puts [format "model %s %s %s: %.1f ps at %.2f fF" $interface $kind $port $value $load]
 }
-if {$failed} {
-  error "$failed arcs of the $corner model differ from the layout by more than $tolerance ps"
-}
+close $results

@@ -5,6 +5,8 @@ VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
 VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
+  $(VIEW_MODES:%=_%.sdc))
 MODEL_SDC_DIR := $(VIEWS_WORK)/constraints
 MODEL_SDC := $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/$(notdir $(FLOW_SDC))
 SDC_HELPER := /opt/signoff/sdc.tcl
@@ -15,11 +17,12 @@ EXTRACT := openroad -no_splash -exit
 
 export VIEWS_DIR VIEWS_WORK
 
-.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc check-views \
+.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc check-views check-views-selftest \
   $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 
 views: views-gds views-lef $(VIEW_CORNERS:%=views-lib-%) views-netlist views-spef views-sdc
 	ls -l $(VIEWS_DIR)
+	cat $(VIEW_CORNERS:%=$(VIEWS_WORK)/leakage_%.txt)
 
 $(VIEWS_DIR) $(VIEWS_WORK):
 	mkdir -p $@
@@ -64,16 +67,49 @@ views-model-sdc: | $(VIEWS_WORK)
 	  bash -c 'mkdir -p $(MODEL_SDC_DIR) && for file in constraints/func.sdc $(FLOW_SDC); do \
 	    sed "/^[[:space:]]*set_driving_cell/d" $$file > $(MODEL_SDC_DIR)/$$(basename $$file); done'
 
-# Timing model of each corner, each written with that corner alone
+# Timing model and leakage of each corner, each with that corner alone
 $(VIEW_CORNERS:%=views-lib-%): views-lib-%: views-spef views-model-sdc | $(VIEWS_DIR)
 	$(call view_stage,lib-$*,views_timing,$(CORNERS_TCL) $(MODEL_SDC) $(SDC_HELPER) $(FINAL_ODB) \
 	  $(VIEWS_DIR)/$(DESIGN)_$*.spef,\
-	  $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK)/arcs_$*.txt,\
+	  $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK)/arcs_$*.txt $(VIEWS_WORK)/leakage_$*.txt,\
 	  VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_ARCS=$(VIEWS_WORK)/arcs_$*.txt)
 
-# Abstract read back against the layout, and each model timed against the layout
+# Every mode at both corners, in the layout and in the views
+CHECK_SESSIONS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode):%))
+SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
+VIEWS_TOLERANCE_PS := 2.0
+
+# Abstract against the layout, the models' arcs against the layout's, and the views' slacks against the layout's
 check-views: views
-	$(LAYOUT) flow/check_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/check_abstract.log
+	rm -f $(VIEWS_WORK)/model_arcs_*.txt $(VIEWS_WORK)/timing_*.txt
+	$(LAYOUT) flow/check_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/check_abstract.log | grep -E '^(PASS|FAIL|obstructions)'
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(MODEL_TIMER) flow/check_models.tcl 2>&1 | tee $(VIEWS_WORK)/check_model_$$corner.log; \
+	  VIEW_CORNER=$$corner $(MODEL_TIMER) flow/check_models.tcl 2>&1 | tee $(VIEWS_WORK)/check_model_$$corner.log \
+	    | grep -E '^model '; \
 	done
+	for session in $(CHECK_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_FIGURES=$(VIEWS_WORK)/timing_layout_$${mode}_$$corner.txt \
+	    $(LAYOUT) flow/check_views_layout.tcl 2>&1 | tee $(VIEWS_WORK)/check_layout_$${mode}_$$corner.log \
+	    | grep -E '^layout '; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_FIGURES=$(VIEWS_WORK)/timing_views_$${mode}_$$corner.txt \
+	    $(MODEL_TIMER) flow/check_views_netlist.tcl 2>&1 | tee $(VIEWS_WORK)/check_views_$${mode}_$$corner.log \
+	    | grep -E '^views '; \
+	done
+	python3 scripts/check_views.py --work $(VIEWS_WORK) --require $(VIEW_FILES) --timing $(CHECK_SESSIONS) \
+	  --models $(VIEW_CORNERS) --tolerance $(VIEWS_TOLERANCE_PS) --signoff $(SIGNOFF_REPORT) --layout-def $(FINAL_DEF) \
+	  | tee $(VIEWS_WORK)/check_views.txt
+
+# The comparison must fail on figures with one slack 20 ps off
+VIEWS_SELFTEST_LOG := $(VIEWS_WORK)/selftest.log
+
+check-views-selftest: | $(VIEWS_WORK)
+	@if python3 scripts/check_views.py --work tests/cases/views_bad --timing func:SS \
+	    --tolerance $(VIEWS_TOLERANCE_PS) > $(VIEWS_SELFTEST_LOG) 2>&1; then \
+	  echo "check-views-selftest: the bad figures passed (log $(VIEWS_SELFTEST_LOG))"; exit 1; \
+	elif ! grep -q "^FAIL  func SS setup: views 3.16 ps, layout 22.73 ps" $(VIEWS_SELFTEST_LOG) || \
+	    ! grep -q "^check-views: 1 of 3 comparisons failed" $(VIEWS_SELFTEST_LOG); then \
+	  echo "check-views-selftest: failed, but not on the setup slack alone (log $(VIEWS_SELFTEST_LOG))"; exit 1; \
+	else \
+	  echo "check-views-selftest: the bad figures failed as expected:"; grep -E "^(FAIL|check-views)" $(VIEWS_SELFTEST_LOG); \
+	fi

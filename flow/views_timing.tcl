@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set_thread_count 4
 set corner $::env(VIEW_CORNER)
-set final_dir $::env(FINAL_DIR)
 set views_dir $::env(VIEWS_DIR)
+set work_dir $::env(VIEWS_WORK)
 
 # Read the kit at this corner alone and the final layout
 # With a second corner loaded, the model takes the slow clock-to-output at every corner.
@@ -16,7 +16,7 @@ foreach lef $cell_lefs {
 foreach lib [corner_liberty $corner] {
   read_liberty $lib
 }
-read_db $final_dir/$design.odb
+read_db $::env(FINAL_DIR)/$design.odb
 
 # Time the functional mode on the hand-off parasitics
 # The SDC is a copy without the input driving cells, so neither the model nor the figures below count a driver's
@@ -25,38 +25,117 @@ read_spef $views_dir/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-# Write the model
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-puts "wrote $views_dir/${design}_$corner.lib"
-
-# Time one input-to-register and one clock-to-output path of the layout as the model does
-# Both ports get a zero delay on clk and no uncertainty, so each figure is the period less the slack. The check
-# of the model repeats this with the output's load.
-set_clock_uncertainty 0 [all_clocks]
-set period [get_property [get_clocks clk] period]
-set report [open $::env(VIEW_ARCS) w]
-puts $report [format "period\tclk\t%.1f" $period]
-foreach {kind ports} {setup {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}
-                      clock_to_output {m_axis_tvalid m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast}} {
-  set ports [get_ports $ports]
-  if {$kind eq "setup"} {
-    unset_input_delay -clock clk $ports
-    set_input_delay 0 -clock clk $ports
-    set path [lindex [find_timing_paths -from $ports -path_delay max -sort_by_slack] 0]
-    set port [get_property $path startpoint]
-  } else {
-    unset_output_delay -clock clk $ports
-    set_output_delay 0 -clock clk $ports
-    set path [lindex [find_timing_paths -to $ports -path_delay max -sort_by_slack] 0]
-    set port [get_property $path endpoint]
+# Measure the leakage, which the model does not carry
+set power_report $work_dir/power_$corner.rpt
+report_power -digits 6 > $power_report
+set stream [open $power_report]
+set text [read $stream]
+close $stream
+set leakage {}
+foreach group {Sequential Combinational Clock Macro Total} {
+  if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+\\S+" $text -> watts] || ![string is double -strict $watts]} {
+    error "no leakage for $group in $power_report"
   }
-  set name [get_full_name $port]
-  set port [get_ports $name]
-  set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
-  set value [expr {$period - [get_property $path slack]}]
-  report_checks -path_delay max -from [get_property $path startpoint] -to [get_property $path endpoint] -digits 1 \
-    -format full_clock_expanded
-  puts $report [format "%s\t%s\t%.1f\t%.2f" $kind $name $value $load]
-  puts [format "layout %s %s: %.1f ps at %.2f fF" $kind $name $value $load]
+  dict set leakage $group [expr {$watts * 1e3}]
 }
-close $report
+set stream [open $work_dir/leakage_$corner.txt w]
+puts $stream "corner\t$corner"
+puts $stream [format "standard_cells_mw\t%.4f" [expr {[dict get $leakage Sequential] + [dict get $leakage Combinational] \
+  + [dict get $leakage Clock]}]]
+puts $stream [format "macros_mw\t%.4f" [dict get $leakage Macro]]
+puts $stream [format "total_mw\t%.4f" [dict get $leakage Total]]
+close $stream
+puts [format "leakage at %s: %.4f mW" $corner [dict get $leakage Total]]
+
+# Write the model
+set library $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $library
+
+# Give the cell the die's area
+# The model sums the areas of the instances, which leaves out the fill and the space that the chip cannot use.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set stream [open $library]
+set text [read $stream]
+close $stream
+if {![regsub {(\n\s*cell\s*\("?[\w]+"?\)\s*\{\s*\n\s*area\s*:\s*)[0-9.eE+-]+;} $text "\\1[format %.4f $die_area];" text]} {
+  error "no cell area in $library"
+}
+set stream [open $library w]
+puts -nonewline $stream $text
+close $stream
+puts "wrote $library"
+
+# Time one port of each interface as the model does, the worst of its group at each edge
+# Every port gets a zero delay on its clock and no uncertainty. An input's setup is then the period less the
+# slack and its hold the negative slack, and an output's clock-to-output the period less the setup slack or the
+# hold slack. The check of the model repeats this with each output's load.
+set_clock_uncertainty 0 [all_clocks]
+set figures [open $::env(VIEW_ARCS) w]
+foreach clock {clk hclk} {
+  puts $figures [format "clock\t%s\t%.2f" $clock [get_property [get_clocks $clock] period]]
+}
+puts $figures [format "area\t%.4f" $die_area]
+
+# Report each input's load on the chip, pins and wire, as the model's pin capacitance should give it
+foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
+  with_output_to_variable text {report_net -digits 4 [get_nets $port]}
+  if {![regexp {Total capacitance:\s*(?:[0-9.]+-)?([0-9.]+)} $text -> capacitance]} {
+    error "no capacitance of $port in the net report"
+  }
+  puts $figures [format "capacitance\t%s\t%.4f" $port $capacitance]
+}
+set interfaces {
+  detector     clk  input  {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}
+  ready        clk  output {s_axis_tready}
+  demapper     clk  output {m_axis_tvalid m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast}
+  ahb_request  hclk input  {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}
+  ahb_response hclk output {ahb_hreadyout ahb_hresp ahb_hrdata[*]}
+}
+foreach {interface clock direction patterns} $interfaces {
+  set ports [get_ports $patterns]
+  set period [get_property [get_clocks $clock] period]
+  if {$direction eq "input"} {
+    unset_input_delay -clock $clock $ports
+    set_input_delay 0 -clock $clock $ports
+    set kinds {max setup min hold}
+  } else {
+    unset_output_delay -clock $clock $ports
+    set_output_delay 0 -clock $clock $ports
+    set kinds {max clock_to_output_max min clock_to_output_min}
+  }
+  foreach {delay kind} $kinds {
+    if {$direction eq "input"} {
+      set path [lindex [find_timing_paths -from $ports -path_delay $delay -sort_by_slack] 0]
+      set port [get_property $path startpoint]
+    } else {
+      set path [lindex [find_timing_paths -to $ports -path_delay $delay -sort_by_slack] 0]
+      set port [get_property $path endpoint]
+    }
+    if {$path eq ""} {
+      error "no $delay path through the $interface ports"
+    }
+    set name [get_full_name $port]
+    set port [get_ports $name]
+    set slack [get_property $path slack]
+    switch $kind {
+      setup - clock_to_output_max {
+        set value [expr {$period - $slack}]
+      }
+      hold {
+        set value [expr {-$slack}]
+      }
+      clock_to_output_min {
+        set value $slack
+      }
+    }
+    set load [expr {([sta::port_ext_pin_cap $port $delay] + [sta::port_ext_wire_cap $port $delay]) * 1e15}]
+    report_checks -path_delay $delay -from [get_property $path startpoint] -to [get_property $path endpoint] -digits 1 \
+      -format full_clock_expanded
+    puts $figures [format "arc\t%s\t%s\t%s\t%s\t%.2f\t%.2f" $interface $kind $clock $name $value $load]
+    puts [format "layout %s %s %s: %.1f ps at %.2f fF" $interface $kind $name $value $load]
+  }
+}
+close $figures
