@@ -136,8 +136,8 @@ files gives sign-off's slacks.
 The constraints are written from the final layout with both corners loaded.
 Each port budget counts from the register whose clock arrival lies nearest the
 mean at both corners, named as the reference pin, so the files need neither
-the flow's scripts nor the sign-off helper. They keep the driving cell and
-load given under timing budgets.
+the flow's scripts nor sign-off's port budget procedures. They keep the
+driving cell and load given under timing budgets.
 
 Each timing model is written with only its corner's libraries loaded and from
 the functional constraints without the driving cell, so no arc contains a

@@ -9,7 +9,7 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_
   $(VIEW_MODES:%=_%.sdc))
 MODEL_SDC_DIR := $(VIEWS_WORK)/constraints
 MODEL_SDC := $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/$(notdir $(FLOW_SDC))
-SDC_HELPER := /opt/signoff/sdc.tcl
+PORT_BUDGETS_TCL := /opt/signoff/sdc.tcl
 MODEL_TIMER := sta -no_splash -exit
 
 # The parasitics are extracted by OpenROAD, as sign-off extracts them
@@ -57,7 +57,7 @@ views-netlist: final-layout | $(VIEWS_DIR)
 views-sdc: $(VIEW_MODES:%=views-sdc-%)
 
 $(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef | $(VIEWS_DIR)
-	$(call view_stage,sdc-$*,views_sdc,$(CORNERS_TCL) constraints/$*.sdc $(FLOW_SDC) $(SDC_HELPER) $(FINAL_ODB) \
+	$(call view_stage,sdc-$*,views_sdc,$(CORNERS_TCL) constraints/$*.sdc $(FLOW_SDC) $(PORT_BUDGETS_TCL) $(FINAL_ODB) \
 	  $(VIEW_SPEF),$(VIEWS_DIR)/$(DESIGN)_$*.sdc,VIEW_MODE=$*)
 
 # Functional constraints for the timing models, without the input driving cell
@@ -69,7 +69,7 @@ views-model-sdc: | $(VIEWS_WORK)
 
 # Timing model and leakage of each corner, each with that corner alone
 $(VIEW_CORNERS:%=views-lib-%): views-lib-%: views-spef views-model-sdc | $(VIEWS_DIR)
-	$(call view_stage,lib-$*,views_timing,$(CORNERS_TCL) $(MODEL_SDC) $(SDC_HELPER) $(FINAL_ODB) \
+	$(call view_stage,lib-$*,views_timing,$(CORNERS_TCL) $(MODEL_SDC) $(PORT_BUDGETS_TCL) $(FINAL_ODB) \
 	  $(VIEWS_DIR)/$(DESIGN)_$*.spef,\
 	  $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK)/arcs_$*.txt $(VIEWS_WORK)/leakage_$*.txt,\
 	  VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_ARCS=$(VIEWS_WORK)/arcs_$*.txt)
@@ -111,5 +111,6 @@ check-views-selftest: | $(VIEWS_WORK)
 	    ! grep -q "^check-views: 1 of 3 comparisons failed" $(VIEWS_SELFTEST_LOG); then \
 	  echo "check-views-selftest: failed, but not on the setup slack alone (log $(VIEWS_SELFTEST_LOG))"; exit 1; \
 	else \
-	  echo "check-views-selftest: the bad figures failed as expected:"; grep -E "^(FAIL|check-views)" $(VIEWS_SELFTEST_LOG); \
+	  echo "check-views-selftest: the bad figures failed as expected:"; \
+	  grep -E "^(FAIL|check-views)" $(VIEWS_SELFTEST_LOG); \
 	fi

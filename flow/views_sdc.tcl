@@ -24,7 +24,7 @@ foreach corner {SS FF} {
 
 # Resolve the mode on the built tree
 # Each port budget then names the register nearest the mean clock arrival at both corners as its reference pin,
-# and the written file needs neither the helper nor the flow's files.
+# and the written file needs neither sign-off's port budget procedures nor the flow's files.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set constraints $views_dir/${design}_$mode.sdc
