@@ -160,7 +160,7 @@ test-bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS)
 
-ci: test-model test-bench ci-flow early check-layout check-layout-selftest
+ci: test-model test-bench ci-flow early check-layout check-layout-selftest check-views-selftest
 
 # ---------------------------------------------------------------------------
 # Housekeeping
