@@ -8,6 +8,7 @@ import shutil
 
 
 def strip_scan_outputs(source, target):
+    """Copy a netlist with scan_out turned from a port into a wire."""
     text = open(source).read()
     header_end = text.index(");")
     header = re.sub(r",\s*scan_out\b", "", text[:header_end])
@@ -26,19 +27,23 @@ def main():
     parser.add_argument("--budget", type=int, default=1800)
     options = parser.parse_args()
 
-    # The checker refuses links and inputs in its own folder, so inputs go one folder below the real path
+    # Copy the inputs
+    # The checker refuses links and inputs in its own folder, so the inputs go one folder below the real path.
     folder = os.path.realpath(options.folder)
     inputs = os.path.join(folder, "in")
     os.makedirs(inputs, exist_ok=True)
     strip_scan_outputs(options.netlist, os.path.join(inputs, "net.v"))
     shutil.rmtree(os.path.join(inputs, "hints"), ignore_errors=True)
     shutil.copytree(os.path.realpath(options.hints), os.path.join(inputs, "hints"))
+
+    # Copy the libraries beside them
     libraries = []
     for library in options.libs:
         target = os.path.join(inputs, os.path.basename(library))
         shutil.copyfile(library, target)
         libraries.append(os.path.relpath(target, folder))
 
+    # Write the job
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",

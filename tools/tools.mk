@@ -10,7 +10,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 
 # Equivalence of a layout netlist with the RTL
-# The reference drops scan_out, which the RTL ties low and the chains drive; scan_en is held low.
+# The reference drops scan_out, which the RTL ties low and the chains drive. The job holds scan_en low.
 EQUIV_JOB = tools/equivalence_job.py
 EQUIV_PREPARE = python3 $(EQUIV_JOB)
 EQUIV_REFERENCE = gatesyn ref --top sawatch_pnc --remove-port scan_out
@@ -24,7 +24,7 @@ SIMULATE_OPTIONS = --timescale 1ns/1ps
 SIMULATE_GATES = -nospecify
 
 # Whole workload runs start the kit's registers at random values and other registers at zero, as a powered-up
-# chip would, because the datapath registers are not reset
+# chip would, because the datapath registers are not reset.
 SIMULATE_GATES_SEEDED = -nospecify -initreg random:1 --x-initial 0
 
 # Activity of one window as SAIF, from its start in ps to the end of the run
