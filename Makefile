@@ -1,7 +1,4 @@
 # Sawatch-PNC build
-#
-# Each stage reruns only when the content of its inputs changes (scripts/stage_stamp.py keeps a hash of them).
-# Tool command lines are in tools/tools.mk.
 
 include tools/tools.mk
 
@@ -26,6 +23,8 @@ SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 STAMPS := $(BUILD)/stamps
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+# A stage reruns only when the content of its inputs changes, whatever their time stamps
 STAGE = python3 scripts/stage_stamp.py --stamps $(STAMPS)
 
 export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST
@@ -46,11 +45,11 @@ synth:
 	python3 scripts/cell_counts.py $(SYNTH_NETLIST)
 
 # ---------------------------------------------------------------------------
-# Layout stages, each saving build/layout/N_stage.odb and .def
+# Layout stages
 
 LAYOUT_COMMON := flow/settings.tcl $(FLOW_SDC)
 
-# $(call layout_stage,name,script,input,output)
+# $(call layout_stage,name,script,input,output), which saves output.odb and output.def
 define layout_stage
 	$(STAGE) --name $(1) --log $(LAYOUT_DIR)/logs/$(1).log \
 	  --inputs $(LAYOUT_COMMON) flow/$(2).tcl $(3) \
@@ -89,13 +88,14 @@ timing: place
 	  $(LAYOUT) flow/report.tcl
 	cat $(LAYOUT_DIR)/reports/summary.txt
 
+# Picture of the placed layout
 image: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(LAYOUT_DIR)/8_detail_place.def) \
 	  IMAGE_PNG=$(abspath $(LAYOUT_DIR)/placement.png) IMAGE_LAYERS="M4" IMAGE_RESOLUTION=0.2 \
 	  openroad -exit scripts/layout_image.tcl
 
 # ---------------------------------------------------------------------------
-# Continuous integration: the flow through global placement and stitching, its checks, and equivalence
+# Continuous integration flow and equivalence
 
 EQUIV_DIR := $(BUILD)/equivalence
 
@@ -125,7 +125,7 @@ check-layout: place
 	python3 scripts/check_layout_targets.py --def $(LAYOUT_DIR)/8_detail_place.def \
 	  --floorplan-def $(LAYOUT_DIR)/5_scan_swap.def --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl
 
-# The check must fail on a layout that breaks the targets
+# Bad layouts, on which the check must fail
 check-layout-selftest:
 	@if python3 scripts/check_layout_targets.py --def tests/cases/layout_bad/placed.def \
 	    --floorplan-def tests/cases/layout_bad/placed.def --chains tests/cases/layout_bad/scan_chains.txt \
@@ -144,7 +144,7 @@ check-layout-selftest:
 	fi
 
 # ---------------------------------------------------------------------------
-# Tests, as continuous integration runs them
+# Continuous integration tests
 
 SIGNOFF_CONFIG := signoff/sawatch_pnc.toml
 CI_THREADS ?= 8
@@ -170,6 +170,10 @@ tool-versions:
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMPS)
+
+# ---------------------------------------------------------------------------
+# Back end, hand-off views and sign-off
+
 include flow/backend.mk
 include flow/views.mk
 include flow/signoff.mk

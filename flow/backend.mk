@@ -46,6 +46,7 @@ gds: final-layout
 final: gds
 	cat $(LAYOUT_DIR)/reports/final.txt
 
+# Picture of the final layout
 final-image: final-layout
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(FINAL_DEF)) \
 	  IMAGE_PNG=$(abspath $(FINAL_DIR)/$(DESIGN).png) IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_RESOLUTION=0.25 \

@@ -1,4 +1,4 @@
-# Sign-off: the whole build, the sign-off command and the project's own checks
+# Sign-off
 
 OWN_DIR := $(BUILD)/own_checks
 REPORTS_DIR := $(BUILD)/reports
@@ -9,8 +9,9 @@ SRAM_MODEL := sim/fakeram_256x128.sv
 RTL_CELL_MODELS := sim/ICGx2_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/AO22x1_ASAP7_75t_R.sv
 POWER_ANALYSIS := openroad -exit -no_init
 
-# Checked layout and its netlist, the hand-off netlist of the final layout unless pointed at an earlier stage
-# The checks read these files as they are, and only make signoff builds them first.
+# Checked layout and netlist
+# They are the final layout and its hand-off netlist unless set to an earlier stage. The checks read these files
+# as they are, and only make signoff builds them first.
 CHECK_LAYOUT ?= $(FINAL_DEF)
 CHECK_NETLIST ?= $(FINAL_NETLIST)
 POWER_SPEF ?=
@@ -23,13 +24,14 @@ OWN_CHECKS := check-scan check-reset-x check-cell-mix check-utilization check-po
 
 .PHONY: signoff own-checks check-selftests path-report $(OWN_CHECKS)
 
-# Sign-off runs every check even when one fails, and fails when any did
+# Parasitics for the power check
 # The power check reads the parasitics that the sign-off command extracted, where it got that far.
 SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
 
 # Extra options of the sign-off command, such as --record or -j
 SIGNOFF_FLAGS ?=
 
+# Run every check even when one fails, and fail when any did
 signoff: final views-netlist
 	mkdir -p $(REPORTS_DIR)
 	status=0; \
@@ -93,6 +95,7 @@ check-latency: | $(OWN_FIGURES)
 	  --netlist final=$(CHECK_NETLIST) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
 	  --work $(OWN_DIR)/latency --figures $(OWN_FIGURES)/$@.txt
 
+# Comma inside a call argument
 COMMA := ,
 
 # Each check must fail on its bad input, with the failure that the input was made for

@@ -47,9 +47,11 @@ views-spef: final-layout | $(VIEWS_DIR)
 	  --outputs $(VIEW_SPEF) -- \
 	  $(EXTRACT) flow/views_spef.tcl
 
+# Abstract
 views-lef: final-layout | $(VIEWS_DIR)
 	$(call view_stage,lef,views_abstract,$(FINAL_ODB),$(VIEWS_DIR)/$(DESIGN).lef)
 
+# Netlist without physical cells
 views-netlist: final-layout | $(VIEWS_DIR)
 	$(call view_stage,netlist,views_netlist,$(FINAL_ODB),$(VIEWS_DIR)/$(DESIGN).v)
 
@@ -79,7 +81,7 @@ CHECK_SESSIONS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode):%))
 SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
 VIEWS_TOLERANCE_PS := 2.0
 
-# Abstract against the layout, the models' arcs against the layout's, and the views' slacks against the layout's
+# Views against the layout
 check-views: views
 	rm -f $(VIEWS_WORK)/model_arcs_*.txt $(VIEWS_WORK)/timing_*.txt
 	$(LAYOUT) flow/check_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/check_abstract.log | grep -E '^(PASS|FAIL|obstructions)'
@@ -100,7 +102,7 @@ check-views: views
 	  --models $(VIEW_CORNERS) --tolerance $(VIEWS_TOLERANCE_PS) --signoff $(SIGNOFF_REPORT) --layout-def $(FINAL_DEF) \
 	  | tee $(VIEWS_WORK)/check_views.txt
 
-# The comparison must fail on figures with one slack 20 ps off
+# Bad figures, with one slack 20 ps off, on which the comparison must fail
 VIEWS_SELFTEST_LOG := $(VIEWS_WORK)/selftest.log
 
 check-views-selftest: | $(VIEWS_WORK)
