@@ -1,7 +1,8 @@
 # Sawatch-PNC constraints
 
 # Mode and periods (ps)
-# The flow reads this file alone and times every mode at once; func.sdc and shift.sdc set sdc_mode first.
+# The flow reads this file alone and times every mode at once. The mode files func.sdc and shift.sdc set
+# sdc_mode first.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -100,7 +101,8 @@ set_input_delay {*}$fabric_edge -max $fabric_test_delay -add_delay $test_control
 set_input_delay {*}$fabric_edge -min 0 -add_delay $test_controls
 
 # The tester drives scan_en and test_mode in step with the clock of the registers they reach, so a change timed
-# on one clock never has to reach registers of the other. Only the flow leaves them free; the modes hold them.
+# on one clock never has to reach registers of the other. The modes hold both ports, and only the flow leaves
+# them free.
 if {$sdc_mode eq "flow"} {
   set_false_path -from [get_clocks hclk] -through $test_controls -to [get_clocks clk]
   set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks hclk]

@@ -1,5 +1,6 @@
 # Abstract against the layout
 
+# Read the layout and the abstract
 set design sawatch_pnc
 read_db $::env(FINAL_DIR)/$design.odb
 read_lef $::env(VIEWS_DIR)/$design.lef

@@ -32,6 +32,7 @@ puts $stream "  $design model ([join [lmap port $ports {format .%s(%s) $port $po
 puts $stream "endmodule"
 close $stream
 
+# Read the model and compare its pins with the ports
 read_liberty $views_dir/${design}_$corner.lib
 read_verilog $wrapper
 link_design $top
@@ -48,6 +49,8 @@ while {[gets $stream line] >= 0} {
   lappend figures [split $line \t]
 }
 close $stream
+
+# Create the clocks of the layout's figures
 set results [open $work_dir/model_arcs_$corner.txt w]
 foreach figure $figures {
   if {[lindex $figure 0] eq "clock"} {

@@ -55,6 +55,7 @@ foreach net {VDD VSS} {
 # Write the netlist for the equivalence check
 write_verilog $layout_dir/7_scan_stitch.v
 
+# Report the failures
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"

@@ -89,6 +89,8 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
+
+# Die and core area
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]

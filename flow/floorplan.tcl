@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
 puts [format "cells after scan replacement %.1f um2 (%d flip-flops), macros %.1f um2" $cell_area $flops $macro_area]
 
 # Size the core for the target utilization, taps included
-# The die has the aspect ratio, and the core lies inside it by the margin. Taps depend on the core size, so the
-# estimate is repeated until it settles.
+# The die has the aspect ratio, and the core lies inside it by the margin, so the die width is the root of a
+# quadratic in the core area. Taps depend on the core size, so the estimate is repeated until it settles.
 set row_height 0.27
 set tap_area [expr {0.108 * $row_height}]
 set taps 0
@@ -68,12 +68,15 @@ if {[llength $frozen_die] == 2} {
   set core_height [expr {$die_height - 2 * $core_margin}]
   puts "outline frozen at $die_width x $die_height um"
 }
+
+# Die and core
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "die %.3f x %.3f um (aspect %.3f), core %.3f x %.3f um, %d taps estimated, utilization %.1f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height [expr {int($taps)}] \
   [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 
+# Make the die, core and rows
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 open_stage 1_floorplan
 
+# Core edges in um
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -33,10 +34,13 @@ foreach entry $banks {
 }
 puts "table: [$table getName]"
 
+# Macro size in um
 set master [[lindex $banks 0 1] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
+# Round onto the placement grid
+# The small tolerance keeps a value already on the grid from moving a step.
 proc grid_floor {value} {
   global placement_grid
   expr {floor($value / $placement_grid + 1e-6) * $placement_grid}
@@ -68,6 +72,7 @@ for {set pair 0} {$pair < 3} {incr pair} {
 }
 place_macro -macro_name [$table getName] -location [list $table_x $y] -orientation R0
 
+# Fix the macros and print their places
 foreach inst [concat [lmap entry $banks {lindex $entry 1}] $table] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -78,7 +83,7 @@ foreach inst [concat [lmap entry $banks {lindex $entry 1}] $table] {
 # Keep global placement out of the pin channels
 # The macro pins route out through the channel mouths, which congest if the placer fills the channels. A soft
 # blockage still lets legalization and repair put the bank registers and the hold buffers of the macro inputs
-# there.
+# there. The wider gaps between the pairs are not channels and stay open.
 set channel_top [expr {$y + $macro_height}]
 set edges [lsort -real -index 0 [lmap inst [concat [lmap entry $banks {lindex $entry 1}] $table] {
   set box [$inst getBBox]

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 open_stage 2_macros
 
+# Die height in um
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -69,6 +70,7 @@ foreach port [get_ports *] {
   }
 }
 
+# Place the pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 -min_distance 2 \
   -min_distance_in_tracks
 

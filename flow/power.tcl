@@ -36,6 +36,7 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.36 -pitch 2.4 -offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
+# Build the grid
 pdngen
 
 save_stage 4_power

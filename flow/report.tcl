@@ -11,12 +11,13 @@ file mkdir $report_dir
 check_setup -verbose > $report_dir/check_setup.rpt
 report_checks -unconstrained -format end -group_path_count 1 > $report_dir/unconstrained.rpt
 
-# Report the worst paths of each clock and the totals
+# Report the worst paths of each clock and the endpoints
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
   > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/hold_paths.rpt
 report_checks -path_delay max -group_path_count 200 -format end -digits 3 > $report_dir/setup_ends.rpt
 
+# Write the worst slack of each clock and the totals
 set summary [open $report_dir/summary.txt w]
 foreach clock {clk hclk} {
   set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
@@ -41,6 +42,7 @@ puts $summary [format "area_um2\t%.1f" $used]
 puts $summary [format "utilization_pct\t%.1f" [expr {100.0 * $used / $core_area}]]
 close $summary
 
+# Print the area and totals
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -76,8 +76,8 @@ foreach domain {clk hclk} {
 }
 
 # Find synchronizer stages
-# A first stage takes its data from the other domain or from a reset port; later stages follow it one to one.
-# None of them may end a chain, because scan_out would then read a synchronizer stage.
+# A first stage takes its data from the other domain or from a reset port, and later stages follow it one to
+# one. None of them may end a chain, because scan_out would then read a synchronizer stage.
 set domain_of_inst {}
 dict for {domain members} $flops {
   foreach inst $members {
@@ -99,6 +99,8 @@ dict for {domain members} $flops {
   }
 }
 set first_stages [dict size $stages]
+
+# Follow each first stage through the stages behind it
 for {set round 0} {$round < 4} {incr round} {
   dict for {domain members} $flops {
     foreach inst $members {
@@ -113,13 +115,15 @@ puts "synchronizer stages: $first_stages first, [dict size $stages] in all"
 
 # Order flip-flops by location
 # Each chain covers a vertical stripe, down its west half and up its east half, so that both ends lie near the
-# scan ports on the north edge.
+# scan ports on the north edge. Each half runs back and forth across bands 4 um tall.
 set band 4.0
 proc location {inst} {
   global dbu
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
+
+# Order flip-flops back and forth across horizontal bands
 proc serpentine {members band downward} {
   set rows {}
   foreach inst $members {
@@ -144,6 +148,8 @@ proc serpentine {members band downward} {
   }
   return $order
 }
+
+# Split flip-flops into one vertical stripe a chain, down one half and up the other
 proc stripe_chains {members count band} {
   set by_x [lsort -real -index 0 [lmap inst $members {list [lindex [location $inst] 0] $inst}]]
   set total [llength $by_x]
@@ -159,6 +165,8 @@ proc stripe_chains {members count band} {
   }
   return $chains
 }
+
+# Chains of each domain
 set chains [concat \
   [stripe_chains [dict get $flops clk] $scan_chains_core $band] \
   [stripe_chains [dict get $flops hclk] $scan_chains_fabric $band]]

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # Open without constraints, since the swapped registers are new instances
 open_stage 4_power 0
 
+# Find the scan enable net
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]

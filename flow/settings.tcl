@@ -34,12 +34,13 @@ set dont_use_cells {
 set site asap7sc7p5t
 set target_utilization 0.54
 set aspect_ratio 1.6
-# Die margin: a multiple of the row height, the site and the M4/M5 pitch, so macros and pins stay on track
+# The die margin is a multiple of the row height, the site and the M4 and M5 pitch, so that macros and pins stay
+# on track.
 set core_margin 2.16
 set placement_grid 0.432
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-# Die width and height in um once the outline is frozen; while empty, the core is sized from the netlist
+# Die width and height in um of the frozen outline. While the list is empty, the core is sized from the netlist.
 set frozen_die {238.896 149.31}
 
 # Macros
@@ -60,6 +61,7 @@ set place_density 0.62
 set scan_chains_core 7
 set scan_chains_fabric 1
 
+# Threads
 set_thread_count 6
 
 # Read the kit and a saved stage

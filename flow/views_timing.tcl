@@ -68,11 +68,10 @@ puts -nonewline $stream $text
 close $stream
 puts "wrote $library"
 
-# Time one port of each interface as the model does, the worst of its group at each edge
-# Every port gets a zero delay on its clock and no uncertainty. An input's setup is then the period less the
-# slack and its hold the negative slack, and an output's clock-to-output the period less the setup slack or the
-# hold slack. The check of the model repeats this with each output's load.
+# Time the arcs without uncertainty, as the model does
 set_clock_uncertainty 0 [all_clocks]
+
+# Write the clock periods and the die area
 set figures [open $::env(VIEW_ARCS) w]
 foreach clock {clk hclk} {
   puts $figures [format "clock\t%s\t%.2f" $clock [get_property [get_clocks $clock] period]]
@@ -87,6 +86,11 @@ foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
   }
   puts $figures [format "capacitance\t%s\t%.4f" $port $capacitance]
 }
+
+# Time one port of each interface as the model does, the worst of its group at each edge
+# Every port gets a zero delay on its clock. An input's setup is then the period less the slack and its hold the
+# negative slack, and an output's clock-to-output the period less the setup slack or the hold slack. The check of
+# the model repeats this with each output's load.
 set interfaces {
   detector     clk  input  {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}
   ready        clk  output {s_axis_tready}
