@@ -15,6 +15,8 @@ LEAKAGE_KEYS = ("standard_cells_mw", "macros_mw", "total_mw")
 
 
 class Comparison:
+    """Count of passed and failed comparisons."""
+
     def __init__(self):
         self.failed = 0
         self.passed = 0
@@ -66,7 +68,7 @@ def read_slacks(path, check, label):
 
 
 def read_signoff(path, layout_def):
-    """Sign-off's figures, or None; a report of another layout is named as such."""
+    """Sign-off's figures, or None when the report is missing or of another layout."""
     if not path:
         return None
     if not os.path.isfile(path):
@@ -229,10 +231,12 @@ def main():
     options = parser.parse_args()
     check = Comparison()
 
+    # Views present
     for path in options.require:
         present = os.path.isfile(path) and os.path.getsize(path) > 0
         check.verdict(present, f"view {path}" + ("" if present else " is missing or empty"))
 
+    # Slacks, arcs and leakage
     signoff = read_signoff(options.signoff, options.layout_def)
     if options.timing:
         compare_timing(options.work, options.timing, options.tolerance, signoff, check)
@@ -241,6 +245,7 @@ def main():
                        options.capacitance_share, options.area_tolerance, check)
         report_leakage(options.work, options.models, check)
 
+    # Verdict
     if check.passed + check.failed == 0:
         print("FAIL  nothing was compared")
         return 1

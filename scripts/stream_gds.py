@@ -1,6 +1,4 @@
 # GDS stream of the routed layout
-#
-# Run as: klayout -b -r scripts/stream_gds.py -rd def_file=DEF -rd gds_file=GDS -rd platform_dir=DIR
 
 import os
 import sys
@@ -42,6 +40,7 @@ def main():
     config.macro_layout_files = [os.path.join(platform, "gds", name) for name in CELL_GDS]
     config.macro_resolution_mode = 0
 
+    # Read the DEF
     print(f"reading {source}", flush=True)
     layout = pya.Layout()
     layout.read(source, options)
@@ -57,6 +56,7 @@ def main():
         print(f"cells without layout: {' '.join(empty[:20])}", file=sys.stderr)
         sys.exit(1)
 
+    # Write the GDS
     layout.write(target)
     print(f"wrote {target}", flush=True)
 
