@@ -475,8 +475,8 @@ carries to the core's pending copy. The core copies the pending values into
 its active copy when it accepts the first beat of a symbol, so a write, a
 fabric reset or a core reset takes effect from the next whole symbol.
 
-Modes, scan and clock gating
-----------------------------
+Modes and scan
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -491,22 +491,41 @@ Modes, scan and clock gating
      - both 10 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Scan is full: every flip-flop becomes a scan flip-flop after the floorplan and
-the chains are stitched by location after the first global placement. There
-are eight chains: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``. No chain
-crosses a domain or ends on a synchronizer's first stage. ``scan_out`` is tied
-low in the RTL and driven by the chains in the netlist.
+Scan is full. Every flip-flop becomes a scan flip-flop after the floorplan,
+and the chains are stitched by location after the first global placement.
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``hclk``. No chain crosses a
+domain or ends on a synchronizer's first stage. ``scan_out`` is tied low in
+the RTL and driven by the chains in the netlist.
 
-Clock gating has two levels. A root gate serves each unit: writer, buffer
-ports, correlator, estimator chain, phase history, tap generator, each lane,
-output stage and table port. Each opens one cycle before its unit has work,
-from registered enables, so that the enables close at 0.941 ns, and each is
-forced open while its domain is in reset so that gated registers see the
-reset. The input skid buffer and the AHB address-phase registers stay on the
-free clock, because a transfer can arrive without notice. Synthesis infers
-further gates below the root gates for enabled register banks. Each SRAM's
-clock is gated by its access. The gates are ASAP7 ICG cells with ``scan_en``
-on their test enable.
+Clock gating and clock tree
+---------------------------
+
+Clock gating has two levels. A root gate serves each of these units: writer,
+buffer ports, correlator, estimator chain, phase history, tap generator, each
+lane, output stage and table port. Each opens one cycle before its unit has
+work, from registered enables, so that the enables close at 0.941 ns. Each is
+also forced open while its domain is in reset, so that gated registers see
+the reset. The input skid buffer and the AHB address-phase registers stay on
+the free clock, because a transfer can arrive without notice. Synthesis
+infers further gates below the root gates for enabled register banks. Each
+SRAM's clock is gated by its access. The gates are ASAP7 ICG cells with
+``scan_en`` on their test enable.
+
+The root gates of ``clk`` and ``hclk`` are placed in a cluster beside their
+clock port, so that an idle unit stops its whole subtree, buffers included.
+The access gate of each SRAM is a sink of its unit's register tree, which
+balances the macro clock pins with the registers. The tree is built from LVT
+buffers with its skew bounded to 25 ps, and the LVT buffers keep the
+insertion delay near 250 ps at SS. The leaves aim at 48 ps of slew at the
+registers at SS, well inside the 60 ps that sign-off allows at the typical
+corner. Trunks, the clock nets that reach no register or macro clock pin, are
+routed on M5 to M7 with double spacing, and leaf nets keep the default rule.
+
+The port budgets count from the mean clock arrival at the registers. Because
+the port registers lie within the tree's skew of that mean, they stay inside
+the 30 ps port-skew window. In run 008, sign-off measured an insertion delay
+of 257 ps at SS, 18.2 ps of skew and 8.1 ps of port skew, and 27.2 ps of
+clock slew at the registers at the typical corner.
 
 Sizing
 ------

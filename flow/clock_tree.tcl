@@ -1,18 +1,10 @@
 # Clock tree
-#
-# Plan
-#   The unit root gates of clk and hclk stand in a cluster beside their clock port, so that an idle unit stops
-#   its whole subtree, buffers included. Each SRAM clock pin stays behind its access gate, which is a sink of
-#   its unit's register tree, so the macros are balanced with the registers. Skew is bounded to 25 ps. LVT
-#   buffers keep the insertion near 250 ps at SS, and leaves aim at 48 ps of slew at the registers at SS, well
-#   inside 60 ps at the typical corner. Trunks route on M5 to M7 with double spacing, and leaf nets keep the
-#   default rule. The port registers then sit within the tree's skew of the mean arrival, inside the port-skew
-#   window (30 ps).
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 open_corners 8_detail_place 0
 
+# Core and report folder
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -47,7 +39,7 @@ foreach port {clk hclk} {
 }
 detailed_placement
 
-# Build the tree
+# Build the tree from LVT buffers
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 -max_sink_slew 60 -apply_ndr none
