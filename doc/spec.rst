@@ -11,13 +11,13 @@ interference (ICI) that the slope causes.
 
 The block is one flat hard macro, ``sawatch_pnc``, on a 1.0625 GHz core clock
 (``clk``, 0.941 ns) with an AHB-Lite slave on a 400 MHz fabric clock
-(``hclk``). It holds seven ``fakeram_256x128`` macros: six form the symbol
-buffer and one holds the ICI coefficient table.
+(``hclk``). It contains seven ``fakeram_256x128`` macros. Six form the symbol
+buffer, and one holds the ICI coefficient table.
 
 This document is the reference for verification. Ports, registers, stream
 formats and the outcome of every collision are given in the interface
 description (Sawatch-PNC interface, all sections). The bit-exact reference
-model implements every rule below.
+model is written from the rules below.
 
 Data flow
 ---------
@@ -61,9 +61,9 @@ Number formats
 
 All values are two's complement unless stated. Two operations recur:
 
-* Rounding half up by *n* bits: ``rnd(v, n) = (v + 2**(n-1)) >> n``, where
+* Rounding half up by *n* bits is ``rnd(v, n) = (v + 2**(n-1)) >> n``, where
   ``>>`` is an arithmetic shift (floor). ``rnd(v, 0) = v``.
-* Saturation to *N* bits: ``sat(v, N)`` clamps *v* to
+* Saturation to *N* bits, ``sat(v, N)``, clamps *v* to
   [-2\ :sup:`N-1`, 2\ :sup:`N-1` - 1].
 
 .. list-table::
@@ -74,7 +74,7 @@ All values are two's complement unless stated. Two operations recur:
      - Scale
    * - RE (I and Q)
      - 12 + 12
-     - integer; I in bits 11 to 0, Q in bits 23 to 12
+     - integer, I in bits 11 to 0 and Q in bits 23 to 12
    * - PT-RS product and sum
      - 14, 24
      - integer
@@ -108,21 +108,21 @@ is consistent when slot 0 carries user 2 *p* and slot 1 user 2 *p* + 1, where
 *p* is the beat count modulo 4, both slots carry the symbol index of the
 symbol's first beat, and that index is 13 or less.
 
-A symbol closes at the first of:
+A symbol closes at the first of these beats:
 
-* a beat with ``s_axis_tlast``;
-* its 3,168th beat;
-* a beat whose slot 0 symbol index differs from the symbol's first beat (this
-  beat is not part of the symbol).
+* a beat with ``s_axis_tlast``
+* its 3,168th beat
+* a beat whose slot 0 symbol index differs from that of the symbol's first
+  beat, which is not part of the symbol
 
 A symbol is *accepted* when it closes on a beat with ``s_axis_tlast`` that is
 its 3,168th beat and every beat was consistent. Any other symbol is
-*dropped*: it produces no output and no phase update, the writer rewinds to
+*dropped*. It produces no output and no phase update, the writer rewinds to
 the symbol's base word, the drop counter rises by one, and a sticky flag
 records each cause (early ``s_axis_tlast``, no ``s_axis_tlast`` on the
 3,168th beat, symbol index change, inconsistent tags).
 
-Every cause that applies is recorded: inconsistent tags seen before the close
+Every cause that applies is recorded. Inconsistent tags seen before the close
 are flagged together with the cause that closed the symbol. A symbol index
 above 13 counts as inconsistent tags. The tags of a beat that changes the
 symbol index are not checked, because that beat belongs to no symbol.
@@ -132,18 +132,17 @@ core reset, the input stage discards beats up to and including the next beat
 with ``s_axis_tlast``. A beat that changes the symbol index starts this
 discard and is itself discarded, so if it carries ``s_axis_tlast`` the
 discard ends on it. Discarded beats are accepted on the port
-(``s_axis_tready`` stays high) and have no other effect: they start no
+(``s_axis_tready`` stays high) and have no other effect. They start no
 symbol and load no configuration.
 
 Symbol buffer
 -------------
 
-Each RE is 24 bits (I in bits 11 to 0, Q in bits 23 to 12). The writer packs
-REs 5 *w* to 5 *w* + 4 of one user into word *w*, RE 5 *w* + *j* in bits
-24 *j* + 23 to 24 *j*. Bits 127 to 120 are zero. A user needs 159 words a
+The writer packs REs 5 *w* to 5 *w* + 4 of one user into word *w*, with
+RE 5 *w* + *j* in bits 24 *j* + 23 to 24 *j*. Bits 127 to 120 are zero. A user needs 159 words a
 symbol, and word 158 holds only REs 790 and 791 (its other slots are zero).
 
-Lane 0 owns banks 0 to 2 and users 0, 2, 4 and 6; lane 1 owns banks 3 to 5
+Lane 0 owns banks 0 to 2 and users 0, 2, 4 and 6. Lane 1 owns banks 3 to 5
 and users 1, 3, 5 and 7. A lane's 768 words are addressed 0 to 767, bank
 *a* div 256, row *a* mod 256. Lane-local user *j* (user 2 *j* or 2 *j* + 1)
 has a ring of 192 words at addresses 192 *j* to 192 *j* + 191.
@@ -161,11 +160,12 @@ position that the lanes have not yet released.
 
 In steady state a lane writes four words in four consecutive cycles every 20
 cycles and reads one word every five cycles on average. The worst pattern
-comes at the end of a symbol: words 157 and 158 of all four users arrive
+comes at the end of a symbol, where words 157 and 158 of all four users arrive
 within 12 cycles while the lanes read as often as every third cycle. A read
-blocks at most one write a cycle, and reads come at most every third cycle,
-so at most two writes are delayed in any four-cycle burst and the queue never
-holds more than three words. The testbench asserts that peak.
+blocks at most one write a cycle, and reads come at most every third cycle.
+At most two writes are therefore delayed in any four-cycle burst, and the
+queue never holds more than three words. The testbench asserts that peak in
+its RTL runs.
 
 The occupancy of a ring is the symbol being read (159 words) plus the words of
 the next symbol that arrive before the lanes free the first words, about
@@ -183,8 +183,8 @@ expected value is
 * P\ :sub:`Q` = *s*\ :sub:`I` Q - *s*\ :sub:`Q` I
 
 Each user's 24-bit accumulators add these products, and a 10-bit counter
-counts the tones. No overflow is possible: 792 tones of at most 4,096 give at
-most 3,244,032.
+counts the tones. No overflow is possible, because 792 tones of at most
+4,096 give at most 3,244,032.
 
 At the close of an accepted symbol the sums and counts move to holding
 registers and the accumulators clear in the same cycle, so the next symbol's
@@ -202,9 +202,9 @@ sum to zero is treated as a user without PT-RS.
 Normalization
 ~~~~~~~~~~~~~
 
-Let rs(*v*) be the number of redundant sign bits of the 24-bit value *v*:
-23 minus the bit length of *v* for *v* >= 0, and 23 minus the bit length of
--*v* - 1 for *v* < 0. With *s* = min(rs(*X*), rs(*Y*)), the normalized pair
+Let rs(*v*) be the number of redundant sign bits of the 24-bit value *v*,
+which is 23 minus the bit length of *v* for *v* >= 0 and 23 minus the bit
+length of -*v* - 1 for *v* < 0. With *s* = min(rs(*X*), rs(*Y*)), the normalized pair
 is X' = (*X* << *s*) >> 8 and Y' = (*Y* << *s*) >> 8, each 16 bits. The
 angle does not change, and the CORDIC sees at least 14 significant bits.
 
@@ -216,21 +216,23 @@ The vectoring CORDIC works on 18-bit *x* and *y* and a 16-bit angle *z*
 81, 41, 20, 10, 5, 3, 1, 1, 0), the rounded arctangents of 2\ :sup:`-i` in
 binary-angle units:
 
-1. If X' < 0: *x* = -X', *y* = -Y', *z* = 32,768. Otherwise *x* = X',
-   *y* = Y', *z* = 0.
-2. For *i* = 0 to 15: if *y* < 0, then *x* ← *x* - (*y* >> *i*),
-   *y* ← *y* + (*x* >> *i*), *z* ← *z* - A\ :sub:`i`; otherwise
-   *x* ← *x* + (*y* >> *i*), *y* ← *y* - (*x* >> *i*), *z* ← *z* + A\ :sub:`i`.
-   Both updates use the values from before the iteration.
+1. If X' < 0, then *x* = -X', *y* = -Y' and *z* = 32,768. Otherwise
+   *x* = X', *y* = Y' and *z* = 0.
+2. For *i* = 0 to 15, if *y* < 0, then *x* ← *x* - (*y* >> *i*),
+   *y* ← *y* + (*x* >> *i*) and *z* ← *z* - A\ :sub:`i`. Otherwise
+   *x* ← *x* + (*y* >> *i*), *y* ← *y* - (*x* >> *i*) and
+   *z* ← *z* + A\ :sub:`i`. Both updates use the values from before the
+   iteration.
 3. The measured phase θ is *z*.
 
 The arctangent table sums to an even number, so θ is always even and a slope
-at distance 1 is always even. The angle is within 5 units of the exact value
-and the sine and cosine within 3 units of 4,096 times the exact value.
+at distance 1 is always even. The model tests find the angle within 5 units
+of the exact value over 3,000 random sums, and the sine and cosine within 3
+units of 4,096 times the exact value at every 37th phase.
 
 Two iterations run in each cycle, so the angle takes eight cycles. Each
-iteration must resolve the sign of an 18-bit sum before the next starts,
-about 300 ps at the slow corner, so a third iteration would not fit.
+iteration must resolve the sign of an 18-bit sum before the next starts, which
+takes about 300 ps at the slow corner, and a third iteration would not fit.
 
 Phase history and slope
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,7 +264,7 @@ For a symbol **without** PT-RS:
   invalid.
 
 A symbol without PT-RS carries the phase at any distance while the history
-is current; a symbol with PT-RS at a distance of 5 or more gets slope zero.
+is current. A symbol with PT-RS at a distance of 5 or more gets slope zero.
 A symbol with PT-RS whose history is not current starts a new track with
 slope zero. A slot boundary (the index does not rise), a gap beyond the limit
 and a core reset all break the track. The gap counter compares equal to the
@@ -285,22 +287,23 @@ The derotation factor is exp(-jφ) for the phase used φ. A rotation CORDIC
 gives cos φ and sin φ:
 
 1. If bits 15 and 14 of φ differ, φ\ :sub:`r` = φ - 32,768 and the result is
-   negated; otherwise φ\ :sub:`r` = φ. φ\ :sub:`r` is read as a 16-bit signed
+   negated. Otherwise φ\ :sub:`r` = φ. φ\ :sub:`r` is read as a 16-bit signed
    value in [-16,384, 16,383].
 2. *x* = 19,898 (32,768 divided by the CORDIC gain 1.64676), *y* = 0,
    *z* = φ\ :sub:`r`, all 18 bits.
-3. For *i* = 0 to 13: if *z* >= 0, then *x* ← *x* - (*y* >> *i*),
-   *y* ← *y* + (*x* >> *i*), *z* ← *z* - A\ :sub:`i`; otherwise
-   *x* ← *x* + (*y* >> *i*), *y* ← *y* - (*x* >> *i*), *z* ← *z* + A\ :sub:`i`.
+3. For *i* = 0 to 13, if *z* >= 0, then *x* ← *x* - (*y* >> *i*),
+   *y* ← *y* + (*x* >> *i*) and *z* ← *z* - A\ :sub:`i`. Otherwise
+   *x* ← *x* + (*y* >> *i*), *y* ← *y* - (*x* >> *i*) and
+   *z* ← *z* + A\ :sub:`i`.
 4. c = rnd(*x*, 3) and s = rnd(*y*, 3), negated if step 1 said so. Both fit
    14 bits, and 4,096 stands for 1.0.
 
 Table and taps
 ~~~~~~~~~~~~~~
 
-Table entry *e* holds five complex coefficients for taps -2 to +2:
-coefficient *m* + 2 in bits 24(*m* + 2) + 23 to 24(*m* + 2), I in the low 12
-bits. Bits 127 to 120 are not used. The filter uses taps -*L* to *R*, where
+Table entry *e* holds five complex coefficients for taps -2 to +2.
+Coefficient *m* + 2 lies in bits 24(*m* + 2) + 23 to 24(*m* + 2), with I in
+the low 12 bits. Bits 127 to 120 are not used. The filter uses taps -*L* to *R*, where
 (*L*, *R*) is (1, 1) for ``NUM_TAPS`` = 3, (2, 1) for 4 and (2, 2) for 5.
 
 With the coefficient (C\ :sub:`I`, C\ :sub:`Q`) read at address q, tap *m*
@@ -311,9 +314,9 @@ is exp(-jφ) times the coefficient:
 
 Taps are written into the tap store set of the symbol (sets alternate with
 every accepted symbol, starting at set 0 after a core reset). A lookup and
-an AHB table write never meet in one cycle: the lookup goes first, and a
-write waits for a cycle without one. A lookup issued before the write's
-cycle reads the old entry.
+an AHB table write never use the table in the same cycle. The lookup goes
+first, and a write waits for a cycle without a lookup. A lookup issued before
+the write's cycle reads the old entry.
 
 Correction filter
 -----------------
@@ -380,8 +383,9 @@ before it. The lanes fetch a symbol's first words before its taps exist, so
 no buffer read lies on this path.
 
 A lane starts a symbol only after the previous one has left it. Back-to-back
-symbols at the full input rate leave the output stream without gaps, so the
-throughput is exactly two REs a cycle.
+symbols at the full input rate leave the output stream without gaps, at two
+REs a cycle. The workload run of the testbench, six symbols back to back,
+checks this rate.
 
 Clocks and resets
 -----------------
@@ -408,12 +412,29 @@ held registers in the cycle its synchronizer shows the request, performs the
 access, and raises its acknowledge with any read data held likewise. A reset
 on either side therefore never delivers zeroed data.
 
-Each clock has an active-low reset port, asynchronous at the port: ``rst_n``
-for ``clk`` and ``hresetn`` for ``hclk``. Each passes through
+Configuration
+~~~~~~~~~~~~~
+
+The configuration registers (slope shift and gap limit) are in the ``hclk``
+domain. A write updates them at once and marks them for a push, which the
+channel carries to the core's pending copy. The core copies the pending
+values into its active copy when it accepts the first beat of a symbol, so a
+write, a fabric reset or a core reset takes effect from the next whole
+symbol.
+
+Resets
+~~~~~~
+
+Each clock has an active-low reset port that is asynchronous at the port
+(``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``). Each passes through
 ``pnc_reset_sync`` (three stages for ``clk``, two for ``hclk``), and every
 register resets synchronously to its output, because ASAP7 has no scan
 flip-flop with an asynchronous reset. In test mode the synchronizers are
 bypassed. Only control, valid and state registers are reset.
+
+While a reset of either domain is asserted, the AHB slave drives
+``ahb_hreadyout`` high and ``ahb_hresp`` low and ignores transfers, and the
+detector stream accepts nothing.
 
 Core reset
 ~~~~~~~~~~
@@ -435,45 +456,33 @@ core active again it pushes the configuration to the core, which then raises
 
 The minimum length of ``rst_n`` is 16 ``clk`` cycles. The core's active flag
 must fall and be seen by the fabric side, which then lowers any request it
-holds: 3 cycles through the reset synchronizer, 1 for the flag, 2 ``hclk``
-cycles (5.3 ``clk`` cycles) through the fabric's synchronizer and 1
-``hclk`` cycle to drop the request, about 12.4 cycles, rounded up to 16.
+holds. This takes 3 cycles through the reset synchronizer, 1 for the flag, 2
+``hclk`` cycles (5.3 ``clk`` cycles) through the fabric's synchronizer and 1
+``hclk`` cycle to drop the request, about 12.4 cycles in all, which is rounded
+up to 16.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 A fabric reset alone returns the AHB slave to idle and the configuration
 registers to their defaults, and clears the table staging. The channel's held
-registers are not reset. If the core has already seen a request it completes
-the access with the held values; the fabric side waits for the acknowledge to
-fall before it issues another. After the reset the fabric side pushes the
-default configuration to the core, which uses it from the next symbol whose
-first beat it accepts.
+registers are not reset. If the core has already seen a request, it completes
+the access with the held values, and the fabric side waits for the
+acknowledge to fall before it issues another. After the reset the fabric side
+pushes the default configuration to the core, which uses it from the next
+symbol whose first beat it accepts.
 
 The fabric reset ends at the second rising edge of ``hclk`` after
-``hresetn`` rises, when its synchronizer releases the slave, so the first
-transfer served is one whose address phase is sampled at the third rising
-edge. A transfer sampled earlier meets the slave still in reset: it gets an
-OKAY response with ``ahb_hreadyout`` high and has no effect. A master on a
-reset released at the same time as ``hresetn`` must therefore wait two
-``hclk`` cycles.
+``hresetn`` rises, when its synchronizer releases the slave. The first
+transfer served is therefore one whose address phase is sampled at the third
+rising edge. A transfer sampled earlier meets the slave still in reset. It
+gets an OKAY response with ``ahb_hreadyout`` high and has no effect. If your
+master comes out of a reset released at the same time as ``hresetn``, it must
+wait two ``hclk`` cycles.
 
-The minimum length of ``hresetn`` is 4 ``hclk`` cycles: 2 through the reset
-synchronizer and 2 more so that the request register's reset is sampled by
-the core's synchronizer.
-
-While a reset of either domain is asserted, the AHB slave drives
-``ahb_hreadyout`` high and ``ahb_hresp`` low and ignores transfers, and the
-detector stream accepts nothing.
-
-Configuration
-~~~~~~~~~~~~~
-
-The configuration registers (slope shift and gap limit) live on ``hclk``. A
-write updates them at once and marks them for a push, which the channel
-carries to the core's pending copy. The core copies the pending values into
-its active copy when it accepts the first beat of a symbol, so a write, a
-fabric reset or a core reset takes effect from the next whole symbol.
+The minimum length of ``hresetn`` is 4 ``hclk`` cycles. Two cycles pass
+through the reset synchronizer, and two more let the core's synchronizer
+sample the reset of the request register.
 
 Modes and scan
 --------------
@@ -535,8 +544,8 @@ Sizing
 apart. The first synthesis at three taps, the smallest filter accepted, gave
 53,219 cells, 11% over, with 10,545 registers. Three taps is therefore the
 setting, and the planned size is corrected to the measured 53,200 cells
-rather than cutting function. The count by unit is in the first synthesis run
-record.
+rather than cutting function. The table gives the count by unit from the
+record of that run.
 
 .. list-table::
    :header-rows: 1
@@ -580,33 +589,36 @@ floorplan for 54% utilization of the core by the synthesized cells after scan
 replacement, the taps and the macros. With about 8,500 um2 of cells after scan
 replacement and 9,831 um2 of macros, the core needs about 34,000 um2. The
 outline is frozen at 238.896 x 149.310 um (35,670 um2), with a 2.16 um margin
-around a core of 234.576 x 144.990 um, and the final layout fills it to 54.0%
-by this measure. The seven macros stand upright (R0 or
-MY) along the south edge: the six banks as three face-to-face pairs (0 and 1
-at the west, 2 and 3 in the middle, 4 and 5 at the east), the west macro of
-each pair mirrored so that both pin edges face a 12 um channel, and the table
-east of them with a channel of its own under the tap generator. The bank
-registers and the hold buffers of the macro inputs sit in the channels.
+around a core of 234.576 x 144.990 um. The final layout of run 008 fills it to
+54.0% by this measure.
+
+The seven macros are placed upright (R0 or MY) along the south edge. The six
+banks form three pairs (0 and 1 at the west, 2 and 3 in the middle, 4 and 5
+at the east). The west macro of each pair is mirrored, so that the pin edges
+of both face the 12 um channel between them. The table stands east of the
+banks, with a channel of its own under the tap generator. The bank registers
+and the hold buffers of the macro inputs are placed in the channels.
 
 The input stage and the packing registers take the west end of the logic
 band above the bank row, the correlator and estimator chain the middle, the
 tap generator the area above the table, and the lanes and output stage the
 east.
 
-The bank row starts 24 um inside the west core edge. The strip that this
-leaves beside bank 0, below the logic band, holds only taps and filler (about
-1,600 um2). Nothing pulls cells into it. Bank 0 turns its pins east into its
-channel, and the detector pins stand above the bank row. At 54% utilization
-the placer, which packs to a density of 62%, leaves about a third of the free
-core empty, and it leaves it where the pull of pins and nets is weakest. Moving the bank row to
-the west edge only moved the empty area to the corner above bank 0, and cost
-2.7% of placed wire length and 5.7 ps of placed setup slack. Holding the
-detector pins beside the strip left it empty and missed setup after
-placement. The strip is therefore kept as free area.
-
 Detector pins are on the west edge, demapper pins on the east edge, and AHB,
 clock, reset and test pins on the north edge, on M4 and M5 in bit order.
 Signals route up to M7, and M8 and M9 carry the power mesh.
+
+The bank row starts 24 um inside the west core edge. The strip that this
+leaves beside bank 0, below the logic band, holds only taps and filler (about
+1,600 um2). Nothing pulls cells into it. Bank 0 turns its pins east into its
+channel, and the detector pins are above the bank row. At 54% utilization
+the placer, which packs to a density of 62%, leaves about a third of the free
+core empty, and it leaves it where the pull of pins and nets is weakest.
+Moving the bank row to the west edge (run 011) only moved the empty area to
+the corner above bank 0, and cost 2.7% of placed wire length and 5.7 ps of
+placed setup slack. Holding the detector pins beside the strip (run 012) left
+it empty and missed setup after placement. The strip is therefore kept as
+free area.
 
 Power
 -----
@@ -619,11 +631,11 @@ under the 0.64 um width limit.
 
 The chip's grid feeds the block over the M9 straps that are its supply pins,
 20 for VDD and 20 for VSS, and sign-off takes those pins as the feed points.
-Static drop is at most 3% of the supply on VDD and on VSS at the slow corner;
-the block's own share is about 1%, which leaves the rest to the chip's grid
-above it. Sign-off adds 3 mW
-to each macro's own power, which is pessimistic when the macro clocks are
-gated by access, as they are here.
+The static drop must stay within 3% of the supply on VDD and on VSS at the
+slow corner. The block's own share is about 1% (1.05% in run 008), which
+leaves the rest to the chip's grid above it. Sign-off adds 3 mW to each
+macro's own power, which is pessimistic when the macro clocks are gated by
+access, as they are here.
 
 Idle power at the slow corner is mostly leakage, so SLVT cells are used only
 where slack needs them, and at most 35% of cells are SLVT.
