@@ -66,6 +66,17 @@ foreach box [$master getObstructions] {
 puts "obstructions: $layers"
 compare "obstructed metal layers" [llength [lsearch -all -regexp [dict keys $layers] {^M[1-9]$}]] 9
 
+# Check that the signal layers are closed over the core
+set core [$block getCoreArea]
+set closed {}
+foreach box [$master getObstructions] {
+  if {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin] && [$box xMax] == [$core xMax] &&
+      [$box yMax] == [$core yMax]} {
+    lappend closed [[$box getTechLayer] getName]
+  }
+}
+compare "signal layers obstructed over the whole core" [lsort -unique $closed] {M1 M2 M3 M4 M5 M6 M7}
+
 if {$failed} {
   error "$failed comparisons of the abstract with the layout failed"
 }
