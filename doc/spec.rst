@@ -458,7 +458,7 @@ The minimum length of ``rst_n`` is 16 ``clk`` cycles. The core's active flag
 must fall and be seen by the fabric side, which then lowers any request it
 holds. This takes 3 cycles through the reset synchronizer, 1 for the flag, 2
 ``hclk`` cycles (5.3 ``clk`` cycles) through the fabric's synchronizer and 1
-``hclk`` cycle to drop the request, about 12.4 cycles in all, which is rounded
+``hclk`` cycle to drop the request, about 12 cycles in all, which is rounded
 up to 16.
 
 Fabric reset
@@ -525,9 +525,9 @@ clock port, so that an idle unit stops its whole subtree, buffers included.
 The access gate of each SRAM is a sink of its unit's register tree, which
 balances the macro clock pins with the registers. The tree is built from LVT
 buffers with its skew bounded to 25 ps, and the LVT buffers keep the
-insertion delay near 250 ps at SS. The leaves aim at 48 ps of slew at the
-registers at SS, well inside the 60 ps that sign-off allows at the typical
-corner. Trunks, the clock nets that reach no register or macro clock pin, are
+insertion delay near 250 ps at SS. The tree builder limits the slew at the
+sinks to 60 ps, the limit that sign-off applies at the typical corner, and the
+final layout's largest clock slew at a register is 38.7 ps at SS. Trunks, the clock nets that reach no register or macro clock pin, are
 routed on M5 to M7 with double spacing, and leaf nets keep the default rule.
 
 The port budgets count from the mean clock arrival at the registers. Because
