@@ -1,41 +1,167 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``sawatch_pnc`` on the die,
-eight times, once per component carrier. The ports and registers are in the
-interface description; the processing, resets and floorplan in the
-specification.
+``sawatch_pnc`` is a flat hard macro of 238.896 x 149.310 um that the chip
+places eight times, once per component carrier. These notes give you what
+placing, feeding, clocking, timing and testing it needs. The ports and
+registers are in the interface description, and the processing, resets and
+floorplan in the specification. Figures come from the release run (run 014)
+and the sign-off run before it (run 013), which built the same layout.
 
-Clocks and resets
+Placing the block
 -----------------
 
-Drive ``clk`` at 1.0625 GHz and ``hclk`` at 400 MHz; they may be asynchronous
-to each other. The block synchronizes both resets itself. Hold ``rst_n`` low
-for at least 16 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles,
-with both clocks running. After ``hresetn`` rises, the slave ignores AHB
-transfers for two ``hclk`` cycles, so an AHB master released by the same reset
-must wait two cycles before its first transfer.
+The LEF abstract is the exact source for every pin and obstruction. The
+block's origin is its lower-left corner, and its cell class is ``BLOCK``.
 
-Start-up
---------
+.. list-table:: Pins by group
+   :header-rows: 1
 
-1. Release both resets.
-2. Poll ``CORE_STATUS`` until bit 0 reads 1.
-3. Load every table entry that the slopes can reach (all 256 for a general
-   table) and set ``SLOPE_SHIFT`` and ``GAP_LIMIT`` if the defaults do not
-   suit the carrier.
-4. Start the detector stream. The first symbol after a core reset is
-   discarded up to its ``s_axis_tlast``, so a detector that starts at a symbol
-   boundary may send a single beat with ``s_axis_tlast`` first.
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Order and position
+   * - ``s_axis_tdata[47:0]``, ``s_axis_tvalid``, ``s_axis_tready``,
+       ``s_axis_tuser[19:0]``, ``s_axis_tlast``
+     - 71
+     - West
+     - M4
+     - ``tdata`` bit 0 lowest, then ``tvalid``, ``tready``, ``tlast`` and
+       ``tuser``, from 104.364 to 112.620 um
+   * - ``m_axis_tdata[47:0]``, ``m_axis_tuser[16:0]``, ``m_axis_tlast``,
+       ``m_axis_tvalid``
+     - 67
+     - East
+     - M4
+     - ``tdata`` bit 0 lowest, then ``tuser``, ``tlast`` and ``tvalid``,
+       from 88.332 to 94.668 um
+   * - ``clk``
+     - 1
+     - North
+     - M5
+     - 115.500 um, the middle of the edge
+   * - ``scan_out[7:0]``, ``scan_en``
+     - 9
+     - North
+     - M5
+     - ``scan_out`` from 116.652 to 117.324 um, ``scan_en`` at 138.444 um
+   * - ``rst_n``, ``test_mode``, ``hresetn``, ``hclk``
+     - 4
+     - North
+     - M5
+     - 202.188, 210.252, 215.244 and 215.340 um
+   * - AHB-Lite (``ahb_*``)
+     - 87
+     - North
+     - M5
+     - ``hrdata``, ``hready``, ``hsel``, ``htrans``, ``haddr``, ``hsize``,
+       ``hwrite``, ``hwdata``, ``hreadyout``, ``hresp``, from 215.436 to
+       223.692 um, each bus with bit 0 first
+   * - ``scan_in[7:0]``
+     - 8
+     - North
+     - M5
+     - 236.172 to 236.844 um
+   * - ``VDD``, ``VSS``
+     - 20 each
+     - Over the block
+     - M9
+     - Straps 1.6 um wide from 2.151 to 147.159 um, ``VSS`` at
+       4.36 um plus multiples of 12 um, ``VDD`` at 7.56 um plus multiples of
+       12 um
 
-Streams
--------
+Positions are the pin centres along the edge, from the origin. Within a bus
+the pins stand at a pitch of 0.096 um, every second M4 or M5 track. The
+block's tracks start at its origin, and its 2.16 um margin is a multiple of
+the row height, the site width and the M4 and M5 pitch. Placing the origin on
+the same grid of the chip (0.432 um in x, 2.16 um in y) keeps the pins on the
+chip's tracks. No chip-level placement was tried.
 
-The detector stream may pause at any beat. ``s_axis_tready`` falls only in
-the cases that the interface description lists, none of which occurs in
-normal operation. The demapper stream has no back-pressure: the demapper must
-take one beat in every cycle that ``m_axis_tvalid`` is high. Each symbol
-leaves 32 ``clk`` cycles after its last beat was accepted.
+Orientation
+~~~~~~~~~~~
+
+The block may be placed in ``N`` (R0), ``FS`` (MX), ``FN`` (MY) or ``S``
+(R180). It must not be turned by 90 degrees, because its edge pins lie on the
+horizontal M4 and vertical M5 layers and its supply straps run vertically on
+M9. Only ``N`` and ``FS`` keep the detector on the west edge and the demapper
+on the east edge. ``FS`` moves the AHB, clock, reset and test pins to the
+south edge and leaves the supply straps at the same x positions. ``FN`` and
+``S`` swap the west and east edges and move each strap to the mirrored x
+position, so ``VDD`` then lies 1.6 um west of where ``VSS`` lay.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+Route no chip signal over the block on M1 to M7. The abstract obstructs these
+layers over the whole core and by shape in the 2.16 um margin, so the pins
+stay reachable from outside the edge. On M8 and M9 the abstract obstructs only
+the block's own M8 straps and gives the M9 straps as the ``VDD`` and ``VSS``
+pins. The gaps between them are meant for the chip's supply grid, not for
+signals.
+
+Power
+-----
+
+The chip's grid must connect to all 40 M9 straps, over their full length
+where it can, with straps or bumps of the same net directly on them. The block
+has no other supply pin. Sign-off took every M9 strap as a feed point and
+measured a static drop of 1.05% (6.6 mV) at the slow corner with the workload
+activity (run 013). That is the block's share of the 3% limit, so the chip's
+own grid, from the bumps down to the M9 straps, may drop at most the remaining
+1.95%. Sign-off adds 3 mW to each SRAM macro's own power, which is pessimistic
+when, as here, the macro clocks are gated by access.
+
+Leakage of the final layout, measured beside each timing model because the
+models carry none (run 014):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Total
+   * - SS, 0.63 V, 100 C
+     - 0.384 mW
+     - 0.902 mW
+     - 1.286 mW
+   * - FF
+     - 0.031 mW
+     - 0.902 mW
+     - 0.934 mW
+
+The SRAM figure comes from the typical-only macro view at both corners and is
+an estimate.
+
+Clocks
+------
+
+Drive ``clk`` at 1.0625 GHz and ``hclk`` at 400 MHz. They may be asynchronous
+to each other. Each clock port feeds its own tree, whose first cells are the
+unit clock gates placed beside the port. For chip-level balancing, the clock
+insertion delay is the mean arrival at the registers, measured by sign-off
+with extracted parasitics (run 013):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 257.0 ps
+     - 187.3 ps
+     - 149.1 ps
+   * - ``hclk``
+     - 125.1 ps
+     - 90.8 ps
+     - 72.0 ps
+
+Sign-off measured a clock skew of 18 ps and found the registers on port
+paths within 8 ps of the mean arrival (run 013). The timing models already
+contain the insertion delay in every arc.
 
 Timing budgets
 --------------
@@ -56,7 +182,7 @@ arrival at the registers:
      - 425 ps
    * - ``m_axis_*``
      - ``clk``
-     - 
+     -
      - 375 ps
    * - ``ahb_*``
      - ``hclk``
@@ -71,23 +197,82 @@ arrival at the registers:
      - 30% of the period
      - 30% of the period
 
-Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The hold
+slack inside the block is 7.6 ps at FF, at the write data of an SRAM bank. If
+flat chip-level timing reads hold inside the block a few ps worse than the
+block's own timing, check these paths first.
 
-Power
------
+Resets and start-up
+-------------------
 
-The supply pins are the M9 straps of the block's mesh. Feed them from the
-chip's M9 or bump grid directly above. Sign-off takes 3 mW for each SRAM
-macro on top of its Liberty power.
+The block synchronizes both resets itself. Hold ``rst_n`` low for at least 16
+``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles, with both
+clocks running. After ``hresetn`` rises, the slave ignores AHB transfers for
+two ``hclk`` cycles, so an AHB master released by the same reset must wait two
+cycles before its first transfer.
+
+1. Release both resets.
+2. Poll ``CORE_STATUS`` until bit 0 reads 1.
+3. Load every table entry that the slopes can reach (all 256 for a general
+   table) and set ``SLOPE_SHIFT`` and ``GAP_LIMIT`` if the defaults do not
+   suit the carrier.
+4. Start the detector stream. The first symbol after a core reset is
+   discarded up to its ``s_axis_tlast``, so a detector that starts at a symbol
+   boundary may send a single beat with ``s_axis_tlast`` first.
+
+Streams
+-------
+
+The detector stream may pause at any beat. ``s_axis_tready`` falls only in
+the cases that the interface description lists, none of which occurs in
+normal operation. The demapper stream has no back-pressure, so the demapper
+must take one beat in every cycle that ``m_axis_tvalid`` is high. Each symbol
+leaves 32 ``clk`` cycles after its last beat was accepted.
 
 Test
 ----
 
-Scan has eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on ``clk`` and
-chain 7 on ``hclk``. In shift mode hold ``scan_en`` and ``test_mode`` at 1 and
-run both clocks at 10 ns. ``test_mode`` bypasses the reset synchronizers, so
-the reset ports reach the registers directly. The SRAM enables are held low in
-shift.
+In shift mode, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
+10 ns. ``test_mode`` bypasses the reset synchronizers, so the reset ports
+reach the registers directly, and the SRAM enables are held low. Each chain
+runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flip-flops have only
+an inverted output, so the data inverts at every flip-flop and at every
+inverter on the chain. Pattern generation must follow the netlist's chains.
+The scan shift check of run 013 shifted every chain at its listed length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0
+     - ``clk``
+     - 1,459
+   * - 1
+     - ``clk``
+     - 1,460
+   * - 2
+     - ``clk``
+     - 1,460
+   * - 3
+     - ``clk``
+     - 1,459
+   * - 4
+     - ``clk``
+     - 1,460
+   * - 5
+     - ``clk``
+     - 1,460
+   * - 6
+     - ``clk``
+     - 1,460
+   * - 7
+     - ``hclk``
+     - 327
+
+The stitching stage writes the order of every chain to
+``build/layout/scan_chains.txt``.
 
 Views
 -----
@@ -168,3 +353,17 @@ comparison failing on the figures in ``tests/cases/views_bad``.
 
 The SRAM macros are ``fakeram_256x128`` from the ASAP7 platform. Their view is
 typical only, so every figure that depends on them is an estimate.
+
+Known limits
+------------
+
+* The SRAM macros are ``fakeram_256x128`` from the ASAP7 platform, whose view
+  is typical only. Timing through the macros, their power and leakage, and the
+  IR drop are estimates. Sign-off derates the macros by 10% in timing.
+* Sign-off's DRC deck covers 72 of the die's 360 windows per draw. The default
+  draw and two more (seeds 2 and 3) were clean on the final layout of run
+  010, so some windows have never been through the deck.
+* Some mutants of the RTL survive the testbench because no port can show
+  them. The verification notes list them.
+* The timing models give ``rst_n`` and ``hresetn`` plain setup and hold
+  checks, which the chip can waive, as the views section explains.

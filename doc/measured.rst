@@ -1,0 +1,72 @@
+Measured record
+===============
+
+This page gives the latency and power of ``sawatch_pnc`` as the testbench
+runs measured them on the release. Every figure comes from run 013 at commit
+a5e8f18, a whole ``make signoff`` from a clean clone, and the layout of that
+run is the released one.
+
+Latency
+-------
+
+The latency runs from a symbol's last RE at the input to its first corrected
+RE at the output, without contention. The specification states 32 ``clk``
+cycles, and the limit is 40. The workload run measures it for each of its six
+symbols and fails if any differs from the stated figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Run
+     - Latency
+   * - RTL
+     - Sign-off's testbench run of the workload (``bench``)
+     - 32 cycles, every symbol
+   * - RTL
+     - Workload run of ``check-latency``
+     - 32 cycles
+   * - Synthesized netlist
+     - Workload run of ``check-latency``
+     - 32 cycles
+   * - Final netlist of the layout
+     - Workload run of ``check-latency``
+     - 32 cycles
+
+The same workload run sustains 2.0 REs a cycle at the output, the target.
+
+Power
+-----
+
+Power is taken at the slow corner (SS, 0.63 V, 100 C) on the final layout with
+the extracted parasitics of sign-off. The workload run of the final netlist
+writes the switching activity of two windows. The full-load window, 7,578 to
+28,474 ns, runs from the first output RE to the last while six symbols of all
+eight users pass back to back at full rate. The idle window, 28,629 to
+33,334 ns, follows with both clocks running and no traffic, as in a TDD
+downlink slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Standard cells
+     - SRAM macros
+     - Total
+   * - Full load
+     - 15.077 mW
+     - 2.895 mW
+     - 17.972 mW
+   * - Idle
+     - 1.974 mW
+     - 0.902 mW
+     - 2.876 mW
+
+Idle standard-cell power is 13.09% of full load, against the limit of 15%.
+The SRAM figures rest on the typical-only ``fakeram_256x128`` view and are
+estimates. They exclude the 3 mW per macro that sign-off adds for the IR drop,
+which puts sign-off's own average over the workload at 36.19 mW.
+
+Leakage alone, measured by ``make views`` beside each timing model on the same
+layout, is 1.286 mW at SS and 0.934 mW at FF, of which the macros' estimate
+is 0.902 mW at both corners.
