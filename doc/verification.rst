@@ -123,8 +123,20 @@ cannot run, and ``make check-selftests`` shows each failing on a bad input.
    * - ``check-latency``
      - ``latency_cycles`` equal to ``LATENCY`` in the RTL and both netlists
    * - ``check-layout``
-     - Outline, utilization, keep-outs, pin sides, macro orientation, chains
-       and routing layers of the placed design
+     - Outline, held to the frozen 238.896 x 149.310 um and not only to its
+       area, utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers of the placed design, in CI
+   * - ``check-views``
+     - The hand-off views against the final layout: worst setup and hold of
+       both modes at both corners, the models' interface arcs, pin
+       capacitances and area, within 2 ps, and the abstract's pins, outline
+       and obstructions
+
+``make check-layout-selftest`` runs the layout check on two bad inputs, one
+that misses most targets and one with the frozen area in another shape (240.000
+x 148.623 um), which must fail on its outline line alone. ``make
+check-views-selftest`` runs the views comparison on figures with one slack
+20 ps off. CI runs both.
 
 Findings
 --------
