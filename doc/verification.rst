@@ -134,7 +134,7 @@ cannot run, and ``make check-selftests`` shows each failing on a bad input.
 
 ``make check-layout-selftest`` runs the layout check on two bad inputs, one
 that misses most targets and one with the frozen area in another shape (240.000
-x 148.623 um), which must fail on its outline line alone. ``make
+x 148.623 um), which must fail its outline line and pass its aspect line. ``make
 check-views-selftest`` runs the views comparison on figures with one slack
 20 ps off. CI runs both.
 
