@@ -40,7 +40,7 @@ block's origin is its lower-left corner, and its cell class is ``BLOCK``.
      - 1
      - North
      - M5
-     - 115.500 um, the middle of the edge
+     - 115.500 um, near the middle of the edge
    * - ``scan_out[7:0]``, ``scan_en``
      - 9
      - North
