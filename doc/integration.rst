@@ -95,10 +95,12 @@ Routing over the block
 
 Route no chip signal over the block on M1 to M7. The abstract obstructs these
 layers over the whole core and by shape in the 2.16 um margin, so the pins
-stay reachable from outside the edge. On M8 and M9 the abstract obstructs only
-the block's own M8 straps and gives the M9 straps as the ``VDD`` and ``VSS``
-pins. The gaps between them are meant for the chip's supply grid, not for
-signals.
+stay reachable from outside the edge. On M8 the abstract obstructs the
+block's horizontal supply straps, 1.6 um wide with a ``VSS`` and ``VDD`` pair
+every 12 um. On M9 it gives the vertical straps as the ``VDD`` and ``VSS``
+pins and obstructs each pair together with the 1.6 um between its two straps,
+which leaves 7.2 um open between pairs. The open area on M8 and M9 is meant
+for the chip's supply grid, not for signals.
 
 Power
 -----
