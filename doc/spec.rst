@@ -527,9 +527,10 @@ balances the macro clock pins with the registers. The tree is built from LVT
 buffers with its skew bounded to 25 ps, and the LVT buffers keep the
 insertion delay near 250 ps at SS. The tree builder limits the slew at the
 sinks to 60 ps, the limit that sign-off applies at the typical corner, and the
-final layout's largest clock slew at a register is 38.7 ps at SS. Trunks,
-the clock nets that reach no register or macro clock pin, are routed on M5 to
-M7 with double spacing, and leaf nets keep the default rule.
+final layout's largest clock slew at a register is 38.7 ps at SS. Global
+routing gives the clock nets M5 to M7. Trunks, the clock nets that reach no
+register or macro clock pin, get double spacing, and leaf nets keep the
+default rule.
 
 The port budgets count from the mean clock arrival at the registers. Because
 the port registers lie within the tree's skew of that mean, they stay inside
