@@ -362,9 +362,10 @@ Known limits
 * The SRAM macros are ``fakeram_256x128`` from the ASAP7 platform, whose view
   is typical only. Timing through the macros, their power and leakage, and the
   IR drop are estimates. Sign-off derates the macros by 10% in timing.
-* Sign-off's DRC deck covers 72 of the die's 360 windows per draw. The default
-  draw and two more (seeds 2 and 3) were clean on the final layout of run
-  010, so some windows have never been through the deck.
+* Sign-off's DRC deck covers 72 of the die's 360 windows per draw. Seven
+  draws on the released layout were clean (runs 010 and 014), but their
+  overlap is not known, so some windows may never have been through the
+  deck.
 * Some mutants of the RTL survive the testbench because no port can show
   them. The verification notes list them.
 * The timing models give ``rst_n`` and ``hresetn`` plain setup and hold

@@ -2,9 +2,10 @@ Measured record
 ===============
 
 This page gives the latency and power of ``sawatch_pnc`` as the testbench
-runs measured them on the release. Every figure comes from run 013 at commit
-a5e8f18, a whole ``make signoff`` from a clean clone, and the layout of that
-run is the released one.
+runs measured them on release 1.0. Every figure comes from the release run,
+run 014 at commit 94e1486, whose ``make signoff`` rebuilt the layout from a
+clean clone. Run 013 at commit a5e8f18 built the same layout and gave the same
+figures.
 
 Latency
 -------

@@ -3,8 +3,9 @@ Release 1.0
 
 Release 1.0 of ``sawatch_pnc`` is the hard macro that signs off at its
 targets with the outline frozen at 238.896 x 149.310 um. The release run
-(run 014, ``runs/014-release.rst``) built it from a clean clone of the release
-commit with an empty ``build/``, and its record names that commit.
+(run 014, ``runs/014-release.rst``) built it from a clean clone of commit
+94e1486 with an empty ``build/``. Later commits add only records and
+documents.
 
 Deliverables
 ------------
@@ -59,8 +60,8 @@ Known limits
 
 * The SRAM macros' view is typical only. Timing through them, their power and
   the IR drop are estimates.
-* DRC is judged on sampled windows, 72 of 360 per draw, and three draws have
-  been run.
+* DRC is judged on sampled windows, 72 of 360 per draw. Seven draws have
+  run clean, with an unknown overlap.
 * Some RTL mutants survive because no port can show them. The verification
   notes list them.
 * The IR drop was measured with every M9 strap as a feed point. The chip's own
