@@ -1,5 +1,6 @@
 # Timing model against the layout
 
+source [file join [file dirname [info script]] corner_session.tcl]
 set design sawatch_pnc
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
@@ -103,18 +104,7 @@ foreach figure $figures {
     puts "no $delay path through the model at $port"
     continue
   }
-  set slack [get_property $path slack]
-  switch $kind {
-    setup - clock_to_output_max {
-      set value [expr {$period - $slack}]
-    }
-    hold {
-      set value [expr {-$slack}]
-    }
-    clock_to_output_min {
-      set value $slack
-    }
-  }
+  set value [arc_value $kind $period [get_property $path slack]]
   puts $results [format "arc\t%s\t%s\t%s\t%s\t%.2f\t%.2f" $interface $kind $clock $port $value $load]
   puts [format "model %s %s %s: %.1f ps at %.2f fF" $interface $kind $port $value $load]
 }

@@ -1,6 +1,7 @@
 # Hand-off views timing of one mode and corner
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 set design sawatch_pnc
 set platform_dir $::env(PLATFORM_DIR)
 set mode $::env(CHECK_MODE)
@@ -78,14 +79,5 @@ set sta_gated_clock_checks_enabled 1
 read_sdc $views_dir/${design}_$mode.sdc
 
 # Write the worst slacks
-foreach delay {max min} kind {setup hold} {
-  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
-    error "no $kind path in $mode at $corner"
-  }
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  puts $figures [format "%s\t%.2f\t%s\t%s" $kind [get_property $path slack] $start $end]
-  puts [format "views %s %s %s: %.2f ps, %s to %s" $mode $corner $kind [get_property $path slack] $start $end]
-}
+write_worst_slacks $figures views $mode $corner
 close $figures

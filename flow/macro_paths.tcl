@@ -2,20 +2,13 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 set corner $::env(PATH_CORNER)
 set report_file $::env(PATH_REPORT)
 set kind [expr {$corner eq "SS" ? "max" : "min"}]
 
 # Read one corner alone, the final layout and its parasitics
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach lib [corner_liberty $corner] {
-  read_liberty $lib
-}
-read_db $::env(FINAL_DIR)/$design.odb
-read_spef $::env(PATH_SPEF)
+open_layout_corner $corner $::env(PATH_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 

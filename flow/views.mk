@@ -71,7 +71,7 @@ views-model-sdc: | $(VIEWS_WORK)
 
 # Timing model and leakage of each corner, each with that corner alone
 $(VIEW_CORNERS:%=views-lib-%): views-lib-%: views-spef views-model-sdc | $(VIEWS_DIR)
-	$(call view_stage,lib-$*,views_timing,$(CORNERS_TCL) $(MODEL_SDC) $(PORT_BUDGETS_TCL) $(FINAL_ODB) \
+	$(call view_stage,lib-$*,views_timing,$(CORNERS_TCL) flow/corner_session.tcl $(MODEL_SDC) $(PORT_BUDGETS_TCL) $(FINAL_ODB) \
 	  $(VIEWS_DIR)/$(DESIGN)_$*.spef,\
 	  $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK)/arcs_$*.txt $(VIEWS_WORK)/leakage_$*.txt,\
 	  VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_ARCS=$(VIEWS_WORK)/arcs_$*.txt)

@@ -2,26 +2,19 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 set_thread_count 4
 set corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(VIEWS_WORK)
 
-# Read the kit at this corner alone and the final layout
+# Read the kit at this corner alone, the final layout and the hand-off parasitics
 # With a second corner loaded, the model takes the slow clock-to-output at every corner.
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach lib [corner_liberty $corner] {
-  read_liberty $lib
-}
-read_db $::env(FINAL_DIR)/$design.odb
+open_layout_corner $corner $views_dir/${design}_$corner.spef
 
-# Time the functional mode on the hand-off parasitics
+# Time the functional mode
 # The SDC is a copy without the input driving cells, so neither the model nor the figures below count a driver's
 # delay, which belongs to the chip.
-read_spef $views_dir/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
@@ -88,9 +81,7 @@ foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
 }
 
 # Time one port of each interface as the model does, the worst of its group at each edge
-# Every port gets a zero delay on its clock. An input's setup is then the period less the slack and its hold the
-# negative slack, and an output's clock-to-output the period less the setup slack or the hold slack. The check of
-# the model repeats this with each output's load.
+# Every port gets a zero delay on its clock. The check of the model repeats this with each output's load.
 set interfaces {
   detector     clk  input  {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}
   ready        clk  output {s_axis_tready}
@@ -123,18 +114,7 @@ foreach {interface clock direction patterns} $interfaces {
     }
     set name [get_full_name $port]
     set port [get_ports $name]
-    set slack [get_property $path slack]
-    switch $kind {
-      setup - clock_to_output_max {
-        set value [expr {$period - $slack}]
-      }
-      hold {
-        set value [expr {-$slack}]
-      }
-      clock_to_output_min {
-        set value $slack
-      }
-    }
+    set value [arc_value $kind $period [get_property $path slack]]
     set load [expr {([sta::port_ext_pin_cap $port $delay] + [sta::port_ext_wire_cap $port $delay]) * 1e15}]
     report_checks -path_delay $delay -from [get_property $path startpoint] -to [get_property $path endpoint] -digits 1 \
       -format full_clock_expanded
