@@ -4,8 +4,11 @@ Release 1.0
 Release 1.0 of ``sawatch_pnc`` is the hard macro that signs off at its
 targets with the outline frozen at 238.896 x 149.310 um. The release run
 (run 014, ``runs/014-release.rst``) built it from a clean clone of commit
-94e1486 with an empty ``build/``. Later commits add only records and
-documents.
+94e1486 with an empty ``build/``. Later commits add records and documents,
+and move three pieces of the view checks that were repeated in five scripts
+into ``flow/corner_session.tcl``. After that change, ``make views``,
+``make check-views`` and ``make path-report`` on the release build gave the
+same models, figures and tables, and the layout scripts did not change.
 
 Deliverables
 ------------
