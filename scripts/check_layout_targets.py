@@ -114,12 +114,10 @@ def read_def(path):
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+|\{[^{}]*\})\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
-        match = re.match(r"\s*set\s+frozen_die\s+\{\s*([\d.]+)\s+([\d.]+)\s*\}", line)
-        if match:
-            settings["frozen_die"] = (float(match.group(1)), float(match.group(2)))
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
     return settings
 
 
@@ -175,7 +173,9 @@ def main():
                  f"settings: target utilization {settings.get('target_utilization')} (want {UTILIZATION[0]})")
     report.check(float(settings.get("aspect_ratio", 0)) == ASPECT_RATIO[0],
                  f"settings: aspect ratio {settings.get('aspect_ratio')} (want {ASPECT_RATIO[0]})")
-    frozen = settings.get("frozen_die", (0.0, 0.0))
+    values = settings.get("frozen_die", [])
+    numeric = len(values) == 2 and all(re.fullmatch(r"[\d.]+", value) for value in values)
+    frozen = tuple(float(value) for value in values) if numeric else (0.0, 0.0)
     report.check(same_outline(*frozen), f"settings: frozen die {frozen[0]:.3f} x {frozen[1]:.3f} um "
                  f"(want {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f})")
     top_layer = settings.get("signal_layers", "-").split("-")[-1]
