@@ -184,3 +184,160 @@ function in ``tests/model``, and layout runs by their record in ``runs/``.
        Otherwise phase and slope are zero and the history becomes invalid.
      - ``+test=density``, and model test
        ``test_history_without_ptrs_after_slot_boundary``
+
+Revision 2
+----------
+
+Revision 2 (counters cleared by a write, ``ID`` 0x504E4302) was reviewed
+before its patch was written, from the requirements, the specification, the
+interface description and the change alone. The review tried to break the
+change at its collisions, resets and the crossing. Its rows are below, with
+the same columns. The bench run and model tests named here are part of the
+revision 2 patch in ``eco/``. A row whose last column says "not run" is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A drop counted in the clear's ``clk`` cycle is lost, or counted before
+       the clear and then removed. The ports cannot show the internal cycle,
+       so a test that only reads 0 or 1 cannot tell the two apart.
+     - high
+     - The event is kept and the counter reads 1. A collision row in the
+       interface description states it.
+     - ``+test=counters``: the drop is swept across ten ``clk`` offsets from
+       the clear, and the counter's step from 0 to 1 must fall at the offset
+       where the same sweep on ``DROP_FLAGS`` keeps the new cause. Model test
+       ``test_model_drop_count_clear_keeps_drop_in_its_cycle``
+   * - C2
+     - The same for an accepted symbol and ``SYMBOL_COUNT``.
+     - high
+     - As C1.
+     - ``+test=counters``, paired with a symbol that closes without
+       ``s_axis_tlast`` on its 3,168th beat, on the same beat as an accepted
+       symbol. Model test
+       ``test_model_symbol_count_clear_keeps_symbol_in_its_cycle``
+   * - C3
+     - ``DROP_COUNT`` at 65,535 is not cleared, or its saturation hides the
+       clear.
+     - medium
+     - The clear wins over the saturation.
+     - ``+test=counters``: 65,540 drops read 65,535, a clear reads 0 and one
+       more drop reads 1. Model test ``test_model_drop_count_clear_at_limit``.
+       A clear in the same cycle as a drop at 65,535 is not run at the ports.
+   * - C4
+     - ``SYMBOL_COUNT`` wraps in the clear's cycle.
+     - low
+     - The clear loads the event whatever the count.
+     - Not run: reaching the wrap takes about 208 million ``clk`` cycles. The
+       equivalence of the ECO netlist with the RTL holds the rule.
+   * - C5
+     - A clear disturbs the other counter or ``DROP_FLAGS``.
+     - medium
+     - A clear touches only its own counter.
+     - ``+test=counters`` reads all three registers after every clear. Model
+       test ``test_model_clear_leaves_other_registers``
+   * - C6
+     - Software expects RW1C behaviour, as for ``DROP_FLAGS``, and a zero
+       write leaves the counter.
+     - medium
+     - Access code R/WC, with its legend under the register map. Any written
+       value clears.
+     - ``+test=counters`` clears with 0xFFFFFFFF, 0x0 and 0x5A5AA5A5
+   * - C7
+     - A non-word or misaligned write to 0x014 or 0x018 clears the counter.
+     - low
+     - The ERROR rule for such transfers is unchanged.
+     - Not run for these two addresses. ``+test=ahb`` checks the rule at
+       other addresses.
+   * - C8
+     - A read right after a clear returns the old count.
+     - medium
+     - The clear completes before its transfer ends.
+     - ``+test=counters`` reads each counter right after its clear
+   * - C9
+     - The specification said that the AHB slave ignores transfers while
+       either reset is asserted, and the interface description gave ERROR
+       for core accesses while the core is inactive.
+     - medium
+     - The specification's reset section now separates the fabric reset
+       (transfers ignored) from the core reset (core accesses end as for an
+       inactive core).
+     - ``+test=counters`` clears both counters with ``rst_n`` held low and
+       expects ERROR. That the clear had no effect cannot be seen, because
+       the core reset clears the counters.
+   * - C10
+     - A clear as the first core access after a core reset is served before
+       the core is active.
+     - medium
+     - ERROR until ``CORE_STATUS`` bit 0 reads 1, as for every core access.
+     - ``+test=counters`` alternates clears with ``CORE_STATUS`` reads after
+       a short core reset
+   * - C11
+     - A core reset meets a clear that waits in the crossing.
+     - low
+     - The interface row now says that the counter reads 0 either way.
+     - Not run for a clear. ``+test=reset_sweep`` sweeps the reset against
+       core reads of ``DROP_COUNT``.
+   * - C12
+     - A fabric reset meets a clear that waits in the crossing.
+     - low
+     - The interface row now says that the clear is done in full or not at
+       all, and that a fabric reset never changes the counters.
+     - Not run for a clear.
+   * - C13
+     - The outcome of a core access at the third ``hclk`` edge after
+       ``hresetn`` rises is not stated for core registers.
+     - low
+     - None in revision 2. The behaviour is that of revision 1.
+     - Not run (open).
+   * - C14
+     - A configuration push repeats the last clear, or a clear fires on a
+       push, because both use the held command registers.
+     - medium
+     - The channel serves one request at a time, and the clear decodes a
+       register write, never a push.
+     - Not run as a dedicated case. The equivalence of the ECO netlist with
+       the RTL holds the decode.
+   * - C15
+     - Events between a read and the following clear fall in neither
+       reporting window.
+     - low
+     - A usage note under the register map.
+     - Documentation only
+   * - C16
+     - The interface description did not say what a write to the counters
+       did in revision 1.
+     - low
+     - A paragraph under the register map gives revision 1's behaviour.
+     - ``+test=counters`` fails on release 1.0's RTL at every changed step
+   * - C17
+     - ``ID`` keeps revision 1's value, or the bench compares it with the
+       RTL's own constant and cannot fail.
+     - medium
+     - The register map gives 0x504E4302.
+     - ``+test=counters`` and ``+test=ahb`` compare with a bench constant
+   * - C18
+     - Revision 2 needs a new flip-flop, for example because the counters'
+       clock gate opens a cycle before the clear is known.
+     - medium
+     - None needed. The counters sit behind the core channel's clock gate,
+       which is open in the cycle that executes a register write, and the
+       clear is decoded from the held command registers.
+     - Synthesis of the patched RTL keeps 10,545 registers. The ECO adds 20
+       gates and no flip-flop, and sign-off's ``frozen`` check keeps the
+       clock tree.
+   * - C19
+     - A clear disturbs the data path, for example through a soft reset of
+       the input stage.
+     - medium
+     - The clear reaches only the two counters.
+     - ``+test=counters`` compares every output beat of every accepted
+       symbol with the model between its clears. Clears during the
+       sustained workload run are not run.

@@ -260,9 +260,9 @@ fabric registers with the fabric.
      - ``ID``
      - RO
      - fabric
-     - 0x504E4301
+     - 0x504E4302
      - 31 to 0
-     - identification
+     - identification, revision 2
    * - 0x004
      - ``SLOPE_SHIFT``
      - RW
@@ -295,18 +295,36 @@ fabric registers with the fabric.
      - sticky causes of dropped symbols, below
    * - 0x014
      - ``DROP_COUNT``
-     - RO
+     - R/WC
      - core
      - 0
      - 15 to 0
-     - dropped symbols, stops at 65,535
+     - dropped symbols, stops at 65,535, cleared by a write
    * - 0x018
      - ``SYMBOL_COUNT``
-     - RO
+     - R/WC
      - core
      - 0
      - 15 to 0
-     - accepted symbols, wraps
+     - accepted symbols, wraps, cleared by a write
+
+RO registers ignore writes, which end with OKAY. A write of 1 clears an RW1C
+bit, and a write of 0 leaves it. A word write of any value to an R/WC
+register clears it, and the written data is ignored. A write to
+``DROP_COUNT`` or ``SYMBOL_COUNT`` clears that counter and nothing else, and
+reading a counter never changes it. Like every core access, the write inserts
+wait states, and it ends with ERROR and no effect while the fabric side sees
+the core inactive.
+
+A read and a later clear are two transfers, so an event that is counted
+between them falls in neither reporting window. Because ``SYMBOL_COUNT``
+wraps, you can also take its windows as differences modulo 65,536 and never
+clear it.
+
+Revision 1 (release 1.0) reads 0x504E4301 from ``ID``. Its counters are
+read-only: a write to ``DROP_COUNT`` or ``SYMBOL_COUNT`` crosses to the core
+like any core access and ends with OKAY (ERROR while the core is inactive),
+but has no effect. Everything else on this page applies to both revisions.
 
 Each bit of ``DROP_FLAGS`` stands for one cause:
 
@@ -375,6 +393,11 @@ Collisions and order
        accepts after the push completes.
    * - Write of ``DROP_FLAGS`` and a new drop in one cycle
      - The new cause is set, and the write clears the other written bits.
+   * - Clear of ``DROP_COUNT`` or ``SYMBOL_COUNT`` and a drop or accepted
+       symbol counted in the same ``clk`` cycle
+     - The event is kept and the counter reads 1 afterwards. This holds for
+       ``DROP_COUNT`` at 65,535 too. The cause of the drop is set in
+       ``DROP_FLAGS`` as for any drop.
    * - Staged writes to two entries
      - The second entry restarts the staging, and the first is never written.
 
@@ -393,11 +416,15 @@ Accesses around resets
      - The access completes if the core acknowledged before the reset
        reached it. Otherwise it ends with an ERROR response when the fabric
        side sees the core inactive. A table write that ends with ERROR may or
-       may not have been written.
+       may not have been written. A counter clear leaves the counter at 0
+       either way, because the core reset clears it.
    * - Fabric reset while a core access is waiting
      - The AHB transfer is abandoned. If the core had seen the request, it
        completes the access with the held address and data, and the entry is
-       then written as staged, never with zeros.
+       then written as staged, never with zeros. A counter clear is likewise
+       either done in full or not done, so write it again if you need it. A
+       fabric reset never changes ``DROP_FLAGS``, ``DROP_COUNT`` or
+       ``SYMBOL_COUNT``.
    * - Transfer sampled in the two ``hclk`` cycles after ``hresetn`` rises
      - OKAY with no effect, because the slave is still held by its reset
        synchronizer.

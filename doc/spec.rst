@@ -14,6 +14,10 @@ The block is one flat hard macro, ``sawatch_pnc``, on a 1.0625 GHz core clock
 (``hclk``). It contains seven ``fakeram_256x128`` macros. Six form the symbol
 buffer, and one holds the ICI coefficient table.
 
+This document describes revision 2, whose ``ID`` register reads
+0x504E4302. Revision 2 lets software clear the drop and symbol counters with
+a register write. Everything else is as in revision 1 (release 1.0).
+
 This document is the reference for verification. Ports, registers, stream
 formats and the outcome of every collision are given in the interface
 description (Sawatch-PNC interface, all sections). The bit-exact reference
@@ -116,11 +120,12 @@ A symbol closes at the first of these beats:
   beat, which is not part of the symbol
 
 A symbol is *accepted* when it closes on a beat with ``s_axis_tlast`` that is
-its 3,168th beat and every beat was consistent. Any other symbol is
-*dropped*. It produces no output and no phase update, the writer rewinds to
-the symbol's base word, the drop counter rises by one, and a sticky flag
-records each cause (early ``s_axis_tlast``, no ``s_axis_tlast`` on the
-3,168th beat, symbol index change, inconsistent tags).
+its 3,168th beat and every beat was consistent. Any other symbol is *dropped*.
+It produces no output and no phase update, the writer rewinds to the symbol's
+base word, the drop counter rises by one (a register write clears it, as the
+interface description gives), and a sticky flag records each cause (early
+``s_axis_tlast``, no ``s_axis_tlast`` on the 3,168th beat, symbol index
+change, inconsistent tags).
 
 Every cause that applies is recorded. Inconsistent tags seen before the close
 are flagged together with the cause that closed the symbol. A symbol index
@@ -432,9 +437,11 @@ register resets synchronously to its output, because ASAP7 has no scan
 flip-flop with an asynchronous reset. In test mode the synchronizers are
 bypassed. Only control, valid and state registers are reset.
 
-While a reset of either domain is asserted, the AHB slave drives
-``ahb_hreadyout`` high and ``ahb_hresp`` low and ignores transfers, and the
-detector stream accepts nothing.
+While the fabric reset is asserted, the AHB slave drives ``ahb_hreadyout``
+high and ``ahb_hresp`` low and ignores transfers. While the core reset is
+asserted, the detector stream accepts nothing, and the AHB slave answers core
+register and table accesses as the interface description gives for a core
+that the fabric side sees inactive.
 
 Core reset
 ~~~~~~~~~~
