@@ -10,7 +10,8 @@ SHELL := /bin/bash
 
 DESIGN := sawatch_pnc
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_SDC := constraints/sawatch_pnc.sdc
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -160,7 +161,7 @@ test-bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS)
 
-ci: test-model test-bench ci-flow early check-layout check-layout-selftest check-views-selftest
+ci: test-model test-bench test-eco ci-flow early check-layout check-layout-selftest check-views-selftest
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -177,3 +178,4 @@ clean-layout:
 include flow/backend.mk
 include flow/views.mk
 include flow/signoff.mk
+include eco/eco.mk

@@ -22,7 +22,7 @@ SUBMAKE = $(MAKE) --no-print-directory
 SIMULATOR_ARGS = --simulator "$(SIMULATE) $(SIMULATE_OPTIONS)" --sram-model $(SRAM_MODEL)
 OWN_CHECKS := check-scan check-reset-x check-cell-mix check-utilization check-power check-latency
 
-.PHONY: signoff own-checks check-selftests path-report $(OWN_CHECKS)
+.PHONY: signoff signoff-release own-checks check-selftests path-report $(OWN_CHECKS)
 
 # Parasitics for the power check
 # The power check reads the parasitics that the sign-off command extracted, where it got that far.
@@ -31,8 +31,15 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
 # Extra options of the sign-off command, such as --record or -j
 SIGNOFF_FLAGS ?=
 
+# Release 1.0 and its ECO, each with the sign-off command and the own checks
+signoff:
+	status=0; \
+	$(SUBMAKE) signoff-release || status=1; \
+	$(SUBMAKE) signoff-eco1 || status=1; \
+	exit $$status
+
 # Run every check even when one fails, and fail when any did
-signoff: final views-netlist
+signoff-release: final views-netlist
 	mkdir -p $(REPORTS_DIR)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(REPORTS_DIR)/signoff.log || status=1; \
@@ -69,7 +76,7 @@ check-scan: | $(OWN_FIGURES)
 
 # Control outputs known after reset, RTL and netlist
 check-reset-x: | $(OWN_FIGURES)
-	python3 scripts/reset_x.py --rtl --rtl-models $(RTL_CELL_MODELS) --netlist $(CHECK_NETLIST) \
+	python3 scripts/reset_x.py --rtl --design $(DESIGN_JSON) --rtl-models $(RTL_CELL_MODELS) --netlist $(CHECK_NETLIST) \
 	  $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES)" --work $(OWN_DIR)/reset_x \
 	  --figures $(OWN_FIGURES)/$@.txt
 
@@ -84,14 +91,15 @@ check-utilization: | $(OWN_FIGURES)
 
 # Idle and full-load power of the workload
 check-power: | $(OWN_FIGURES)
-	python3 scripts/power_windows.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) \
+	python3 scripts/power_windows.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) --design $(DESIGN_JSON) \
 	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
 	  --activity-options="$(SIMULATE_ACTIVITY)" --power-tool "$(POWER_ANALYSIS)" --work $(OWN_DIR)/power \
 	  --figures $(OWN_FIGURES)/$@.txt
 
 # Workload latency in the RTL and both netlists
 check-latency: | $(OWN_FIGURES)
-	python3 scripts/latency.py --rtl --rtl-models $(RTL_CELL_MODELS) --netlist synth=$(SYNTH_NETLIST) \
+	python3 scripts/latency.py --rtl --design $(DESIGN_JSON) --package $(filter %/pnc_pkg.sv,$(RTL_FILES)) \
+	  --rtl-models $(RTL_CELL_MODELS) --netlist synth=$(SYNTH_NETLIST) \
 	  --netlist final=$(CHECK_NETLIST) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
 	  --work $(OWN_DIR)/latency --figures $(OWN_FIGURES)/$@.txt
 

@@ -12,6 +12,11 @@ MODEL_SDC := $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/$(notdir $(FLOW_SDC))
 PORT_BUDGETS_TCL := /opt/signoff/sdc.tcl
 MODEL_TIMER := sta -no_splash -exit
 
+# Layout targets that the views are made from
+# A build whose layout comes from other stages, such as an ECO, sets them empty and makes its layout first.
+VIEW_LAYOUT_TARGET ?= final-layout
+VIEW_GDS_TARGET ?= gds
+
 # The parasitics are extracted by OpenROAD, as sign-off extracts them
 EXTRACT := openroad -no_splash -exit
 
@@ -36,23 +41,23 @@ define view_stage
 endef
 
 # Layout, copied as it is
-views-gds: gds | $(VIEWS_DIR)
+views-gds: $(VIEW_GDS_TARGET) | $(VIEWS_DIR)
 	$(STAGE) --name views-gds --inputs $(FINAL_GDS) --outputs $(VIEWS_DIR)/$(DESIGN).gds -- \
 	  cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 
 # Parasitics of both corners from one extraction
-views-spef: final-layout | $(VIEWS_DIR)
+views-spef: $(VIEW_LAYOUT_TARGET) | $(VIEWS_DIR)
 	$(STAGE) --name views-spef --log $(LAYOUT_DIR)/logs/views-spef.log \
 	  --inputs flow/settings.tcl flow/views_spef.tcl $(FINAL_DEF) \
 	  --outputs $(VIEW_SPEF) -- \
 	  $(EXTRACT) flow/views_spef.tcl
 
 # Abstract
-views-lef: final-layout | $(VIEWS_DIR)
+views-lef: $(VIEW_LAYOUT_TARGET) | $(VIEWS_DIR)
 	$(call view_stage,lef,views_abstract,$(FINAL_ODB),$(VIEWS_DIR)/$(DESIGN).lef)
 
 # Netlist without physical cells
-views-netlist: final-layout | $(VIEWS_DIR)
+views-netlist: $(VIEW_LAYOUT_TARGET) | $(VIEWS_DIR)
 	$(call view_stage,netlist,views_netlist,$(FINAL_ODB),$(VIEWS_DIR)/$(DESIGN).v)
 
 # Constraints of each mode, resolved on the final layout

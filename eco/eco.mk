@@ -1,0 +1,87 @@
+# ECO 1: revision 2 on release 1.0's routed database
+
+ECO_NAME := $(DESIGN)_eco1
+ECO_BUILD := $(BUILD)/eco1
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCH := eco/revision2.patch
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_REPORTS_DIR := $(ECO_BUILD)/reports
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(ECO_NAME)
+
+# Make in the ECO's build folder, on its own layout
+ECO_MAKE = $(SUBMAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) VIEW_LAYOUT_TARGET= VIEW_GDS_TARGET= \
+  SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json
+
+.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-check-views signoff-eco1 eco-own-checks test-eco
+
+# Copy the committed sources and apply revision 2
+# The copy is replaced only when its content changes, so that a sign-off run reading it is not disturbed. Its
+# design description names its files from the project's root, where the sign-off command runs.
+eco-source:
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE).new
+	patch -p1 -s -d $(ECO_SOURCE).new < $(ECO_PATCH)
+	if diff -r -q $(ECO_SOURCE) $(ECO_SOURCE).new > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SOURCE).new; \
+	else \
+	  rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE); \
+	fi
+	python3 eco/design_paths.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $(ECO_DESIGN).new
+	if cmp -s $(ECO_DESIGN) $(ECO_DESIGN).new; then rm $(ECO_DESIGN).new; else mv $(ECO_DESIGN).new $(ECO_DESIGN); fi
+
+# Synthesize the patched RTL as release 1.0 was synthesized
+eco-synth: eco-source
+	$(SUBMAKE) synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+# Change the routed database of release 1.0
+# The scan chains and the floorplan stay as they were, so the own checks read release 1.0's files for both.
+eco-layout: final-layout
+	mkdir -p $(ECO_LAYOUT_DIR)
+	$(STAGE) --name eco1-start --inputs $(FINAL_ODB) $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/5_scan_swap.def \
+	  --outputs $(ECO_LAYOUT_DIR)/start.odb $(ECO_LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/5_scan_swap.def -- \
+	  cp $(FINAL_ODB) $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/5_scan_swap.def $(ECO_LAYOUT_DIR)/
+	$(STAGE) --name eco1 --log $(ECO_LAYOUT_DIR)/logs/eco1.log \
+	  --inputs $(LAYOUT_COMMON) $(CORNERS_TCL) eco/eco1.tcl $(ECO_LAYOUT_DIR)/start.odb \
+	  --outputs $(ECO_LAYOUT_DIR)/12_eco.odb $(ECO_LAYOUT_DIR)/12_eco.def -- \
+	  env LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(LAYOUT) eco/eco1.tcl
+
+# Final database, DEF and GDS of the ECO, made as release 1.0's were
+eco-final: eco-layout
+	$(STAGE) --name eco1-final --log $(ECO_LAYOUT_DIR)/logs/final.log \
+	  --inputs $(LAYOUT_COMMON) $(CORNERS_TCL) flow/final.tcl $(ECO_LAYOUT_DIR)/12_eco.odb \
+	  --outputs $(ECO_FINAL_DIR)/$(DESIGN).odb $(ECO_FINAL_DIR)/$(DESIGN).def $(ECO_LAYOUT_DIR)/reports/final.txt -- \
+	  env LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINAL_DIR=$(ECO_FINAL_DIR) $(LAYOUT) flow/final.tcl
+	$(STAGE) --name eco1-gds --log $(ECO_LAYOUT_DIR)/logs/gds.log \
+	  --inputs scripts/stream_gds.py $(ECO_FINAL_DIR)/$(DESIGN).def \
+	  --outputs $(ECO_FINAL_DIR)/$(DESIGN).gds -- \
+	  klayout -b -r scripts/stream_gds.py -rd def_file=$(ECO_FINAL_DIR)/$(DESIGN).def \
+	    -rd gds_file=$(ECO_FINAL_DIR)/$(DESIGN).gds -rd platform_dir=$(PLATFORM_DIR)
+	cat $(ECO_LAYOUT_DIR)/reports/final.txt
+
+# Hand-off views of revision 2
+eco-views: eco-final eco-synth
+	$(ECO_MAKE) views
+
+eco-check-views: eco-views
+	$(ECO_MAKE) check-views
+
+# Sign-off of the ECO and its own checks
+signoff-eco1: eco-synth eco-final
+	$(ECO_MAKE) views-netlist
+	mkdir -p $(ECO_REPORTS_DIR)
+	status=0; \
+	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_REPORTS_DIR)/signoff.log || status=1; \
+	$(SUBMAKE) eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	$(ECO_MAKE) own-checks $$(test -f $(ECO_SIGNOFF_DIR)/parasitics/SS.spef && \
+	  echo POWER_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef)
+
+# Revision 2's model tests and bench
+test-eco: eco-source
+	python3 -m pytest -q $(ECO_SOURCE)/tests/model
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench -j $(CI_THREADS) --out $(ECO_BUILD)/bench_signoff

@@ -1,0 +1,39 @@
+# Sawatch-PNC revision 2: ECO 1 on release 1.0's routed database
+include = ["signoff/sawatch_pnc.limits.toml", "signoff/sawatch_pnc_common.toml"]
+design = "build/eco1/design.json"
+patience = 3
+
+[files]
+synth = "build/eco1/synth/sawatch_pnc.v"
+def = "build/eco1/final/sawatch_pnc.def"
+gds = "build/eco1/final/sawatch_pnc.gds"
+
+# Release 1.0's routed layout
+[frozen]
+start = "build/final/sawatch_pnc.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "revision 2 changes only logic around the counters and the ID read, made on release 1.0's routed database"
+
+# Cells that the ECO may move
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The 20 gates of the plan
+[[goal]]
+figure = "cells_added"
+max = 20
+
+# The plan removes and resizes no cell
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The 43 nets whose pins change, and three neighbours whose wires the router moved to reach new pins
+[[goal]]
+figure = "nets_rerouted"
+max = 46
