@@ -77,8 +77,9 @@ signoff-eco1: eco-synth eco-final
 	$(SUBMAKE) eco-own-checks || status=1; \
 	exit $$status
 
+# The ECO keeps release 1.0's floorplan, which its utilization is measured from
 eco-own-checks:
-	$(ECO_MAKE) own-checks $$(test -f $(ECO_SIGNOFF_DIR)/parasitics/SS.spef && \
+	$(ECO_MAKE) own-checks UTILIZATION_SYNTH=$(SYNTH_NETLIST) $$(test -f $(ECO_SIGNOFF_DIR)/parasitics/SS.spef && \
 	  echo POWER_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef)
 
 # Revision 2's model tests and bench

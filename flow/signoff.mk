@@ -85,8 +85,11 @@ check-cell-mix: | $(OWN_FIGURES)
 	python3 scripts/cell_mix.py --netlist $(CHECK_NETLIST) --figures $(OWN_FIGURES)/$@.txt
 
 # Utilization as specified, at the floorplan and on the checked layout
+# The netlist is the one that the floorplan was made from, which an ECO build names.
+UTILIZATION_SYNTH ?= $(SYNTH_NETLIST)
+
 check-utilization: | $(OWN_FIGURES)
-	python3 scripts/utilization.py --synth $(SYNTH_NETLIST) --floorplan $(LAYOUT_DIR)/5_scan_swap.def \
+	python3 scripts/utilization.py --synth $(UTILIZATION_SYNTH) --floorplan $(LAYOUT_DIR)/5_scan_swap.def \
 	  --final $(CHECK_LAYOUT) --figures $(OWN_FIGURES)/$@.txt
 
 # Idle and full-load power of the workload
