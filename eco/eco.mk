@@ -14,7 +14,7 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(ECO_NAME)
 ECO_MAKE = $(SUBMAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) VIEW_LAYOUT_TARGET= VIEW_GDS_TARGET= \
   SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-check-views signoff-eco1 eco-own-checks test-eco
+.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-check-views signoff-eco1 eco-own-checks test-eco eco-path-report eco-image eco-layer-report
 
 # Copy the committed sources and apply revision 2
 # The copy is replaced only when its content changes, so that a sign-off run reading it is not disturbed. Its
@@ -86,3 +86,25 @@ eco-own-checks:
 test-eco: eco-source
 	python3 -m pytest -q $(ECO_SOURCE)/tests/model
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench -j $(CI_THREADS) --out $(ECO_BUILD)/bench_signoff
+
+# Worst paths through the ECO's gates at SS and FF, on sign-off's parasitics
+eco-path-report:
+	mkdir -p $(ECO_REPORTS_DIR)/paths
+	for corner in SS FF; do \
+	  FINAL_DIR=$(ECO_FINAL_DIR) PATH_CORNER=$$corner PATH_REPORT=$(ECO_REPORTS_DIR)/paths/eco1_paths_$$corner.txt \
+	    PATH_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef $(LAYOUT) eco/eco1_paths.tcl \
+	    > $(ECO_REPORTS_DIR)/paths/eco1_paths_$$corner.log; \
+	  grep -P "^$$corner\t" $(ECO_REPORTS_DIR)/paths/eco1_paths_$$corner.log; \
+	done
+
+# Picture of the ECO layout
+eco-image: eco-final
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(ECO_FINAL_DIR)/$(DESIGN).def) \
+	  IMAGE_PNG=$(abspath $(ECO_FINAL_DIR)/$(DESIGN).png) IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_RESOLUTION=0.25 \
+	  openroad -exit scripts/layout_image.tcl
+
+# Layers that the ECO changed, from the GDS of both layouts
+eco-layer-report: eco-final
+	mkdir -p $(ECO_REPORTS_DIR)
+	klayout -b -r eco/layer_changes.py -rd before=$(FINAL_GDS) -rd after=$(ECO_FINAL_DIR)/$(DESIGN).gds \
+	  | tee $(ECO_REPORTS_DIR)/layer_changes.txt

@@ -1,0 +1,25 @@
+# Worst paths through the ECO's gates
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] .. flow corner_session.tcl]
+set corner $::env(PATH_CORNER)
+set kind [expr {$corner eq "SS" ? "max" : "min"}]
+
+# Read one corner alone, the ECO layout and sign-off's parasitics
+open_layout_corner $corner $::env(PATH_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Report the three worst paths through the new gates
+set outputs [get_pins -of_objects [get_cells eco1_gate_*] -filter "direction == output"]
+if {[llength $outputs] != 20} {
+  error "expected the outputs of 20 ECO gates, found [llength $outputs]"
+}
+report_checks -path_delay $kind -through $outputs -group_path_count 3 -endpoint_path_count 1 -digits 1 \
+  -fields {fanout capacitance slew} > $::env(PATH_REPORT)
+foreach path [find_timing_paths -path_delay $kind -through $outputs -group_path_count 3 -endpoint_path_count 1 \
+                -sort_by_slack] {
+  puts [format "%s\t%s\t%.1f\t%s\t%s" $corner [expr {$kind eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
