@@ -161,7 +161,7 @@ test-bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS)
 
-ci: test-model test-bench test-eco ci-flow early check-layout check-layout-selftest check-views-selftest
+ci: test-model test-bench test-eco eco-tests-on-release ci-flow early check-layout check-layout-selftest check-views-selftest
 
 # ---------------------------------------------------------------------------
 # Housekeeping

@@ -14,7 +14,7 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(ECO_NAME)
 ECO_MAKE = $(SUBMAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) VIEW_LAYOUT_TARGET= VIEW_GDS_TARGET= \
   SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-check-views signoff-eco1 eco-own-checks test-eco eco-path-report eco-image eco-layer-report
+.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-check-views signoff-eco1 eco-own-checks test-eco eco-tests-on-release eco-path-report eco-image eco-layer-report
 
 # Copy the committed sources and apply revision 2
 # The copy is replaced only when its content changes, so that a sign-off run reading it is not disturbed. Its
@@ -63,10 +63,10 @@ eco-final: eco-layout
 
 # Hand-off views of revision 2
 eco-views: eco-final eco-synth
-	$(ECO_MAKE) views
+	$(ECO_MAKE) build-views
 
 eco-check-views: eco-views
-	$(ECO_MAKE) check-views
+	$(ECO_MAKE) build-check-views
 
 # Sign-off of the ECO and its own checks
 signoff-eco1: eco-synth eco-final
@@ -81,6 +81,35 @@ signoff-eco1: eco-synth eco-final
 eco-own-checks:
 	$(ECO_MAKE) own-checks UTILIZATION_SYNTH=$(SYNTH_NETLIST) $$(test -f $(ECO_SIGNOFF_DIR)/parasitics/SS.spef && \
 	  echo POWER_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef)
+
+# Revision 2's bench on release 1.0's RTL, where every step of the new behaviour must fail
+ECO_RELEASE_RTL_DIR := $(ECO_BUILD)/bench_release_rtl
+ECO_COUNTERS_LOG := $(ECO_RELEASE_RTL_DIR)/bench/run.test=counters.log
+ECO_EXPECTED_FAILURES := "read of ID at 0x0000 gave 0x504e4301" \
+  "read of DROP_COUNT after the DROP_COUNT clear at 0x0014 gave" \
+  "read of SYMBOL_COUNT after the SYMBOL_COUNT clear at 0x0018 gave" \
+  "DROP_COUNT after a clear is not 0s then 1s" \
+  "SYMBOL_COUNT after a clear is not 0s then 1s" \
+  "read of DROP_COUNT after the clear at the limit at 0x0014 gave 0x0000ffff" \
+  "read of DROP_COUNT after the DROP_COUNT clear that follows the core reset"
+
+eco-tests-on-release: eco-source
+	python3 eco/design_paths.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) --release-rtl > $(ECO_BUILD)/design_release_rtl.json
+	if signoff run signoff/$(ECO_NAME).toml -D design_json=$(ECO_BUILD)/design_release_rtl.json --only design,bench \
+	    -j $(CI_THREADS) -v --out $(ECO_RELEASE_RTL_DIR) > $(ECO_RELEASE_RTL_DIR).log 2>&1; then \
+	  echo "eco-tests-on-release: the bench passed on release 1.0's RTL"; exit 1; \
+	fi
+	grep -E "^ +(pass|fail) run/" $(ECO_RELEASE_RTL_DIR).log | cut -c1-120
+	test "$$(grep -c -E '^ +fail run/' $(ECO_RELEASE_RTL_DIR).log)" = 2
+	grep -q -E "^ +fail run/test=counters" $(ECO_RELEASE_RTL_DIR).log
+	grep -q -E "^ +fail run/test=ahb" $(ECO_RELEASE_RTL_DIR).log
+	for failure in $(ECO_EXPECTED_FAILURES); do \
+	  if grep -q "$$failure" $(ECO_COUNTERS_LOG); then \
+	    echo "fails on release 1.0's RTL as expected: $$failure"; \
+	  else \
+	    echo "eco-tests-on-release: no failure '$$failure'"; exit 1; \
+	  fi; \
+	done
 
 # Revision 2's model tests and bench
 test-eco: eco-source

@@ -22,10 +22,16 @@ EXTRACT := openroad -no_splash -exit
 
 export VIEWS_DIR VIEWS_WORK
 
-.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc check-views check-views-selftest \
+.PHONY: views build-views build-check-views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc check-views check-views-selftest \
   $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 
-views: views-gds views-lef $(VIEW_CORNERS:%=views-lib-%) views-netlist views-spef views-sdc
+# Views of release 1.0 and of revision 2
+views: build-views eco-views
+
+check-views: build-check-views eco-check-views
+
+# Views of the layout in this build folder
+build-views: views-gds views-lef $(VIEW_CORNERS:%=views-lib-%) views-netlist views-spef views-sdc
 	ls -l $(VIEWS_DIR)
 	cat $(VIEW_CORNERS:%=$(VIEWS_WORK)/leakage_%.txt)
 
@@ -87,7 +93,7 @@ SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
 VIEWS_TOLERANCE_PS := 2.0
 
 # Views against the layout
-check-views: views
+build-check-views: build-views
 	rm -f $(VIEWS_WORK)/model_arcs_*.txt $(VIEWS_WORK)/timing_*.txt
 	$(LAYOUT) flow/check_abstract.tcl 2>&1 | tee $(VIEWS_WORK)/check_abstract.log | grep -E '^(PASS|FAIL|obstructions)'
 	for corner in $(VIEW_CORNERS); do \

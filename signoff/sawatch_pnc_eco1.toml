@@ -1,7 +1,11 @@
 # Sawatch-PNC revision 2: ECO 1 on release 1.0's routed database
 include = ["signoff/sawatch_pnc.limits.toml", "signoff/sawatch_pnc_common.toml"]
-design = "build/eco1/design.json"
+design = "$design_json"
 patience = 3
+
+# The patched copy's design description; the bench's check on release 1.0's RTL names another
+[vars]
+design_json = "build/eco1/design.json"
 
 [files]
 synth = "build/eco1/synth/sawatch_pnc.v"
