@@ -356,6 +356,19 @@ comparison failing on the figures in ``tests/cases/views_bad``.
 The SRAM macros are ``fakeram_256x128`` from the ASAP7 platform. Their view is
 typical only, so every figure that depends on them is an estimate.
 
+Revision 2
+~~~~~~~~~~
+
+Release 1.1 is revision 2, made by ECO 1 on release 1.0's routed layout.
+``make eco-views`` writes its views under the same names to
+``build/eco1/views/``, and ``make eco-check-views`` compares them with the ECO
+layout as above. The outline, the pins and their order, the clock tree and
+the place of every cell of release 1.0 are unchanged, as sign-off's frozen
+check holds, and the pins of the two abstracts are identical. Their
+obstructions differ only along the rerouted nets and at the new gates, on M3
+to M7 and the threshold-voltage layers. Budgets, clock insertion, scan chains
+and leakage are those given above.
+
 Known limits
 ------------
 
@@ -370,3 +383,10 @@ Known limits
   them. The verification notes list them.
 * The timing models give ``rst_n`` and ``hresetn`` plain setup and hold
   checks, which the chip can waive, as the views section explains.
+* The layout has no spare cells, so even a small logic change needs new cells
+  on the base layers. ECO 1 changed every drawn layer from the wells up to M7
+  (``runs/015-eco1.rst``). A change on the metal layers alone would need
+  spare gates of the common types (inverters, NAND, NOR, AND-OR and a few
+  flip-flops), spread over the core with their inputs tied and placed after
+  global placement, in the release that precedes the change. At 54%
+  utilization there is room for them.

@@ -180,3 +180,41 @@ The constraints set no slew limit on clock paths, so the project has no
 clock-slew check of its own. Sign-off's ``clocks`` check holds the slew at
 every register clock pin to 60 ps at the typical corner, and run 008 measured
 27 ps.
+
+Revision 2
+----------
+
+The revision 2 patch in ``eco/revision2.patch`` adds the bench run
+``counters`` and seven model tests (17 cases) of the counter clears. ``make
+test-eco`` applies the patch to a copy, runs the model tests there and runs
+the bench on the patched RTL, and ``make ci`` runs it.
+
+The ``counters`` run clears each counter after drops and accepted symbols
+with several written values, and reads all three registers after every
+clear. It sweeps a drop and an accepted symbol over ten ``clk`` offsets from
+a clear. Every result must be 0 or 1, zeros then ones, and each counter must
+step at the offset where the same sweep on ``DROP_FLAGS`` keeps the new
+cause. The ports cannot show the cycle in which the core executes the clear,
+and ``DROP_FLAGS`` already follows the same-cycle rule, so the flags serve as
+the reference. The run also takes ``DROP_COUNT`` to 65,535 with 65,540
+one-beat drops, clears it and counts one more drop, checks ERROR on clears
+while the core is held in reset, alternates clears with ``CORE_STATUS`` reads
+after a core reset, and compares every output beat with the model. It takes
+about 1.3 s of the bench's 4.5 s.
+
+``make eco-tests-on-release`` runs the same bench on release 1.0's RTL and
+requires the ``counters`` and ``ahb`` runs to fail at every changed step (the
+ID, each clear, both sweeps, the clear at 65,535 and the clear after a core
+reset) and every other run to pass. A mutant that clears to 0 in place of
+the event failed only the sweeps, each counter stepping one offset after its
+flag. With the clear or the same-cycle rule taken out of the model, 9 and 5
+of the model tests fail.
+
+Sign-off of the ECO configuration (run 015) measured 99.8% of lines and 98.6%
+of branches of the patched RTL and caught 96.7% of its mutants (90% of those
+in control logic). The survivors are of the kinds listed above.
+
+The ports cannot show a clear in the cycle of a drop at 65,535 or at the wrap
+of ``SYMBOL_COUNT``, nor that a clear while the core is inactive had no
+effect, because the core reset clears the counters. The design review lists
+these cases.

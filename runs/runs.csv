@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 012,2026-12-25,f304d13,place,-0.009,-0.055,0.028,,,18622
 013,2026-12-25,a5e8f18,signoff,0.023,0.000,0.008,0,0,18765
 014,2026-12-25,94e1486,signoff,0.023,0.000,0.008,0,0,18765
+015,2026-12-25,100e758,eco,0.023,0.000,0.008,0,0,18767

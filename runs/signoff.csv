@@ -18,3 +18,22 @@ sawatch_pnc,setup_slack_ns,0.02316
 sawatch_pnc,synth_cells,51925
 sawatch_pnc,timed_endpoints,44242
 sawatch_pnc,wire_length_um,330842
+sawatch_pnc_eco1,bench_idle_end_ns,33333.6
+sawatch_pnc_eco1,bench_idle_start_ns,28628.6
+sawatch_pnc_eco1,bench_latency_cycles,32
+sawatch_pnc_eco1,bench_load_end_ns,28474.2
+sawatch_pnc_eco1,bench_load_start_ns,7578.37
+sawatch_pnc_eco1,bench_throughput_res_per_cycle,2
+sawatch_pnc_eco1,cell_area_um2,8935.7
+sawatch_pnc_eco1,core_area_um2,34011.2
+sawatch_pnc_eco1,die_area_um2,35669.6
+sawatch_pnc_eco1,excepted_endpoints,712
+sawatch_pnc_eco1,exceptions,16
+sawatch_pnc_eco1,hold_slack_ns,0.007617
+sawatch_pnc_eco1,max_delays_ns,0.941
+sawatch_pnc_eco1,period_ns,0.941
+sawatch_pnc_eco1,power_mw,36.1872
+sawatch_pnc_eco1,setup_slack_ns,0.02316
+sawatch_pnc_eco1,synth_cells,52061
+sawatch_pnc_eco1,timed_endpoints,44242
+sawatch_pnc_eco1,wire_length_um,331248
