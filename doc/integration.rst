@@ -384,7 +384,7 @@ Known limits
 * The timing models give ``rst_n`` and ``hresetn`` plain setup and hold
   checks, which the chip can waive, as the views section explains.
 * The layout has no spare cells, so even a small logic change needs new cells
-  on the base layers. ECO 1 changed every drawn layer from the wells up to M7
+  on the base layers. ECO 1 changed 25 drawn layers, from the wells up to M7
   (``runs/015-eco1.rst``). A change on the metal layers alone would need
   spare gates of the common types (inverters, NAND, NOR, AND-OR and a few
   flip-flops), spread over the core with their inputs tied and placed after

@@ -85,11 +85,24 @@ Layers
 ``make eco-layer-report`` compares the two GDS files. The new gates draw on
 the well, fin, gate, gate cut, active, both selects, SDT, LISD, LIG, V0 and
 M1 layers, and the fillers that gave way on the same layers and the LVT
-layer. The rerouted nets changed M2 to M7 and the vias V1 to V6. Only V7,
-M8, V8 and M9 are unchanged. For the chip, that is a new mask set for every
-layer up to M7, and the layers that the process patterns more than once need
-one mask for each exposure. ASAP7 is a predictive kit and gives no mask count
-for its layers.
+layer. The rerouted nets changed M2 to M7 and the vias V1 to V6. That is 25
+drawn layers. The SLVT layer, V7, M8, V8 and M9 are unchanged. For the chip,
+every mask up to M7 must be made again, and a layer that the process
+patterns more than once needs a mask for each exposure. ASAP7 is a
+predictive kit and gives no mask count for its layers.
+
+::
+
+    Wiring in the top cell
+      layer 20/0: 21.859 um2 differ
+      layer 30/0: 38.256 um2 differ
+      layer 40/0: 46.564 um2 differ
+      layer 50/0: 44.140 um2 differ
+      layer 60/0: 107.901 um2 differ
+      layer 70/0: 21.791 um2 differ
+    Vias added: 118 VIA_VIA12, 206 VIA_VIA23, 104 VIA_VIA34, 47 VIA_VIA45, 16 VIA_VIA56, 22 VIA_VIA67
+    Vias removed: 49 VIA_VIA12, 108 VIA_VIA23, 41 VIA_VIA34, 18 VIA_VIA45, 6 VIA_VIA56, 2 VIA_VIA67
+    Cells: 28 placements added, 80 removed
 
 Timing
 ------

@@ -13,6 +13,7 @@ def = "build/eco1/final/sawatch_pnc.def"
 gds = "build/eco1/final/sawatch_pnc.gds"
 
 # Release 1.0's routed layout
+# No cell is excepted: the ECO removes none, and the check does not count the 80 fillers that gave way.
 [frozen]
 start = "build/final/sawatch_pnc.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
