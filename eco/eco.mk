@@ -42,7 +42,8 @@ eco-layout: final-layout
 	mkdir -p $(ECO_LAYOUT_DIR)
 	$(STAGE) --name eco1-start --inputs $(FINAL_ODB) $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/5_scan_swap.def \
 	  --outputs $(ECO_LAYOUT_DIR)/start.odb $(ECO_LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/5_scan_swap.def -- \
-	  cp $(FINAL_ODB) $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/5_scan_swap.def $(ECO_LAYOUT_DIR)/
+	  bash -c 'cp $(FINAL_ODB) $(ECO_LAYOUT_DIR)/start.odb && \
+	    cp $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/5_scan_swap.def $(ECO_LAYOUT_DIR)/'
 	$(STAGE) --name eco1 --log $(ECO_LAYOUT_DIR)/logs/eco1.log \
 	  --inputs $(LAYOUT_COMMON) $(CORNERS_TCL) eco/eco1.tcl $(ECO_LAYOUT_DIR)/start.odb \
 	  --outputs $(ECO_LAYOUT_DIR)/12_eco.odb $(ECO_LAYOUT_DIR)/12_eco.def -- \
