@@ -14,7 +14,7 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(ECO_NAME)
 ECO_MAKE = $(SUBMAKE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) VIEW_LAYOUT_TARGET= VIEW_GDS_TARGET= \
   SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-check-views signoff-eco1 eco-own-checks test-eco eco-tests-on-release eco-path-report eco-image eco-layer-report
+.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-check-views signoff-eco1 eco-own-checks test-eco eco-tests-on-release eco-path-report eco-image eco-layer-report eco-drc-windows
 
 # Copy the committed sources and apply revision 2
 # The copy is replaced only when its content changes, so that a sign-off run reading it is not disturbed. Its
@@ -138,3 +138,12 @@ eco-layer-report: eco-final
 	mkdir -p $(ECO_REPORTS_DIR)
 	klayout -b -r eco/layer_changes.py -rd before=$(FINAL_GDS) -rd after=$(ECO_FINAL_DIR)/$(DESIGN).gds \
 	  | tee $(ECO_REPORTS_DIR)/layer_changes.txt
+
+# Which of the windows that the ECO changed the sampled DRC runs checked
+# ECO_DRC_DRAWS lists drc folders of sign-off runs on the ECO layout, with commas between them: the whole run's by
+# default, and those of runs with --only drc --seed N --out DIR as DIR/drc.
+ECO_DRC_DRAWS ?= $(ECO_SIGNOFF_DIR)/drc
+eco-drc-windows: eco-final
+	mkdir -p $(ECO_REPORTS_DIR)
+	klayout -b -r eco/drc_windows.py -rd before=$(FINAL_GDS) -rd after=$(ECO_FINAL_DIR)/$(DESIGN).gds \
+	  -rd draws=$(ECO_DRC_DRAWS) | tee $(ECO_REPORTS_DIR)/drc_windows.txt

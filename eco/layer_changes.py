@@ -92,5 +92,7 @@ def main():
 before_file = globals().get("before")
 after_file = globals().get("after")
 if not before_file or not after_file:
-    sys.exit("give -rd before=A.gds -rd after=B.gds")
+    # KLayout ends a script with exit code 0 on sys.exit with a text, so print the text and exit 1
+    print("give -rd before=A.gds -rd after=B.gds", file=sys.stderr)
+    sys.exit(1)
 main()
