@@ -376,9 +376,10 @@ Known limits
   is typical only. Timing through the macros, their power and leakage, and the
   IR drop are estimates. Sign-off derates the macros by 10% in timing.
 * Sign-off's DRC deck covers 72 of the die's 360 windows per draw. Seven
-  draws on the released layout were clean (runs 010 and 014), but their
-  overlap is not known, so some windows may never have been through the
-  deck.
+  draws on release 1.0's layout were clean (runs 010 and 014). Nineteen draws
+  on release 1.1's layout were clean too and reached 244 of the 360 windows,
+  every window that ECO 1 changed among them (run 016). Most of the 116 that
+  no draw reached lie over the SRAM row.
 * Some mutants of the RTL survive the testbench because no port can show
   them. The verification notes list them.
 * The timing models give ``rst_n`` and ``hresetn`` plain setup and hold

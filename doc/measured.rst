@@ -5,7 +5,8 @@ This page gives the latency and power of ``sawatch_pnc`` as the testbench
 runs measured them on release 1.0. Every figure comes from the release run,
 run 014 at commit 94e1486, whose ``make signoff`` rebuilt the layout from a
 clean clone. Run 013 at commit a5e8f18 built the same layout and gave the same
-figures.
+figures. Release 1.1 (ECO 1, runs 015 and 016) gave the same latency and
+power figures on its own layout.
 
 Latency
 -------

@@ -1,5 +1,81 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``sawatch_pnc`` is release 1.0 with ECO 1, which makes
+revision 2 of the block: a word write to ``DROP_COUNT`` or ``SYMBOL_COUNT``
+clears that counter, an event in the clear's cycle is counted, and ``ID``
+reads 0x504E4302. The interface description gives revision 2's behaviour and
+where revision 1 differs. ECO 1 changes release 1.0's routed database by
+script and adds 20 gates. Pins, outline, clock tree and the place of every
+release 1.0 cell are unchanged (``runs/015-eco1.rst``). The release run (run
+016, ``runs/016-release-1.1.rst``) built both releases from a clean clone of
+commit cdd56f9 with an empty ``build/``. Commit 1c45dfb, after the release
+run, added the DRC window report and made the layer report exit 1 when its
+inputs are missing. On the release build the layer report then gave the same
+lines, and no layout script changed.
+
+Revision 2 is kept as a patch, ``eco/revision2.patch``, of the RTL, the model,
+the testbench and the tests. ``make eco-source`` applies it to a copy in
+``build/eco1/source/``, and every revision 2 step reads that copy, so the
+repository's own RTL stays release 1.0's and ``make`` rebuilds release 1.0's
+layout unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable of revision 2
+     - Files
+     - Rebuild with
+   * - Layout
+     - ``build/eco1/views/sawatch_pnc.gds``
+     - ``make eco-views`` (or ``make views``, which makes both releases'
+       views)
+   * - Abstract, timing models at SS and FF, scan-inserted netlist,
+       parasitics at SS and FF, constraints of both modes
+     - ``build/eco1/views/``, under the names of release 1.0's views
+     - ``make eco-views``
+   * - All of the above, checked against the ECO layout
+     -
+     - ``make eco-check-views`` (or ``make check-views`` for both)
+   * - ECO layout
+     - ``build/eco1/final/sawatch_pnc.odb``, ``.def``, ``.gds``
+     - ``make eco-final``
+   * - Patched sources and their synthesis
+     - ``build/eco1/source/``, ``build/eco1/synth/sawatch_pnc.v``
+     - ``make eco-source``, ``make eco-synth``
+   * - Sign-off
+     - ``build/signoff/sawatch_pnc_eco1/report.json``,
+       ``build/eco1/reports/own_checks.txt``
+     - ``make signoff`` (both releases), then
+       ``signoff run signoff/sawatch_pnc_eco1.toml --release``
+   * - Reports of the ECO
+     - ``build/eco1/reports/paths/``, ``build/eco1/reports/layer_changes.txt``,
+       ``build/eco1/reports/drc_windows.txt``
+     - ``make eco-path-report``, ``make eco-layer-report``, ``make
+       eco-drc-windows`` (after DRC draws, named by ``ECO_DRC_DRAWS``)
+   * - Revision 2's tests, and their failure on release 1.0's RTL
+     -
+     - ``make test-eco``, ``make eco-tests-on-release``
+
+Known limits of release 1.1, besides those of release 1.0:
+
+* The router moved short wire pieces of three nets that the ECO did not
+  touch, one of them an ``hclk`` leaf net. Sign-off's goals allow exactly
+  these, and the clock tree check and the timing passed.
+* DRC is judged on sampled windows. Nineteen draws of the ECO layout (run
+  016) were clean and reached all 20 windows that the ECO changed, but only
+  244 of the die's 360 windows; most of the other 116 lie over the SRAM row.
+* A clear in the cycle of a drop at 65,535, and a clear at the wrap of
+  ``SYMBOL_COUNT``, are not run at the ports. Equivalence with the RTL holds
+  them.
+* The layout has no spare cells, so a further logic change again needs new
+  cells on the base layers, as the integration notes explain.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``sawatch_pnc`` is the hard macro that signs off at its
 targets with the outline frozen at 238.896 x 149.310 um. The release run
@@ -11,7 +87,7 @@ into ``flow/corner_session.tcl``. After that change, ``make views``,
 same models, figures and tables, and the layout scripts did not change.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 Every deliverable is rebuilt from the repository and the installed tools. The
 views go to ``build/views/``.
@@ -59,12 +135,13 @@ The integration notes describe how to place, feed, clock, time and test the
 block, and the measured record gives its latency and power.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAM macros' view is typical only. Timing through them, their power and
   the IR drop are estimates.
 * DRC is judged on sampled windows, 72 of 360 per draw. Seven draws have
-  run clean, with an unknown overlap.
+  run clean, with an unknown overlap. The same seeds on the ECO layout, whose
+  windows outside the ECO's 20 are release 1.0's, reached 195 windows.
 * Some RTL mutants survive because no port can show them. The verification
   notes list them.
 * The IR drop was measured with every M9 strap as a feed point. The chip's own

@@ -208,6 +208,7 @@ Not checked
 
 DRC is judged on sampled windows, as for release 1.0, and it is not known
 which draws covered the new gates. Three more draws of the ECO layout
-(``signoff run ... --only drc --seed`` 2, 3 and 4) were clean too. A clear in the same cycle as a drop at
+(``signoff run ... --only drc --seed`` 2, 3 and 4) were clean too. Run 016 later showed that the draws reach every window
+that the ECO changed. A clear in the same cycle as a drop at
 65,535, and a clear at the wrap of ``SYMBOL_COUNT``, are not run at the
 ports (design review rows C3 and C4).

@@ -27,3 +27,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 013,2026-12-25,a5e8f18,signoff,0.023,0.000,0.008,0,0,18765
 014,2026-12-25,94e1486,signoff,0.023,0.000,0.008,0,0,18765
 015,2026-12-25,100e758,eco,0.023,0.000,0.008,0,0,18767
+016,2026-12-25,cdd56f9,signoff,0.023,0.000,0.008,0,0,18765
+016,2026-12-25,cdd56f9,eco,0.023,0.000,0.008,0,0,18767
