@@ -254,8 +254,10 @@ revision 2 patch in ``eco/``. A row whose last column says "not run" is open.
      - A non-word or misaligned write to 0x014 or 0x018 clears the counter.
      - low
      - The ERROR rule for such transfers is unchanged.
-     - Not run for these two addresses. ``+test=ahb`` checks the rule at
-       other addresses.
+     - ``+test=counters``: a halfword and two byte writes to ``DROP_COUNT``,
+       and two misaligned word writes and a halfword write to
+       ``SYMBOL_COUNT``, each of all ones, must end with ERROR, and all three
+       registers must read as before after each
    * - C8
      - A read right after a clear returns the old count.
      - medium
@@ -303,8 +305,9 @@ revision 2 patch in ``eco/``. A row whose last column says "not run" is open.
      - medium
      - The channel serves one request at a time, and the clear decodes a
        register write, never a push.
-     - Not run as a dedicated case. The equivalence of the ECO netlist with
-       the RTL holds the decode.
+     - ``+test=counters``: after a clear of each counter in turn, events
+       are counted, the configuration is pushed with the clear as the last
+       core access before it, and both counters must still read the events
    * - C15
      - Events between a read and the following clear fall in neither
        reporting window.

@@ -70,7 +70,7 @@ Known limits of release 1.1, besides those of release 1.0:
   244 of the die's 360 windows; most of the other 116 lie over the SRAM row.
 * A clear in the cycle of a drop at 65,535, and a clear at the wrap of
   ``SYMBOL_COUNT``, are not run at the ports. Equivalence with the RTL holds
-  them. Rows C7 and C11 to C14 of the design review are not run either.
+  them. Rows C11 to C13 of the design review are not run either.
 * The layout has no spare cells, so a further logic change again needs new
   cells on the base layers, as the integration notes explain.
 

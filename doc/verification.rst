@@ -199,13 +199,17 @@ and ``DROP_FLAGS`` already follows the same-cycle rule, so the flags serve as
 the reference. The run also takes ``DROP_COUNT`` to 65,535 with 65,540
 one-beat drops, clears it and counts one more drop, checks ERROR on clears
 while the core is held in reset, alternates clears with ``CORE_STATUS`` reads
-after a core reset, and compares every output beat with the model. It takes
+after a core reset, and compares every output beat with the model. Halfword,
+byte and misaligned writes to both counters must end with ERROR and leave
+all three registers as they were, and a configuration push after a clear of
+either counter must leave both counts at the events since the clear. It takes
 about 1.3 s of the bench's 4.5 s.
 
 ``make eco-tests-on-release`` runs the same bench on release 1.0's RTL and
 requires the ``counters`` and ``ahb`` runs to fail at every changed step (the
 ID, each clear, both sweeps, the clear at 65,535 and the clear after a core
-reset) and every other run to pass. A mutant that clears to 0 in place of
+reset) and every other run to pass. The refused writes and the push after a
+clear behave alike in both revisions, so they pass there. A mutant that clears to 0 in place of
 the event failed only the sweeps, each counter stepping one offset after its
 flag. With the clear or the same-cycle rule taken out of the model, 9 and 5
 of the model tests fail.
