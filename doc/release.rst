@@ -15,7 +15,10 @@ release 1.0 cell are unchanged (``runs/015-eco1.rst``). The release run (run
 commit cdd56f9 with an empty ``build/``. Commit 1c45dfb, after the release
 run, added the DRC window report and made the layer report exit 1 when its
 inputs are missing. On the release build the layer report then gave the same
-lines, and no layout script changed.
+lines, and no layout script changed. Commit 253761f added bench checks for
+design review rows C7 and C14 to the revision 2 patch, and the ECO
+configuration then gave SIGNOFF PASS with ``--release`` again on the same
+layout (run 017, ``runs/017-eco1-review-cases.rst``).
 
 Revision 2 is kept as a patch, ``eco/revision2.patch``, of the RTL, the model,
 the testbench and the tests. ``make eco-source`` applies it to a copy in

@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 015,2026-12-25,100e758,eco,0.023,0.000,0.008,0,0,18767
 016,2026-12-25,cdd56f9,signoff,0.023,0.000,0.008,0,0,18765
 016,2026-12-25,cdd56f9,eco,0.023,0.000,0.008,0,0,18767
+017,2026-12-25,253761f,eco,0.023,0.000,0.008,0,0,18767
