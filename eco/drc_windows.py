@@ -13,16 +13,13 @@ import sys
 
 import pya
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_diff import changed_wiring, fail, placement_changes, read_layout  # noqa: E402
+
 WINDOW_UM = 10.0
 # The via layers V1 to V8, which a window file keeps only inside its square and halo
 # Wires and cell layouts reach beyond it, and a window over an SRAM has no V1.
 VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
-
-
-def fail(message):
-    # KLayout ends a script with exit code 0 on sys.exit with a text, so print the text and exit 1
-    print(f"FAIL: {message}", file=sys.stderr, flush=True)
-    sys.exit(1)
 
 
 def grid_of(layout):
@@ -48,38 +45,16 @@ def squares_of(box, grid):
 def changed_squares(before, after, grid):
     # Squares with changed wiring in the top cell, or an added or removed placement
     squares = {}
-    dbu = after.dbu
-    top_before = before.top_cell()
-    top_after = after.top_cell()
-    layers = {}
-    for layout, cell in ((before, top_before), (after, top_after)):
-        for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            iterator = cell.begin_shapes_rec(index)
-            iterator.max_depth = 0
-            layers.setdefault((info.layer, info.datatype), []).append(pya.Region(iterator))
-    for key, regions in layers.items():
-        old = regions[0] if len(regions) == 2 else pya.Region()
-        new = regions[-1] if len(regions) == 2 else regions[0]
-        for polygon in (old ^ new).merged().each():
-            for square in squares_of(polygon.bbox().to_dtype(dbu), grid):
+    for changed in changed_wiring(before, after).values():
+        for polygon in changed.each():
+            for square in squares_of(polygon.bbox().to_dtype(after.dbu), grid):
                 squares.setdefault(square, set()).add("wiring")
-
-    def placements(layout, cell):
-        placed = {}
-        for instance in cell.each_inst():
-            key = (instance.cell.name, str(instance.trans))
-            placed.setdefault(key, []).append(instance.dbbox())
-        return placed
-
-    placed_before = placements(before, top_before)
-    placed_after = placements(after, top_after)
-    for label, ours, theirs in (("added", placed_after, placed_before), ("removed", placed_before, placed_after)):
-        for key, boxes in ours.items():
-            for box in boxes[len(theirs.get(key, [])):]:
-                kind = "via" if key[0].startswith("VIA") else ("filler" if "FILL" in key[0].upper() else "cell")
-                for square in squares_of(box, grid):
-                    squares.setdefault(square, set()).add(f"{kind} {label}")
+    added, removed = placement_changes(before, after)
+    for label, changes in (("added", added), ("removed", removed)):
+        for (name, _), box in changes:
+            kind = "via" if name.startswith("VIA") else ("filler" if "FILL" in name.upper() else "cell")
+            for square in squares_of(box, grid):
+                squares.setdefault(square, set()).add(f"{kind} {label}")
     return squares
 
 
@@ -91,8 +66,7 @@ def checked_squares(folder, grid):
     die, columns, rows, width, height = grid
     squares = set()
     for path in files:
-        layout = pya.Layout()
-        layout.read(path)
+        layout = read_layout(path)
         box = pya.DBox()
         for layer in VIA_LAYERS:
             index = layout.find_layer(*layer)
@@ -113,10 +87,8 @@ def checked_squares(folder, grid):
 
 
 def main():
-    before = pya.Layout()
-    before.read(before_file)  # noqa: F821 (set by klayout -rd)
-    after = pya.Layout()
-    after.read(after_file)  # noqa: F821
+    before = read_layout(before_file)  # noqa: F821 (set by klayout -rd)
+    after = read_layout(after_file)  # noqa: F821
     grid = grid_of(after)
     die, columns, rows, width, height = grid
     print(f"Grid: {columns} x {rows} windows of {width:.3f} x {height:.3f} um")
@@ -140,6 +112,7 @@ def main():
     print(f"Windows of the die that no draw checked: {len(unchecked)} of {columns * rows}")
     for column, row in unchecked:
         print(f"  window column {column} row {row}: not checked")
+
 
 before_file = globals().get("before")
 after_file = globals().get("after")

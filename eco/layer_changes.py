@@ -2,59 +2,26 @@
 #
 # Run with klayout -b -r eco/layer_changes.py -rd before=A.gds -rd after=B.gds
 
+import os
 import sys
 
-import pya
-
-
-def layer_name(layout, index):
-    info = layout.get_info(index)
-    return f"{info.layer}/{info.datatype}"
-
-
-def shapes_by_layer(layout, cell, depth):
-    # Count the shapes of each layer, the cell's own only (depth 0) or with everything below it
-    counts = {}
-    for index in layout.layer_indexes():
-        iterator = cell.begin_shapes_rec(index)
-        if depth == 0:
-            iterator.max_depth = 0
-        region = pya.Region(iterator)
-        counts[layer_name(layout, index)] = region
-    return counts
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_diff import changed_wiring, fail, layer_order, placement_changes, read_layout  # noqa: E402
 
 
 def main():
-    before = pya.Layout()
-    before.read(before_file)  # noqa: F821 (set by klayout -rd)
-    after = pya.Layout()
-    after.read(after_file)  # noqa: F821
+    before = read_layout(before_file)  # noqa: F821 (set by klayout -rd)
+    after = read_layout(after_file)  # noqa: F821
 
     # Compare the wiring drawn in the top cell, layer by layer
-    top_before = before.top_cell()
-    top_after = after.top_cell()
-    wires_before = shapes_by_layer(before, top_before, 0)
-    wires_after = shapes_by_layer(after, top_after, 0)
     print("Wiring in the top cell")
-    for name in sorted(set(wires_before) | set(wires_after), key=lambda n: [int(p) for p in n.split("/")]):
-        old = wires_before.get(name, pya.Region())
-        new = wires_after.get(name, pya.Region())
-        changed = (old ^ new).merged()
-        if not changed.is_empty():
-            print(f"  layer {name}: {changed.area() / 1e6:.3f} um2 differ")
+    for name, changed in changed_wiring(before, after).items():
+        print(f"  layer {name}: {changed.area() / 1e6:.3f} um2 differ")
 
     # Name the cells placed in the top cell that were not there before
-    def instances(layout, cell):
-        placed = {}
-        for instance in cell.each_inst():
-            key = (instance.cell.name, str(instance.trans))
-            placed[key] = placed.get(key, 0) + 1
-        return placed
-
-    placed_before = instances(before, top_before)
-    placed_after = instances(after, top_after)
-    added = [key for key in placed_after if placed_after[key] > placed_before.get(key, 0)]
-    removed = [key for key in placed_before if placed_before[key] > placed_after.get(key, 0)]
+    added_placements, removed_placements = placement_changes(before, after)
+    added = [key for key, _ in added_placements]
+    removed = [key for key, _ in removed_placements]
 
     # Vias are placed as cells of their own and count as wiring
     def is_via(key):
@@ -77,9 +44,9 @@ def main():
             cell = layout.cell(name)
             for index in layout.layer_indexes():
                 if not cell.begin_shapes_rec(index).at_end():
-                    layers.add(layer_name(layout, index))
-        print(f"Layers drawn by the {label} cells: "
-              + " ".join(sorted(layers, key=lambda n: [int(p) for p in n.split("/")])))
+                    info = layout.get_info(index)
+                    layers.add(f"{info.layer}/{info.datatype}")
+        print(f"Layers drawn by the {label} cells: " + " ".join(sorted(layers, key=layer_order)))
     masters = {}
     for name, _ in cells:
         masters[name] = masters.get(name, 0) + 1
@@ -89,10 +56,9 @@ def main():
         masters[name] = masters.get(name, 0) + 1
     print("Removed cells: " + ", ".join(f"{count} {name}" for name, count in sorted(masters.items())))
 
+
 before_file = globals().get("before")
 after_file = globals().get("after")
 if not before_file or not after_file:
-    # KLayout ends a script with exit code 0 on sys.exit with a text, so print the text and exit 1
-    print("give -rd before=A.gds -rd after=B.gds", file=sys.stderr)
-    sys.exit(1)
+    fail("give -rd before=A.gds -rd after=B.gds")
 main()
