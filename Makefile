@@ -48,7 +48,10 @@ synth:
 # ---------------------------------------------------------------------------
 # Layout stages
 
-LAYOUT_COMMON := flow/settings.tcl $(FLOW_SDC)
+# A second implementation names its own settings file, read after flow/settings.tcl
+LAYOUT_SETTINGS ?=
+export LAYOUT_SETTINGS
+LAYOUT_COMMON := flow/settings.tcl $(FLOW_SDC) $(LAYOUT_SETTINGS)
 
 # $(call layout_stage,name,script,input,output), which saves output.odb and output.def
 define layout_stage
@@ -179,3 +182,4 @@ include flow/backend.mk
 include flow/views.mk
 include flow/signoff.mk
 include eco/eco.mk
+include grade/grade.mk

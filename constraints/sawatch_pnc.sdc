@@ -2,15 +2,19 @@
 
 # Mode and periods (ps)
 # The flow reads this file alone and times every mode at once. The mode files func.sdc and shift.sdc set
-# sdc_mode first.
+# sdc_mode first. The functional core period is 941 ps unless the file that sources this one sets
+# core_period first, as the 1.2 GHz grade's files do.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
+}
+if {![info exists core_period]} {
+  set core_period 941
 }
 if {$sdc_mode eq "shift"} {
   set clk_period 10000
   set hclk_period 10000
 } else {
-  set clk_period 941
+  set clk_period $core_period
   set hclk_period 2500
 }
 
@@ -109,9 +113,9 @@ if {$sdc_mode eq "flow"} {
 }
 
 # Resets
-# The budget times the synchronizer bypass of test mode. It is a tenth of the functional period in every mode,
-# because the same port delay also counts against the 941 ps bound of the first synchronizer stage below, which
-# holds in shift mode too.
+# The budget times the synchronizer bypass of test mode. It is a tenth of the 941 ps functional period in every mode,
+# because the same port delay also counts against the one-core-period bound of the first synchronizer stage below,
+# which holds in shift mode too. The 1.2 GHz grade keeps these budgets in picoseconds, as it keeps the port budgets.
 set_input_delay {*}$core_edge -max 94 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric_edge -max 250 [get_ports hresetn]
@@ -122,9 +126,9 @@ set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
 # hold, so that a reset edge is taken within a cycle of either clock.
 set core_reset_first [get_pins {u_core_reset.stage[0]*/D}]
 set fabric_reset_first [get_pins {u_fabric_reset.stage[0]*/D}]
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_first
-set_max_delay 941 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_first
+set_max_delay $core_period -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_first
 set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_first
 
 # Objects inside a unit
@@ -145,9 +149,9 @@ proc unit_objects {kind unit pattern} {
 # Only the first stages see the other clock, and their delay is bounded to one core period without hold.
 set core_sync_first [unit_objects pins u_cdc {u_core.u_sync_core.stage[0]*/D}]
 set fabric_sync_first [unit_objects pins u_cdc {u_sync_fabric.stage[0]*/D}]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to $core_sync_first
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $core_sync_first
 set_false_path -hold -from [get_clocks hclk] -to $core_sync_first
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $fabric_sync_first
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $fabric_sync_first
 set_false_path -hold -from [get_clocks clk] -to $fabric_sync_first
 
 # Held request and response
@@ -156,7 +160,7 @@ set_false_path -hold -from [get_clocks clk] -to $fabric_sync_first
 # period without hold, so the copy never sees a word in flight.
 set held_request [unit_objects cells u_cdc {request_*}]
 set held_response [unit_objects cells u_cdc {u_core.core_response*}]
-set_max_delay 941 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from $held_response -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from $held_response -to [get_clocks hclk]
 set_false_path -hold -from $held_response -to [get_clocks hclk]

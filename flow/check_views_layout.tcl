@@ -15,7 +15,7 @@ open_layout_corner $corner $views_dir/${design}_$corner.spef
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc constraints/$mode$mode_sdc_suffix.sdc
 
 # Write the worst slacks
 set figures [open $::env(CHECK_FIGURES) w]

@@ -10,7 +10,7 @@ set kind [expr {$corner eq "SS" ? "max" : "min"}]
 # Read one corner alone, the final layout and its parasitics
 open_layout_corner $corner $::env(PATH_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/func$mode_sdc_suffix.sdc
 
 # Report the worst path into and out of each macro
 set summary {}

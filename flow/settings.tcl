@@ -4,6 +4,9 @@ set design sawatch_pnc
 set platform_dir $::env(PLATFORM_DIR)
 set layout_dir $::env(LAYOUT_DIR)
 set flow_sdc $::env(FLOW_SDC)
+# The constraints of each mode are constraints/MODE.sdc, or constraints/MODE_1200.sdc where the 1.2 GHz grade's
+# settings set the suffix
+set mode_sdc_suffix ""
 file mkdir $layout_dir
 
 # Kit files, slow corner
@@ -106,4 +109,11 @@ proc save_stage {name} {
   write_db $layout_dir/$name.odb
   write_def $layout_dir/$name.def
   puts "saved $layout_dir/$name.odb and .def"
+}
+
+# Settings of another implementation of the same design
+# A file named by LAYOUT_SETTINGS, such as the 1.2 GHz grade's, is read last, so its values and procedures
+# replace those above. The released layouts name none.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
 }

@@ -8,7 +8,10 @@ VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
   $(VIEW_MODES:%=_%.sdc))
 MODEL_SDC_DIR := $(VIEWS_WORK)/constraints
-MODEL_SDC := $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/$(notdir $(FLOW_SDC))
+# The mode files are constraints/MODE.sdc, or constraints/MODE_1200.sdc for the 1.2 GHz grade, and each sources
+# constraints/sawatch_pnc.sdc
+MODE_SDC_SUFFIX ?=
+MODEL_SDC := $(MODEL_SDC_DIR)/func$(MODE_SDC_SUFFIX).sdc $(MODEL_SDC_DIR)/sawatch_pnc.sdc
 PORT_BUDGETS_TCL := /opt/signoff/sdc.tcl
 MODEL_TIMER := sta -no_splash -exit
 
@@ -70,14 +73,14 @@ views-netlist: $(VIEW_LAYOUT_TARGET) | $(VIEWS_DIR)
 views-sdc: $(VIEW_MODES:%=views-sdc-%)
 
 $(VIEW_MODES:%=views-sdc-%): views-sdc-%: views-spef | $(VIEWS_DIR)
-	$(call view_stage,sdc-$*,views_sdc,$(CORNERS_TCL) constraints/$*.sdc $(FLOW_SDC) $(PORT_BUDGETS_TCL) $(FINAL_ODB) \
+	$(call view_stage,sdc-$*,views_sdc,$(CORNERS_TCL) constraints/$*$(MODE_SDC_SUFFIX).sdc $(FLOW_SDC) $(PORT_BUDGETS_TCL) $(FINAL_ODB) \
 	  $(VIEW_SPEF),$(VIEWS_DIR)/$(DESIGN)_$*.sdc,VIEW_MODE=$*)
 
 # Functional constraints for the timing models, without the input driving cell
 # The model would count the driver's delay into every arc, and the chip brings its own drivers.
 views-model-sdc: | $(VIEWS_WORK)
-	$(STAGE) --name views-model-sdc --inputs constraints/func.sdc $(FLOW_SDC) --outputs $(MODEL_SDC) -- \
-	  bash -c 'mkdir -p $(MODEL_SDC_DIR) && for file in constraints/func.sdc $(FLOW_SDC); do \
+	$(STAGE) --name views-model-sdc --inputs $(MODEL_SDC:$(MODEL_SDC_DIR)/%=constraints/%) --outputs $(MODEL_SDC) -- \
+	  bash -c 'mkdir -p $(MODEL_SDC_DIR) && for file in $(MODEL_SDC:$(MODEL_SDC_DIR)/%=constraints/%); do \
 	    sed "/^[[:space:]]*set_driving_cell/d" $$file > $(MODEL_SDC_DIR)/$$(basename $$file); done'
 
 # Timing model and leakage of each corner, each with that corner alone
@@ -85,7 +88,7 @@ $(VIEW_CORNERS:%=views-lib-%): views-lib-%: views-spef views-model-sdc | $(VIEWS
 	$(call view_stage,lib-$*,views_timing,$(CORNERS_TCL) flow/corner_session.tcl $(MODEL_SDC) $(PORT_BUDGETS_TCL) $(FINAL_ODB) \
 	  $(VIEWS_DIR)/$(DESIGN)_$*.spef,\
 	  $(VIEWS_DIR)/$(DESIGN)_$*.lib $(VIEWS_WORK)/arcs_$*.txt $(VIEWS_WORK)/leakage_$*.txt,\
-	  VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_ARCS=$(VIEWS_WORK)/arcs_$*.txt)
+	  VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func$(MODE_SDC_SUFFIX).sdc VIEW_ARCS=$(VIEWS_WORK)/arcs_$*.txt)
 
 # Every mode at both corners, in the layout and in the views
 CHECK_SESSIONS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode):%))

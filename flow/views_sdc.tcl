@@ -26,7 +26,7 @@ foreach corner {SS FF} {
 # Each port budget then names the register nearest the mean clock arrival at both corners as its reference pin,
 # and the written file needs neither sign-off's port budget procedures nor the flow's files.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc constraints/$mode$mode_sdc_suffix.sdc
 set constraints $views_dir/${design}_$mode.sdc
 write_sdc -digits 2 $constraints
 

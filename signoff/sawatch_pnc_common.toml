@@ -5,14 +5,6 @@
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -49,7 +41,7 @@ load_ff = 10
 name = "*clk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# Resets take a tenth of their clock's functional period in both modes, because the same delay counts against the 941 ps bound of the first reset synchronizer stage
+# Resets take a tenth of their clock's functional period at 1.0625 GHz in both modes, because the same delay counts against the one-period bound of the first reset synchronizer stage; the 1.2 GHz grade keeps these budgets in picoseconds
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.094]

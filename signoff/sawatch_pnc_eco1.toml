@@ -7,6 +7,15 @@ patience = 3
 [vars]
 design_json = "build/eco1/design.json"
 
+# Modes at the 941 ps core clock
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/eco1/synth/sawatch_pnc.v"
 def = "build/eco1/final/sawatch_pnc.def"
