@@ -31,11 +31,12 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
 # Extra options of the sign-off command, such as --record or -j
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 and its ECO, each with the sign-off command and the own checks
+# Release 1.0, its ECO and the 1.2 GHz grade, each with the sign-off command and the own checks
 signoff:
 	status=0; \
 	$(SUBMAKE) signoff-release || status=1; \
 	$(SUBMAKE) signoff-eco1 || status=1; \
+	$(SUBMAKE) signoff-grade || status=1; \
 	exit $$status
 
 # Run every check even when one fails, and fail when any did
@@ -92,10 +93,16 @@ check-utilization: | $(OWN_FIGURES)
 	python3 scripts/utilization.py --synth $(UTILIZATION_SYNTH) --floorplan $(LAYOUT_DIR)/5_scan_swap.def \
 	  --final $(CHECK_LAYOUT) --figures $(OWN_FIGURES)/$@.txt
 
+# The workload run and the functional constraints of the checked design
+# Empty, the scripts take release 1.0's: the workload at 941 ps, timed with constraints/func.sdc.
+WORKLOAD_PLUSARGS ?=
+POWER_MODE_SDC ?=
+
 # Idle and full-load power of the workload
 check-power: | $(OWN_FIGURES)
 	python3 scripts/power_windows.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) --design $(DESIGN_JSON) \
-	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(if $(WORKLOAD_PLUSARGS),--plusargs "$(WORKLOAD_PLUSARGS)") \
+	  $(if $(POWER_MODE_SDC),--sdc $(POWER_MODE_SDC)) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
 	  --activity-options="$(SIMULATE_ACTIVITY)" --power-tool "$(POWER_ANALYSIS)" --work $(OWN_DIR)/power \
 	  --figures $(OWN_FIGURES)/$@.txt
 
@@ -103,8 +110,8 @@ check-power: | $(OWN_FIGURES)
 check-latency: | $(OWN_FIGURES)
 	python3 scripts/latency.py --rtl --design $(DESIGN_JSON) --package $(filter %/pnc_pkg.sv,$(RTL_FILES)) \
 	  --rtl-models $(RTL_CELL_MODELS) --netlist synth=$(SYNTH_NETLIST) \
-	  --netlist final=$(CHECK_NETLIST) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
-	  --work $(OWN_DIR)/latency --figures $(OWN_FIGURES)/$@.txt
+	  --netlist final=$(CHECK_NETLIST) $(if $(WORKLOAD_PLUSARGS),--plusargs "$(WORKLOAD_PLUSARGS)") \
+	  $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" --work $(OWN_DIR)/latency --figures $(OWN_FIGURES)/$@.txt
 
 # Comma inside a call argument
 COMMA := ,
