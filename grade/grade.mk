@@ -89,3 +89,5 @@ grade-views: grade-final
 
 grade-check-views: grade-views
 	$(GRADE_MAKE) build-check-views
+
+include grade/tests.mk
