@@ -183,3 +183,4 @@ include flow/views.mk
 include flow/signoff.mk
 include eco/eco.mk
 include grade/grade.mk
+include flow/releases.mk

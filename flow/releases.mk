@@ -1,0 +1,32 @@
+# Released layouts, rebuilt by later commits
+
+# SHA-256 of release 1.0's and release 1.1's final DEFs, as the release run of 1.1 recorded them
+RELEASE_DEF_HASHES := runs/release-1.1-defs.sha256
+
+# A build of the commit that release 1.1 was cut from, whose GDS files the rebuilt ones must equal
+RELEASE_GDS_REFERENCE ?=
+GDS_COMPARE_WORK := $(BUILD)/gds_compare
+
+.PHONY: check-release-defs check-release-gds check-release-gds-selftest
+
+check-release-defs: final-layout eco-final
+	sha256sum -c $(RELEASE_DEF_HASHES)
+
+# GDS files equal apart from the write time that the GDS writer stamps
+check-release-gds: gds eco-final
+	test -n "$(RELEASE_GDS_REFERENCE)" || { echo "check-release-gds: RELEASE_GDS_REFERENCE names no build"; exit 1; }
+	python3 scripts/gds_compare.py $(RELEASE_GDS_REFERENCE)/final/$(DESIGN).gds $(FINAL_GDS)
+	python3 scripts/gds_compare.py $(RELEASE_GDS_REFERENCE)/eco1/final/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN).gds
+
+# Two files a second apart must compare equal, and a box moved by one unit must not
+check-release-gds-selftest:
+	klayout -b -r tests/cases/gds_compare/make_cases.py -rd out_dir=$(GDS_COMPARE_WORK)
+	python3 scripts/gds_compare.py $(GDS_COMPARE_WORK)/first.gds $(GDS_COMPARE_WORK)/second.gds
+	@if cmp -s $(GDS_COMPARE_WORK)/first.gds $(GDS_COMPARE_WORK)/second.gds; then \
+	  echo "check-release-gds-selftest: the two writes have equal bytes, so the write times were not tried"; exit 1; \
+	fi
+	@if python3 scripts/gds_compare.py $(GDS_COMPARE_WORK)/first.gds $(GDS_COMPARE_WORK)/moved.gds \
+	    > $(GDS_COMPARE_WORK)/moved.log; then \
+	  echo "check-release-gds-selftest: the moved box passed"; exit 1; \
+	fi
+	@echo "check-release-gds-selftest: the moved box failed as expected: $$(grep FAIL $(GDS_COMPARE_WORK)/moved.log)"
