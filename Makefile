@@ -67,8 +67,12 @@ floorplan: synth
 macros: floorplan
 	$(call layout_stage,macros,macros,$(LAYOUT_DIR)/1_floorplan.odb,2_macros)
 
+# A drop-in layout names the DEF whose pins it keeps, and copies them in place of placing its own
+PIN_SOURCE_DEF ?=
+export PIN_SOURCE_DEF
+
 pins: macros
-	$(call layout_stage,pins,pins,$(LAYOUT_DIR)/2_macros.odb,3_pins)
+	$(call layout_stage,pins,$(if $(PIN_SOURCE_DEF),pins_copy,pins),$(LAYOUT_DIR)/2_macros.odb $(PIN_SOURCE_DEF),3_pins)
 
 power: pins
 	$(call layout_stage,power,power,$(LAYOUT_DIR)/3_pins.odb,4_power)
@@ -164,7 +168,8 @@ test-bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS)
 
-ci: test-model test-bench test-eco eco-tests-on-release ci-flow early check-layout check-layout-selftest check-views-selftest
+ci: test-model test-bench test-eco eco-tests-on-release ci-flow early check-layout check-layout-selftest check-views-selftest \
+  test-grade test-grade-gap test-grade-gap-on-rev2 grade-ci-flow grade-early check-release-gds-selftest
 
 # ---------------------------------------------------------------------------
 # Housekeeping

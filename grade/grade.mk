@@ -12,13 +12,17 @@ GRADE_FINAL_DIR := $(GRADE_BUILD)/final
 GRADE_REPORTS_DIR := $(GRADE_BUILD)/reports
 GRADE_SIGNOFF_DIR := $(BUILD)/signoff/$(GRADE_NAME)
 
+# Release 1.0's pins, which release 1.1 keeps and the grade copies
+GRADE_PINS := $(LAYOUT_DIR)/3_pins.def
+
 # Own checks of the grade run the workload at its own clock, and time power with its functional constraints
 GRADE_WORKLOAD := +test=workload +period_ns=0.833
 
 # Make in the grade's build folder, from its sources, constraints and settings
 GRADE_MAKE = $(SUBMAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FLOW_SDC=$(GRADE_SDC) \
   LAYOUT_SETTINGS=$(GRADE_SETTINGS) SIGNOFF_REPORT=$(GRADE_SIGNOFF_DIR)/report.json \
-  WORKLOAD_PLUSARGS="$(GRADE_WORKLOAD)" POWER_MODE_SDC=constraints/func_1200.sdc MODE_SDC_SUFFIX=_1200
+  WORKLOAD_PLUSARGS="$(GRADE_WORKLOAD)" POWER_MODE_SDC=constraints/func_1200.sdc MODE_SDC_SUFFIX=_1200 \
+  PIN_SOURCE_DEF=$(GRADE_PINS)
 
 .PHONY: grade-source grade-synth grade-place grade-timing grade-final grade-image grade-ci-flow grade-early \
   grade-views grade-check-views signoff-grade grade-own-checks test-grade grade-path-report
@@ -44,23 +48,23 @@ grade-synth: grade-source
 	$(GRADE_MAKE) synth
 
 # Placed layout and its timing summary
-grade-place: grade-synth
+grade-place: grade-synth pins
 	$(GRADE_MAKE) timing
 
 grade-timing: grade-place
 
 # Routed database, DEF and GDS
-grade-final: grade-synth
+grade-final: grade-synth pins
 	$(GRADE_MAKE) final
 
 grade-image: grade-final
 	$(GRADE_MAKE) final-image
 
 # Flow checks, equivalence of the scan-stitched netlist with the grade's RTL, and the early sign-off
-grade-ci-flow: grade-synth
+grade-ci-flow: grade-synth pins
 	$(GRADE_MAKE) ci-flow
 
-grade-early: grade-synth
+grade-early: grade-synth pins
 	$(GRADE_MAKE) place
 	signoff run signoff/$(GRADE_NAME).toml --early $(GRADE_LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS) \
 	  --out $(GRADE_BUILD)/early
@@ -91,3 +95,4 @@ grade-check-views: grade-views
 	$(GRADE_MAKE) build-check-views
 
 include grade/tests.mk
+include grade/lef.mk
