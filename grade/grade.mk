@@ -91,8 +91,10 @@ grade-own-checks:
 grade-views: grade-final
 	$(GRADE_MAKE) build-views
 
-grade-check-views: grade-views
+# The grade's views against its layout, and its abstract against release 1.1's
+grade-check-views: grade-views eco-views
 	$(GRADE_MAKE) build-check-views
+	$(SUBMAKE) check-lef-dropin
 
 include grade/tests.mk
 include grade/lef.mk

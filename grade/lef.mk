@@ -4,6 +4,9 @@ LEF_DROPIN_REFERENCE = $(ECO_BUILD)/views/$(DESIGN).lef
 LEF_DROPIN_CANDIDATE = $(GRADE_BUILD)/views/$(DESIGN).lef
 LEF_DROPIN_WORK = $(GRADE_BUILD)/lef_dropin
 LEF_DROPIN_CASES := tests/cases/lef_dropin_bad
+# The self-test edits a small abstract of the project's own, so that it runs without a layout; LEF_DROPIN_SELFTEST_REFERENCE
+# can name release 1.1's abstract instead
+LEF_DROPIN_SELFTEST_REFERENCE ?= $(LEF_DROPIN_CASES)/reference.lef
 
 .PHONY: check-lef-dropin check-lef-dropin-selftest
 
@@ -15,12 +18,12 @@ check-lef-dropin:
 	  | tee $(LEF_DROPIN_WORK)/check.txt
 
 # $(call lef_dropin_expect,case,expected line)
-# Edit release 1.1's abstract with the case's sed file, and require the check to fail on the expected line alone.
+# Edit the reference abstract with the case's sed file, and require the check to fail on the expected line alone.
 define lef_dropin_expect
-	@sed -f $(LEF_DROPIN_CASES)/$(1).sed $(LEF_DROPIN_REFERENCE) > $(LEF_DROPIN_WORK)/$(1).lef
-	@if cmp -s $(LEF_DROPIN_REFERENCE) $(LEF_DROPIN_WORK)/$(1).lef; then \
-	  echo "$(1): the sed file changed nothing in $(LEF_DROPIN_REFERENCE)"; exit 1; \
-	elif python3 scripts/check_lef_dropin.py --reference $(LEF_DROPIN_REFERENCE) \
+	@sed -f $(LEF_DROPIN_CASES)/$(1).sed $(LEF_DROPIN_SELFTEST_REFERENCE) > $(LEF_DROPIN_WORK)/$(1).lef
+	@if cmp -s $(LEF_DROPIN_SELFTEST_REFERENCE) $(LEF_DROPIN_WORK)/$(1).lef; then \
+	  echo "$(1): the sed file changed nothing in $(LEF_DROPIN_SELFTEST_REFERENCE)"; exit 1; \
+	elif python3 scripts/check_lef_dropin.py --reference $(LEF_DROPIN_SELFTEST_REFERENCE) \
 	    --candidate $(LEF_DROPIN_WORK)/$(1).lef > $(LEF_DROPIN_WORK)/$(1).log 2>&1; then \
 	  echo "$(1): the bad abstract passed (log $(LEF_DROPIN_WORK)/$(1).log)"; exit 1; \
 	elif ! grep -q "^$(2)" $(LEF_DROPIN_WORK)/$(1).log || \
@@ -32,8 +35,8 @@ define lef_dropin_expect
 	fi
 endef
 
-# Bad abstracts made from release 1.1's, with the lines that they must fail on
-LEF_DROPIN_MOVED_PIN := FAIL  pins s_axis_tdata: 48 pins, 1 differ, first s_axis_tdata
+# Bad abstracts, with the lines that they must fail on
+LEF_DROPIN_MOVED_PIN := FAIL  pins s_axis_tdata: [0-9]* pins, 1 differ, first s_axis_tdata
 LEF_DROPIN_STUB_OUTSIDE := FAIL  margin obstructions M4: .*, 1 reach .* first 0.037 101.344 0.085 101.368
 
 check-lef-dropin-selftest:
