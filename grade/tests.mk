@@ -5,14 +5,16 @@ GAP_MODEL_TESTS := tests/grade
 GAP_BENCH_TOP := pnc_tb_gap_limit
 GAP_BENCH := tb/pnc_tb_ahb_monitor.sv tb/$(GAP_BENCH_TOP).sv
 GAP_PERIOD_NS := 0.833
+GAP_CASES := gap_limit_1200 gap_boundary_1200 gap_fabric_reset_1200
 
 # RTL files that a design description names, read once its copy is made
 design_rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# $(call gap_bench,design description,log): the bench on that RTL, its exit code kept in the log's .status
-gap_bench = status=0; \
-  $(SIMULATE) $(SIMULATE_OPTIONS) $(RTL_CELL_MODELS) $(SRAM_MODEL) $(call design_rtl_files,$(1)) $(GAP_BENCH) \
-    --top $(GAP_BENCH_TOP) +period_ns=$(GAP_PERIOD_NS) > $(2) 2>&1 || status=$$?; \
+# $(call gap_bench,design description,log,case): the bench on that RTL, its exit code kept in the log's .status
+gap_bench = $(call gap_bench_on_files,$(call design_rtl_files,$(1)),$(2),$(3))
+gap_bench_on_files = status=0; \
+  $(SIMULATE) $(SIMULATE_OPTIONS) $(RTL_CELL_MODELS) $(SRAM_MODEL) $(1) $(GAP_BENCH) \
+    --top $(GAP_BENCH_TOP) +period_ns=$(GAP_PERIOD_NS) +case=$(3) > $(2) 2>&1 || status=$$?; \
   echo $$status > $(2).status; \
   cat $(2)
 
@@ -21,20 +23,56 @@ GAP_REV2_MODEL_FAILURES := \
   "symbol 4 user 0: slope 0 on a PT-RS symbol 42876 cycles after the last" \
   "symbol 8 user 7: slope 0 on a PT-RS symbol 42876 cycles after the last" \
   "slope 0 on PT-RS index 4, 42876 cycles after index 0" \
-  "FAILED tests/grade/test_gap_limit.py::test_block_density_four_keeps_slope"
-GAP_REV2_BENCH_FAILURES := \
+  "FAILED tests/grade/test_gap_limit.py::test_block_density_four_keeps_slope" \
+  "phase 0 without PT-RS 48236 cycles after the last PT-RS" \
+  "index 6 user 3: phase 0 without PT-RS 48236 cycles after its last PT-RS" \
+  "index 8 user 0: slope 0 on a PT-RS symbol 42876 cycles after the last, after a fabric reset to GAP_LIMIT 42700" \
+  "FAILED tests/grade/test_gap_boundary.py::test_block_boundary" \
+  "FAILED tests/grade/test_gap_boundary.py::test_block_fabric_reset_restores_limit"
+GAP_REV2_BENCH_FAILURES_gap_limit_1200 := \
   "symbol 4 (PT-RS, 42876 cycles after PT-RS symbol 0): lost slope for users 0 1 2 3 4 5 6 7" \
   "symbol 8 (PT-RS, 42876 cycles after PT-RS symbol 4): lost slope for users 0 1 2 3 4 5 6 7"
+GAP_REV2_BENCH_FAILURES_gap_boundary_1200 := \
+  "symbol 3 (48236 cycles after PT-RS symbol 1): history expired for users 0 1 2 3,"
+GAP_REV2_BENCH_FAILURES_gap_fabric_reset_1200 := \
+  "GAP_LIMIT 42700 and SLOPE_SHIFT 4 after the fabric reset, the case's 48236 and 4 expected" \
+  "symbol 3 (PT-RS, 42876 cycles after PT-RS symbol 1): history expired for users 0 1 2 3 4 5 6 7," \
+  "symbol 5 (PT-RS, 42876 cycles after PT-RS symbol 3): history expired for users 0 1 2 3 4 5 6 7,"
 
-.PHONY: test-grade-gap test-grade-gap-on-rev2 grade-gap-cases
+# Failures that the boundary case must give at a reset value one below and one above the grade's
+GAP_OFF_BY_ONE_DIR := $(GAP_TESTS_DIR)/off_by_one
+GAP_OFF_BY_ONE_FAILURES_48235 := "symbol 3 (48236 cycles after PT-RS symbol 1): history expired for users 0 1 2 3,"
+GAP_OFF_BY_ONE_FAILURES_48237 := \
+  "symbol 4 (48237 cycles after PT-RS symbol 2): history kept past the limit for users 4 5 6 7,"
+
+# $(call gap_expect_failures,log,name,failures): the bench must fail with each named failure and no other kind
+gap_expect_failures = \
+  if [ "$$(cat $(1).status)" = 0 ] || ! grep -q -x "BENCH FAIL" $(1); then \
+    echo "$@: the bench did not fail on $(2)"; exit 1; \
+  fi; \
+  grep "^ERROR" $(1); \
+  test "$$(grep -c '^ERROR' $(1))" = "$$(grep -c -E '^ERROR.*(: lost slope for users|: history (expired|kept past the limit) for users|after the fabric reset, the case)' $(1))" || \
+    { echo "$@: other failures on $(2)"; exit 1; }; \
+  for failure in $(3); do \
+    if grep -q -F "$$failure" $(1); then \
+      echo "bench fails on $(2) as expected: $$failure"; \
+    else \
+      echo "$@: no bench failure '$$failure' on $(2)"; exit 1; \
+    fi; \
+  done
+
+.PHONY: test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by-one grade-gap-cases
 
 # Model case and bench on the grade's sources, both of which must pass
 test-grade-gap: grade-source
 	mkdir -p $(GAP_TESTS_DIR)
 	python3 -m pytest -v $(GAP_MODEL_TESTS) --grade-model $(GRADE_SOURCE)/model
-	$(call gap_bench,$(GRADE_DESIGN),$(GAP_TESTS_DIR)/bench_grade.log)
-	test "$$(cat $(GAP_TESTS_DIR)/bench_grade.log.status)" = 0
-	test "$$(tail -n 1 $(GAP_TESTS_DIR)/bench_grade.log)" = "BENCH PASS"
+	for case in $(GAP_CASES); do \
+	  log=$(GAP_TESTS_DIR)/bench_grade_$$case.log; \
+	  $(call gap_bench,$(GRADE_DESIGN),$$log,$$case); \
+	  test "$$(cat $$log.status)" = 0 && test "$$(tail -n 1 $$log)" = "BENCH PASS" || \
+	    { echo "test-grade-gap: case $$case did not pass"; exit 1; }; \
+	done
 
 # Both on revision 2's sources, where each must fail with the lost slope and nothing else
 test-grade-gap-on-rev2: eco-source
@@ -51,21 +89,23 @@ test-grade-gap-on-rev2: eco-source
 	    echo "test-grade-gap-on-rev2: no model failure '$$failure'"; exit 1; \
 	  fi; \
 	done
-	$(call gap_bench,$(ECO_DESIGN),$(GAP_TESTS_DIR)/bench_rev2.log) > /dev/null
-	if [ "$$(cat $(GAP_TESTS_DIR)/bench_rev2.log.status)" = 0 ] || \
-	    ! grep -q -x "BENCH FAIL" $(GAP_TESTS_DIR)/bench_rev2.log; then \
-	  echo "test-grade-gap-on-rev2: the bench did not fail on revision 2's RTL"; exit 1; \
-	fi
-	grep "^ERROR" $(GAP_TESTS_DIR)/bench_rev2.log
-	test "$$(grep -c '^ERROR' $(GAP_TESTS_DIR)/bench_rev2.log)" = "$$(grep -c '^ERROR.*: lost slope for users' $(GAP_TESTS_DIR)/bench_rev2.log)"
-	for failure in $(GAP_REV2_BENCH_FAILURES); do \
-	  if grep -q -F "$$failure" $(GAP_TESTS_DIR)/bench_rev2.log; then \
-	    echo "bench fails on revision 2 as expected: $$failure"; \
-	  else \
-	    echo "test-grade-gap-on-rev2: no bench failure '$$failure'"; exit 1; \
-	  fi; \
-	done
+	$(foreach case,$(GAP_CASES), \
+	  $(call gap_bench,$(ECO_DESIGN),$(GAP_TESTS_DIR)/bench_rev2_$(case).log,$(case)) > /dev/null; \
+	  $(call gap_expect_failures,$(GAP_TESTS_DIR)/bench_rev2_$(case).log,revision 2 in $(case),$(GAP_REV2_BENCH_FAILURES_$(case)));)
+
+# The boundary case on the grade's RTL with the reset value one cycle short and one long
+test-grade-gap-off-by-one: grade-source
+	$(foreach limit,48235 48237, \
+	  mkdir -p $(GAP_OFF_BY_ONE_DIR)/$(limit) && \
+	  sed "s/GAP_LIMIT_RESET = 16'd48236;/GAP_LIMIT_RESET = 16'd$(limit);/" $(GRADE_SOURCE)/rtl/pnc_pkg.sv \
+	    > $(GAP_OFF_BY_ONE_DIR)/$(limit)/pnc_pkg.sv && \
+	  grep -q "GAP_LIMIT_RESET = 16'd$(limit);" $(GAP_OFF_BY_ONE_DIR)/$(limit)/pnc_pkg.sv || exit 1; \
+	  $(call gap_bench_on_files,$(patsubst %/pnc_pkg.sv,$(GAP_OFF_BY_ONE_DIR)/$(limit)/pnc_pkg.sv, \
+	    $(call design_rtl_files,$(GRADE_DESIGN))),$(GAP_OFF_BY_ONE_DIR)/bench_$(limit).log,gap_boundary_1200) > /dev/null; \
+	  $(call gap_expect_failures,$(GAP_OFF_BY_ONE_DIR)/bench_$(limit).log,reset value $(limit),$(GAP_OFF_BY_ONE_FAILURES_$(limit)));)
 
 # Write the bench's case again from the grade's model
 grade-gap-cases: grade-source
 	python3 model/gen_gap_cases.py --model $(GRADE_SOURCE)/model
+	python3 model/gen_gap_boundary_cases.py --model $(GRADE_SOURCE)/model
+

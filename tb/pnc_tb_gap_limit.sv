@@ -5,8 +5,8 @@ module pnc_tb_gap_limit;
 
   import pnc_pkg::*;
 
-  // Case files
-  localparam string CASE_FOLDER = "tests/cases/gap_limit_1200/";
+  // Case files, gap_limit_1200 unless +case names another
+  string case_folder = "tests/cases/gap_limit_1200/";
   localparam int MAX_LINES = 32768;
   localparam int MAX_SYMBOLS = 16;
 
@@ -19,6 +19,7 @@ module pnc_tb_gap_limit;
   localparam real HCLK_DRIVE_NS = 0.2;
   localparam real HCLK_SAMPLE_NS = 0.2;
   localparam real WATCHDOG_NS = 300000.0;
+  localparam int FABRIC_RESET_CYCLES = 4;
 
   // Register map
   localparam logic [12:0] SLOPE_SHIFT_ADDRESS = 13'h0004;
@@ -101,10 +102,17 @@ module pnc_tb_gap_limit;
   logic hclk_strobe = 1'b0;
   int ahb_violations;
 
-  // Case contents
+  // Case contents, with up to two other outcomes that a wrong history gives
+  localparam int OUTCOMES = 2;
   logic [95:0] beats [MAX_LINES];
   logic [79:0] expected [MAX_LINES];
-  logic [79:0] zero_slope [MAX_LINES];
+  logic [79:0] other_outputs [OUTCOMES][MAX_LINES];
+  bit other_loaded [OUTCOMES];
+  string other_fault [OUTCOMES];
+  string other_cause [OUTCOMES];
+  logic [31:0] fabric_reset_values [2];
+  bit fabric_reset_planned = 1'b0;
+  int beats_sent = 0;
   logic [127:0] table_entries [256];
   logic [31:0] config_values [2];
   logic [31:0] case_counts [5];
@@ -113,6 +121,9 @@ module pnc_tb_gap_limit;
   int expect_lines = 0;
   int symbols = 0;
   bit symbol_ptrs [MAX_SYMBOLS];
+  bit user_ptrs [MAX_SYMBOLS][USERS];
+  int symbol_indices [MAX_SYMBOLS];
+  int symbol_first_lines [MAX_SYMBOLS];
   longint symbol_cycles [MAX_SYMBOLS];
 
   // Stream records
@@ -120,8 +131,8 @@ module pnc_tb_gap_limit;
   int output_index = 0;
   int output_symbol = 0;
   int kept_mismatches [USERS];
-  int zero_mismatches [USERS];
-  int outcome_differences [USERS];
+  int other_mismatches [OUTCOMES][USERS];
+  int other_differences [OUTCOMES][USERS];
   string first_mismatch [USERS];
   bit checking = 1'b0;
 
@@ -227,9 +238,9 @@ module pnc_tb_gap_limit;
 
   task automatic check_file(input string name, input int lines_wanted);
     int lines;
-    lines = count_lines({CASE_FOLDER, name});
+    lines = count_lines({case_folder, name});
     if (lines != lines_wanted) begin
-      fail($sformatf("case file %s%s has %0d lines, %0d expected", CASE_FOLDER, name, lines, lines_wanted));
+      fail($sformatf("case file %s%s has %0d lines, %0d expected", case_folder, name, lines, lines_wanted));
       finish_run();
     end
   endtask
@@ -237,9 +248,9 @@ module pnc_tb_gap_limit;
   task automatic load_case();
     longint cycle;
     int symbol;
-    note($sformatf("loading %s", CASE_FOLDER));
+    note($sformatf("loading %s", case_folder));
     check_file("counts.hex", 5);
-    $readmemh({CASE_FOLDER, "counts.hex"}, case_counts);
+    $readmemh({case_folder, "counts.hex"}, case_counts);
     beat_lines = int'(case_counts[0]);
     expect_lines = int'(case_counts[1]);
     symbols = int'(case_counts[4]);
@@ -250,38 +261,73 @@ module pnc_tb_gap_limit;
     end
     check_file("beats.hex", beat_lines);
     check_file("expect.hex", expect_lines);
-    check_file("expect_zero_slope.hex", expect_lines);
     check_file("table.hex", 256);
     check_file("config.hex", 2);
     check_file("slopes.hex", symbols * USERS);
-    $readmemh({CASE_FOLDER, "beats.hex"}, beats);
-    $readmemh({CASE_FOLDER, "expect.hex"}, expected);
-    $readmemh({CASE_FOLDER, "expect_zero_slope.hex"}, zero_slope);
-    $readmemh({CASE_FOLDER, "table.hex"}, table_entries);
-    $readmemh({CASE_FOLDER, "config.hex"}, config_values);
-    $readmemh({CASE_FOLDER, "slopes.hex"}, slopes);
+    $readmemh({case_folder, "beats.hex"}, beats);
+    $readmemh({case_folder, "expect.hex"}, expected);
+    load_other_outcome(0, "expect_zero_slope.hex", "lost slope", "what slope zero gives");
+    load_other_outcome(0, "expect_expired.hex", "history expired", "what an expired history gives");
+    load_other_outcome(1, "expect_kept.hex", "history kept past the limit", "what a current history gives");
+    if (!other_loaded[0]) begin
+      fail("case has no output of an expired history to tell a lost slope or phase by");
+      finish_run();
+    end
 
-    // Find each symbol's PT-RS and the cycle of its last beat
+    // Plan the fabric reset that the case asks for
+    if (count_lines({case_folder, "fabric_reset.hex"}) >= 0) begin
+      check_file("fabric_reset.hex", 2);
+      $readmemh({case_folder, "fabric_reset.hex"}, fabric_reset_values);
+      fabric_reset_planned = 1'b1;
+    end
+    $readmemh({case_folder, "table.hex"}, table_entries);
+    $readmemh({case_folder, "config.hex"}, config_values);
+    $readmemh({case_folder, "slopes.hex"}, slopes);
+
+    // Find each symbol's first line, index, PT-RS by user and the cycle of its last beat
     cycle = -1;
     for (int s = 0; s < symbols; s++) begin
       symbol_ptrs[s] = 1'b0;
+      for (int u = 0; u < USERS; u++) begin
+        user_ptrs[s][u] = 1'b0;
+      end
     end
     symbol = 0;
+    symbol_first_lines[0] = 1;
     for (int i = 0; i < beat_lines; i++) begin
       cycle += 1 + longint'(beats[i][95:80]);
       if (i == 0) begin
         continue;
       end
-      if (beats[i][55] || beats[i][65]) begin
-        symbol_ptrs[symbol] = 1'b1;
+      symbol_indices[symbol] = int'(beats[i][54:51]);
+      for (int slot = 0; slot < 2; slot++) begin
+        if (beats[i][55 + 10 * slot]) begin
+          symbol_ptrs[symbol] = 1'b1;
+          user_ptrs[symbol][2 * ((i - symbol_first_lines[symbol]) % 4) + slot] = 1'b1;
+        end
       end
       if (beats[i][68]) begin
         symbol_cycles[symbol] = cycle;
         symbol++;
+        if (symbol < MAX_SYMBOLS) begin
+          symbol_first_lines[symbol] = i + 1;
+        end
       end
     end
     note($sformatf("%0d beats, %0d symbols, %0d output beats, case made for SLOPE_SHIFT %0d and GAP_LIMIT %0d",
                    beat_lines, symbols, expect_lines, config_values[0], config_values[1]));
+  endtask
+
+  // Read an optional file of other outputs into a slot, with the fault that it stands for
+  task automatic load_other_outcome(input int slot, input string name, input string fault, input string cause);
+    if (count_lines({case_folder, name}) < 0) begin
+      return;
+    end
+    check_file(name, expect_lines);
+    $readmemh({case_folder, name}, other_outputs[slot]);
+    other_loaded[slot] = 1'b1;
+    other_fault[slot] = fault;
+    other_cause[slot] = cause;
   endtask
 
   // ------------------------------------------------------------------
@@ -360,7 +406,7 @@ module pnc_tb_gap_limit;
     end
   endtask
 
-  // Read the configuration, which this bench never writes
+  // Read the configuration at its reset values
   task automatic check_reset_configuration();
     logic [31:0] shift;
     logic [31:0] limit;
@@ -375,6 +421,54 @@ module pnc_tb_gap_limit;
     // A different limit shows up below as a slope the case does not expect
     if (limit !== config_values[1]) begin
       note($sformatf("GAP_LIMIT resets to %0d here, while the case was made for %0d", limit, config_values[1]));
+    end
+  endtask
+
+  // Write GAP_LIMIT before the traffic, as the case asks, and wait for its push
+  task automatic write_gap_limit();
+    logic [31:0] limit;
+    note($sformatf("writing GAP_LIMIT %0d before the traffic", fabric_reset_values[0]));
+    ahb_write(GAP_LIMIT_ADDRESS, fabric_reset_values[0]);
+    ahb_read(GAP_LIMIT_ADDRESS, limit);
+    if (limit !== fabric_reset_values[0]) begin
+      fail($sformatf("GAP_LIMIT reads %0d after the write of %0d", limit, fabric_reset_values[0]));
+    end
+    wait_core_ready(1'b0);
+  endtask
+
+  // Reset the fabric at the case's beat line with the bus idle, then read the configuration in the first
+  // transfer that the slave serves and wait for the push of the reset values
+  task automatic fabric_reset_in_traffic();
+    logic [31:0] shift;
+    logic [31:0] limit;
+    int symbol;
+    int pushed_beats;
+    wait (beats_sent >= int'(fabric_reset_values[1]));
+    @(hclk_drive);
+    hresetn = 1'b0;
+    note($sformatf("fabric reset asserted at case beat %0d", beats_sent));
+    repeat (FABRIC_RESET_CYCLES) @(hclk_drive);
+    hresetn = 1'b1;
+    @(hclk_drive);
+    ahb_read(GAP_LIMIT_ADDRESS, limit);
+    ahb_read(SLOPE_SHIFT_ADDRESS, shift);
+    note($sformatf("after the fabric reset GAP_LIMIT reads %0d and SLOPE_SHIFT %0d", limit, shift));
+    if (limit !== config_values[1] || shift !== config_values[0]) begin
+      fail($sformatf("GAP_LIMIT %0d and SLOPE_SHIFT %0d after the fabric reset, the case's %0d and %0d expected",
+                     limit, shift, config_values[1], config_values[0]));
+    end
+
+    // The case expects the pushed values from the next symbol on
+    wait_core_ready(1'b0);
+    pushed_beats = beats_sent;
+    symbol = 0;
+    while (symbol + 1 < symbols && symbol_first_lines[symbol + 1] <= int'(fabric_reset_values[1])) begin
+      symbol++;
+    end
+    note($sformatf("configuration pushed after case beat %0d", pushed_beats));
+    if (symbol + 1 < symbols && pushed_beats >= symbol_first_lines[symbol + 1]) begin
+      fail($sformatf("configuration pushed after case beat %0d, which is not before symbol %0d at beat %0d",
+                     pushed_beats, symbol + 1, symbol_first_lines[symbol + 1]));
     end
   endtask
 
@@ -403,6 +497,7 @@ module pnc_tb_gap_limit;
         fail($sformatf("s_axis_tready low while case beat %0d is presented", i));
         finish_run();
       end
+      beats_sent = i + 1;
 
       // Record the acceptance edge of each symbol's last beat
       if (beats[i][68] && i > 0) begin
@@ -458,55 +553,80 @@ module pnc_tb_gap_limit;
     return text;
   endfunction
 
-  // Judge each user of a symbol by its whole output
+  // Judge each user of a symbol by its whole output, and name a wrong outcome once for the users it shares
   task automatic judge_symbol();
-    string kept_users;
-    string lost_users;
-    string lost_marks;
+    int outcome [USERS];
+    bit named [USERS];
+    string users;
+    string marks;
     int kept;
-    kept_users = "";
-    lost_users = "";
-    lost_marks = "";
     kept = 0;
     for (int u = 0; u < USERS; u++) begin
-      lost_marks = {lost_marks, "0"};
+      named[u] = 1'b0;
+      outcome[u] = -1;
       if (kept_mismatches[u] == 0) begin
         kept++;
-      end else if (zero_mismatches[u] == 0 && outcome_differences[u] > 0) begin
-        lost_users = {lost_users, $sformatf(" %0d", u)};
-        lost_marks.putc(u, "1");
-      end else begin
-        fail($sformatf("symbol %0d user %0d: %0d REs differ from the expected output, first %s",
-                       output_symbol, u, kept_mismatches[u], first_mismatch[u]));
+        named[u] = 1'b1;
       end
+      for (int slot = 0; slot < OUTCOMES && !named[u]; slot++) begin
+        if (other_loaded[slot] && other_mismatches[slot][u] == 0 && other_differences[slot][u] > 0) begin
+          outcome[u] = slot;
+        end
+      end
+      if (!named[u] && outcome[u] < 0) begin
+        fail($sformatf("symbol %0d user %0d %s: %0d REs differ from the expected output, first %s",
+                       output_symbol, u, user_text(output_symbol, u), kept_mismatches[u], first_mismatch[u]));
+        named[u] = 1'b1;
+      end
+    end
+    for (int u = 0; u < USERS; u++) begin
+      if (named[u]) begin
+        continue;
+      end
+      users = "";
+      marks = "";
+      for (int v = 0; v < USERS; v++) begin
+        marks = {marks, "0"};
+      end
+      for (int v = u; v < USERS; v++) begin
+        if (!named[v] && outcome[v] == outcome[u] && user_text(output_symbol, v) == user_text(output_symbol, u)) begin
+          users = {users, $sformatf(" %0d", v)};
+          marks.putc(v, "1");
+          named[v] = 1'b1;
+        end
+      end
+      fail($sformatf("symbol %0d %s: %s for users%s, whose output is %s (expected slopes%s)", output_symbol,
+                     user_text(output_symbol, u), other_fault[outcome[u]], users, other_cause[outcome[u]],
+                     slope_list(output_symbol, marks)));
+    end
+    for (int u = 0; u < USERS; u++) begin
       kept_mismatches[u] = 0;
-      zero_mismatches[u] = 0;
-      outcome_differences[u] = 0;
+      for (int slot = 0; slot < OUTCOMES; slot++) begin
+        other_mismatches[slot][u] = 0;
+        other_differences[slot][u] = 0;
+      end
     end
-    if (lost_users.len() > 0) begin
-      fail($sformatf("symbol %0d %s: lost slope for users%s, whose output is what slope zero gives (expected slopes%s)",
-                     output_symbol, symbol_text(output_symbol), lost_users, slope_list(output_symbol, lost_marks)));
-    end
-    note($sformatf("symbol %0d %s: %0d of %0d users as expected, slopes%s", output_symbol,
-                   symbol_text(output_symbol), kept, USERS, slope_list(output_symbol, "")));
+    note($sformatf("symbol %0d (index %0d) %s: %0d of %0d users as expected, slopes%s", output_symbol,
+                   symbol_indices[output_symbol], user_text(output_symbol, 0), kept, USERS,
+                   slope_list(output_symbol, "")));
   endtask
 
-  // Name a symbol's PT-RS and its distance from the PT-RS symbol before it
-  function automatic string symbol_text(input int symbol);
+  // Name a user's PT-RS in a symbol and its distance from that user's PT-RS symbol before it
+  function automatic string user_text(input int symbol, input int user);
     string text;
-    text = symbol_ptrs[symbol] ? "PT-RS, " : "";
+    text = user_ptrs[symbol][user] ? "PT-RS, " : "";
     for (int s = symbol - 1; s >= 0; s--) begin
-      if (symbol_ptrs[s] && symbol < tlast_edges.size()) begin
+      if (user_ptrs[s][user] && symbol < tlast_edges.size()) begin
         return $sformatf("(%s%0d cycles after PT-RS symbol %0d)", text, tlast_edges[symbol] - tlast_edges[s], s);
       end
     end
-    return symbol_ptrs[symbol] ? "(PT-RS)" : "(no PT-RS before it)";
+    return user_ptrs[symbol][user] ? "(PT-RS)" : "(no PT-RS before it)";
   endfunction
 
   initial begin : stream_monitor
     logic [65:0] beat;
     logic [79:0] want;
-    logic [79:0] zero;
+    logic [79:0] other;
     int user;
     forever begin
       @(clk_sample);
@@ -526,9 +646,8 @@ module pnc_tb_gap_limit;
         continue;
       end
       want = expected[output_index];
-      zero = zero_slope[output_index];
 
-      // Tags must match, and each RE either outcome
+      // Tags must match, and each RE the expected outcome or another one
       if (beat[65:48] !== want[65:48]) begin
         fail($sformatf("output beat %0d tags 0x%05h, 0x%05h expected", output_index, beat[65:48], want[65:48]));
       end
@@ -541,11 +660,14 @@ module pnc_tb_gap_limit;
           end
           kept_mismatches[user]++;
         end
-        if (beat[24*slot+:24] !== zero[24*slot+:24]) begin
-          zero_mismatches[user]++;
-        end
-        if (want[24*slot+:24] !== zero[24*slot+:24]) begin
-          outcome_differences[user]++;
+        for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+          other = other_outputs[outcome][output_index];
+          if (beat[24*slot+:24] !== other[24*slot+:24]) begin
+            other_mismatches[outcome][user]++;
+          end
+          if (want[24*slot+:24] !== other[24*slot+:24]) begin
+            other_differences[outcome][user]++;
+          end
         end
       end
       output_index++;
@@ -577,6 +699,10 @@ module pnc_tb_gap_limit;
 
   initial begin : main
     logic [31:0] count;
+    string case_name;
+    if ($value$plusargs("case=%s", case_name)) begin
+      case_folder = {"tests/cases/", case_name, "/"};
+    end
     note($sformatf("start, clk period %.3f ns, hclk period %.3f ns", clk_period_ns, HCLK_PERIOD_NS));
     load_case();
 
@@ -596,10 +722,18 @@ module pnc_tb_gap_limit;
     load_table();
     check_reset_configuration();
     wait_core_ready(1'b0);
+    if (fabric_reset_planned) begin
+      write_gap_limit();
+    end
 
     // Send the symbols and check every output beat
     checking = 1'b1;
-    send_case();
+    fork
+      send_case();
+      if (fabric_reset_planned) begin
+        fabric_reset_in_traffic();
+      end
+    join
     note("last beat accepted, waiting for the output");
     wait_outputs_done();
     check_spacing();
