@@ -1,4 +1,4 @@
-# Gap limit tests of the 1.2 GHz grade
+# Gap limit and crossing tests of the 1.2 GHz grade
 
 GAP_TESTS_DIR := $(GRADE_BUILD)/gap_tests
 GAP_MODEL_TESTS := tests/grade
@@ -61,7 +61,7 @@ gap_expect_failures = \
     fi; \
   done
 
-.PHONY: test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by-one grade-gap-cases
+.PHONY: test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by-one grade-gap-cases test-grade-phase-sweep
 
 # Model case and bench on the grade's sources, both of which must pass
 test-grade-gap: grade-source
@@ -109,3 +109,40 @@ grade-gap-cases: grade-source
 	python3 model/gen_gap_cases.py --model $(GRADE_SOURCE)/model
 	python3 model/gen_gap_boundary_cases.py --model $(GRADE_SOURCE)/model
 
+# Crossing and reset runs of the released bench at clk periods just off 3:1, so that the hclk edges sweep the clk
+# period over each run
+PHASE_SWEEP_DIR := $(GRADE_BUILD)/phase_sweep
+PHASE_SWEEP_BENCH := $(GRADE_SOURCE)/tb/pnc_tb_ahb_monitor.sv $(GRADE_SOURCE)/tb/pnc_tb.sv tb/pnc_tb_clock_phase.sv
+PHASE_SWEEP_RUNS := reset_core reset_fabric reset_both reset_sweep ahb workload
+PHASE_SWEEP_PERIODS := 0.8327 0.8337
+
+# The counters run times its clears from the clk period in whole picoseconds, so it runs at periods that have one
+PHASE_SWEEP_COUNTER_PERIODS := 0.832 0.834
+
+# Every 10 ps bin of the clk period must see an hclk edge
+PHASE_SWEEP_MIN_BINS := 84
+
+# The reset_both run starts with both resets high and unknown registers, so the writer's queue assertion fires
+# in its first eight cycles and the simulator exits with 1 at any period. The runs are judged by BENCH PASS
+# instead, and assertions that fail later than this, in ps, fail the run.
+PHASE_SWEEP_ASSERT_AFTER_PS := 10000
+
+# $(call phase_sweep_run,test,period): one run, which must pass and sweep the phase
+phase_sweep_run = log=$(PHASE_SWEEP_DIR)/$(1)_$(2).log; \
+  start=$$(date +%s.%N); \
+  $(SIMULATE) $(SIMULATE_OPTIONS) $(RTL_CELL_MODELS) $(SRAM_MODEL) $(call design_rtl_files,$(GRADE_DESIGN)) \
+    $(PHASE_SWEEP_BENCH) --top pnc_tb --top pnc_tb_clock_phase +test=$(1) +period_ns=$(2) > $$log 2>&1 || true; \
+  seconds=$$(python3 -c "import sys, time; print(f'{time.time() - float(sys.argv[1]):.1f}')" $$start); \
+  grep -q -x "BENCH PASS" $$log || { grep "^ERROR" $$log | head -5; echo "$@: $(1) at $(2) ns did not pass"; exit 1; }; \
+  late=$$(awk '/ProcAssertFail/ { getline; if ($$2 + 0 >= $(PHASE_SWEEP_ASSERT_AFTER_PS)) print }' $$log | wc -l); \
+  test "$$late" = 0 || { echo "$@: $(1) at $(2) ns failed $$late assertions"; exit 1; }; \
+  bins=$$(sed -n 's/^PHASE .* distinct_10ps_bins \([0-9]*\) of .*/\1/p' $$log); \
+  test "$${bins:-0}" -ge $(PHASE_SWEEP_MIN_BINS) || \
+    { echo "$@: $(1) at $(2) ns put hclk edges in $${bins:-no} 10 ps bins, $(PHASE_SWEEP_MIN_BINS) required"; exit 1; }; \
+  echo "$(1) at $(2) ns: BENCH PASS in $$seconds s, hclk edges in $$bins bins of 10 ps, \
+    $$(sed -n 's/^PHASE hclk_periods_with_clk_edges /hclk periods holding 2, 3 or 4 clk edges /p' $$log)";
+
+test-grade-phase-sweep: grade-source
+	mkdir -p $(PHASE_SWEEP_DIR)
+	$(foreach period,$(PHASE_SWEEP_PERIODS),$(foreach test,$(PHASE_SWEEP_RUNS),$(call phase_sweep_run,$(test),$(period))))
+	$(foreach period,$(PHASE_SWEEP_COUNTER_PERIODS),$(call phase_sweep_run,counters,$(period)))
