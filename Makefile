@@ -169,8 +169,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS)
 
 ci: test-model test-bench test-eco eco-tests-on-release ci-flow early check-layout check-layout-selftest check-views-selftest \
-  test-grade test-grade-gap test-grade-gap-on-rev2 grade-ci-flow grade-early check-release-gds-selftest \
-  check-lef-dropin-selftest
+  test-grade test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by-one test-grade-phase-sweep grade-ci-flow \
+  grade-early check-release-gds-selftest check-lef-dropin-selftest
 
 # ---------------------------------------------------------------------------
 # Housekeeping
