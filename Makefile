@@ -31,7 +31,7 @@ STAGE = python3 scripts/stage_stamp.py --stamps $(STAMPS)
 export PLATFORM_DIR LAYOUT_DIR FLOW_SDC SYNTH_NETLIST
 
 .PHONY: all synth floorplan macros pins power scan-swap global-place scan-stitch place timing image \
-  ci-flow flow-checks equivalence check-layout check-layout-selftest tool-versions clean-layout
+  ci-flow flow-checks equivalence equivalence-synth equivalence-final check-layout check-layout-selftest tool-versions clean-layout
 
 all: timing
 
@@ -117,14 +117,26 @@ flow-checks: scan-stitch
 	python3 scripts/check_flow_logs.py $(foreach stage,floorplan macros pins power scan-swap global-place scan-stitch \
 	  flow-checks,$(LAYOUT_DIR)/logs/$(stage).log)
 
-equivalence: flow-checks
-	$(STAGE) --name equivalence --log $(EQUIV_DIR)/run.log \
-	  --inputs $(RTL_FILES) $(LAYOUT_DIR)/7_scan_stitch.v $(EQUIV_JOB) \
-	  --outputs $(EQUIV_DIR)/job.yaml -- \
-	  bash -c '$(EQUIV_PREPARE) --folder $(EQUIV_DIR) --netlist $(LAYOUT_DIR)/7_scan_stitch.v \
+# $(call prove_equal,name,folder,netlist): prove a scan-inserted netlist equal to the RTL
+define prove_equal
+	$(STAGE) --name $(1) --log $(2)/run.log \
+	  --inputs $(RTL_FILES) $(3) $(EQUIV_JOB) \
+	  --outputs $(2)/job.yaml -- \
+	  bash -c '$(EQUIV_PREPARE) --folder $(2) --netlist $(3) \
 	    --hints $(SYNTH_DIR)/hints --libs $(SLOW_LIBS) && \
-	    $(EQUIV_REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) && \
-	    cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CHECK) job.yaml'
+	    $(EQUIV_REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) -o $(2)/in/ref.v $(RTL_FILES) && \
+	    cd $$(realpath $(2)) && $(EQUIV_CHECK) job.yaml'
+endef
+
+equivalence: flow-checks
+	$(call prove_equal,equivalence,$(EQUIV_DIR),$(LAYOUT_DIR)/7_scan_stitch.v)
+
+# The synthesized netlist and the hand-off netlist of the final layout, proved the same way
+equivalence-synth: synth
+	$(call prove_equal,equivalence-synth,$(BUILD)/equivalence_synth,$(SYNTH_NETLIST))
+
+equivalence-final: views-netlist
+	$(call prove_equal,equivalence-final,$(BUILD)/equivalence_final,$(VIEWS_DIR)/$(DESIGN).v)
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -2,13 +2,20 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 
 # Open the stage with wires as the stage knows them
-# Placed stages are timed on placement estimates with ideal clocks, routed stages on their extracted wires.
+# Placed stages are timed on placement estimates with ideal clocks, routed stages on their extracted wires, and
+# the final layout on sign-off's parasitics at the slow corner alone.
 set stage $::env(PATH_STAGE)
 set count $::env(PATH_COUNT)
 set report_file $::env(PATH_REPORT_FILE)
-if {[regexp {^[5-8]_} $stage]} {
+if {$stage eq "final"} {
+  open_layout_corner SS $::env(PATH_SPEF)
+  set ::clock_tree_built 1
+  read_sdc constraints/func$mode_sdc_suffix.sdc
+  set scene {}
+} elseif {[regexp {^[5-8]_} $stage]} {
   open_stage $stage
   estimate_parasitics -placement
   set scene {}

@@ -25,7 +25,7 @@ GRADE_MAKE = $(SUBMAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FLOW_SD
   PIN_SOURCE_DEF=$(GRADE_PINS)
 
 .PHONY: grade-source grade-synth grade-place grade-timing grade-final grade-image grade-ci-flow grade-early \
-  grade-views grade-check-views signoff-grade grade-own-checks test-grade grade-path-report
+  grade-views grade-check-views signoff-grade grade-own-checks test-grade grade-path-report grade-equivalence
 
 # Copy the committed sources and apply revision 2, then the grade's changes
 # The copy is replaced only when its content changes, so that a sign-off run reading it is not disturbed. Its
@@ -74,6 +74,10 @@ test-grade: grade-source
 	python3 -m pytest -q $(GRADE_SOURCE)/tests/model
 	signoff run signoff/$(GRADE_NAME).toml --only lock,design,bench -j $(CI_THREADS) --out $(GRADE_BUILD)/bench_signoff
 
+# Every netlist of the grade proved equal to the grade's RTL: synthesized, scan-stitched and final
+grade-equivalence: grade-final
+	$(GRADE_MAKE) equivalence-synth equivalence equivalence-final
+
 # Sign-off of the grade and its own checks
 signoff-grade: grade-final
 	$(GRADE_MAKE) views-netlist
@@ -86,6 +90,35 @@ signoff-grade: grade-final
 grade-own-checks:
 	$(GRADE_MAKE) own-checks $$(test -f $(GRADE_SIGNOFF_DIR)/parasitics/SS.spef && \
 	  echo POWER_SPEF=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef)
+
+# Worst paths of the grade's sign-off, the 100 worst setup paths by class, and the worst paths through the SRAMs
+# and into the clock gates' enables, all on sign-off's parasitics
+GRADE_PATHS_DIR := $(GRADE_REPORTS_DIR)/paths
+GRADE_TIMING := $(GRADE_SIGNOFF_DIR)/timing
+GRADE_PATH_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(GRADE_LAYOUT_DIR) FINAL_DIR=$(GRADE_FINAL_DIR) \
+  FLOW_SDC=$(GRADE_SDC) LAYOUT_SETTINGS=$(GRADE_SETTINGS)
+
+grade-path-report:
+	mkdir -p $(GRADE_PATHS_DIR)
+	python3 scripts/worst_paths.py func-SS-setup=$(GRADE_TIMING)/func/SS/setup.rpt \
+	  func-FF-hold=$(GRADE_TIMING)/func/FF/hold.rpt shift-SS-setup=$(GRADE_TIMING)/shift/SS/setup.rpt \
+	  shift-SS-hold=$(GRADE_TIMING)/shift/SS/hold.rpt shift-FF-hold=$(GRADE_TIMING)/shift/FF/hold.rpt \
+	  > $(GRADE_PATHS_DIR)/worst_paths.tsv
+	$(GRADE_PATH_SESSION) PATH_STAGE=final PATH_COUNT=100 PATH_REPORT_FILE=$(GRADE_PATHS_DIR)/setup_100.rpt \
+	  PATH_SPEF=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef $(LAYOUT) flow/stage_paths.tcl > $(GRADE_PATHS_DIR)/setup_100.log
+	python3 scripts/worst_paths.py final=$(GRADE_PATHS_DIR)/setup_100.rpt --count 100 --unit ps --classes \
+	  > $(GRADE_PATHS_DIR)/setup_100_classes.tsv
+	for corner in SS FF; do \
+	  $(GRADE_PATH_SESSION) PATH_CORNER=$$corner PATH_REPORT=$(GRADE_PATHS_DIR)/macro_paths_$$corner.txt \
+	    PATH_SPEF=$(GRADE_SIGNOFF_DIR)/parasitics/$$corner.spef $(LAYOUT) flow/macro_paths.tcl \
+	    > $(GRADE_PATHS_DIR)/macro_paths_$$corner.log; \
+	done
+	$(GRADE_PATH_SESSION) PATH_REPORT=$(GRADE_PATHS_DIR)/gate_paths_SS.txt \
+	  PATH_SPEF=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef $(LAYOUT) flow/gate_paths.tcl > $(GRADE_PATHS_DIR)/gate_paths_SS.log
+	column -t -s "$$(printf '\t')" $(GRADE_PATHS_DIR)/worst_paths.tsv
+	sed -n '/^classes/,$$p' $(GRADE_PATHS_DIR)/setup_100_classes.tsv | column -t -s "$$(printf '\t')"
+	grep -h -v "^#" $(GRADE_PATHS_DIR)/macro_paths_SS.txt $(GRADE_PATHS_DIR)/macro_paths_FF.txt | grep -P "^(SS|FF)\t"
+	column -t -s "$$(printf '\t')" $(GRADE_PATHS_DIR)/gate_paths_SS.txt
 
 # Hand-off views of the grade
 grade-views: grade-final
