@@ -344,3 +344,203 @@ revision 2 patch in ``eco/``. A row whose last column says "not run" is open.
      - ``+test=counters`` compares every output beat of every accepted
        symbol with the model between its clears. Clears during the
        sustained workload run are not run.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade was reviewed twice. The plan's section on the grade, its
+limits and its order of work were read against the requirements and the
+released figures (rows G1 to G5). The specification's section on the grade,
+with its plan for each path class, was then given to a reviewer who had no
+part in it, together with the requirements and the plan alone, to work
+concrete cases through (rows V1 to V13). The same columns apply. The grade's
+tests are named by their make target, and its runs by their record in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``GAP_LIMIT`` resets to 42,700 cycles, under four symbol periods of
+       10,719 cycles at 833 ps. PT-RS on every fourth symbol, 42,876 cycles
+       apart, finds its history expired and loses the slope without an
+       error. The locked bench writes ``GAP_LIMIT`` itself and cannot see
+       it.
+     - high
+     - The grade's patch sets the reset value to 48,236 (4.5 symbol
+       periods) in the RTL and the model. The specification lists every
+       constant counted in cycles with its old and new value.
+     - ``make test-grade-gap``: model tests in ``tests/grade`` and the bench
+       ``tb/pnc_tb_gap_limit.sv`` (PT-RS at density 4, ``GAP_LIMIT`` never
+       written, non-zero slopes). ``make test-grade-gap-on-rev2`` requires
+       both to fail with the lost slope on revision 2's value.
+   * - G2
+     - At 1.2 GHz the block draws about 14% more, so the released split
+       (block 1.05%, chip grid 1.95%) no longer holds.
+     - medium
+     - The block stays held to 3% per rail with every M9 strap as a feed.
+       The specification and integration notes give the grade's drop, its
+       current against release 1.1's and the share left to the chip, and say
+       that the chip grid must be analysed again at 1.2 GHz.
+     - Sign-off ``ir`` on the grade's layout (run 019), and the integration
+       notes.
+   * - G3
+     - A fallback that lists a setup miss could never reach release 1.2 if
+       ``--release`` had to pass on every level.
+     - medium
+     - In the fallback, ``--release`` runs on release 1.0 and ECO 1 only.
+       The grade signed off, so the fallback was not needed.
+     - Release run 1.2 (run 020).
+   * - G4
+     - A rebuilt GDS never has run 016's SHA-256, because the writer stamps
+       the write time.
+     - medium
+     - Final DEFs keep run 016's SHA-256. The GDS files are compared record
+       by record with a build of cdd56f9, write times cleared.
+     - ``make check-release-defs`` and ``make check-release-gds`` in the
+       release run; ``make check-release-gds-selftest`` in CI.
+   * - G5
+     - An abstract check that wants equal obstructions fails on every new
+       layout, and a loosened one passes a pin stub outside release 1.1's
+       obstruction.
+     - medium
+     - Size, pins, core obstructions and M8 and M9 straps equal, and every
+       other metal or cut obstruction inside release 1.1's on its layer.
+     - ``make check-lef-dropin`` in ``make check-views``, and
+       ``make check-lef-dropin-selftest`` (a moved pin and a stub moved
+       outside) in CI.
+   * - V1
+     - The grade's drop adds to a chip grid designed for 1.95%. With 14%
+       more current both rise, to about 1.2% and 2.2%, 3.4% in sum. A block
+       drop up to 3% would pass its own check and leave the chip nothing.
+     - high
+     - The block stays held to the locked 3% per rail with every M9 strap as
+       a feed, as the plan decides. The specification and integration notes
+       give the measured drop (1.00% VDD, 1.08% VSS), the current (14.5%
+       above release 1.1's), the 1.92% left to the chip and that the chip
+       grid must be analysed again. Current density is not checked, because
+       the kit gives no limits.
+     - Sign-off ``ir`` and ``power`` (run 019). Electromigration: not run.
+   * - V2
+     - The placed slack (15.6 ps) less the 20 to 30 ps by which the capture
+       clocks arrive early would leave a negative slack, and no routed
+       figure was stated.
+     - high
+     - The specification gives the routed sign-off figures: +25.5 ps setup
+       at SS and +8.5 ps hold at FF. The early capture clocks are counted in
+       them.
+     - Sign-off ``slack`` (run 019), and ``make grade-path-report`` with the
+       100 worst paths and their clock arrivals.
+   * - V3
+     - The locked bench writes ``GAP_LIMIT`` itself, so nothing tests the
+       grade's reset value, its boundary or its return after a fabric
+       reset.
+     - high
+     - New cases outside the locked bench, from the grade's model. The
+       locked bench reads the reset value through the RTL package, so it
+       expects 48,236 on the grade.
+     - ``make test-grade-gap``: density 4 at the default, a symbol without
+       PT-RS exactly 48,236 cycles after the last PT-RS (phase kept) and one
+       at 48,237 (phase 0), and a fabric reset in mid-traffic after which
+       ``GAP_LIMIT`` reads 48,236 and the slope survives. Each fails on
+       revision 2 (``make test-grade-gap-on-rev2``), and the boundary case
+       fails at reset values of 48,235 and 48,237
+       (``make test-grade-gap-off-by-one``).
+   * - V4
+     - "Without a change on the chip" hides what the chip must redo: the
+       clock and the stream neighbours at 1.2 GHz, timing with the new
+       models, antenna, IR drop, ATPG patterns, and telling two views of one
+       cell name apart.
+     - medium
+     - The integration notes say that floorplan, pins, straps and register
+       map are unchanged, and list what the chip must run again. The
+       grade's views keep the cell name ``sawatch_pnc`` and are handed over
+       in their own folder under the release name.
+     - Sign-off ``frozen`` (ports, pins, pin order, outline, M8, V8 and M9)
+       and ``make check-lef-dropin`` (run 019). The chip's own runs are not
+       part of this block.
+   * - V5
+     - The grade's clock tree has no insertion-delay target, so the port
+       budgets at the chip move by the difference from 257 ps.
+     - medium
+     - The port budgets count from the block's own mean clock arrival, and
+       the timing models carry it. The integration notes give the grade's
+       insertion delay (231 ps at SS, 171 ps at TT, 138 ps at FF), so the
+       chip balances its tree with the grade's models.
+     - Sign-off ``clocks`` (run 019), and the grade's models in
+       ``make check-views``.
+   * - V6
+     - Firmware that scales ``GAP_LIMIT`` by 941/833 wraps any value above
+       58,013 in the 16-bit register, and 60,000 becomes 2,243.
+     - medium
+     - The rule is min(round(v × 941/833), 65,535), with 65,535 left as it
+       is. The interface description states that bits 31 to 16 of a write
+       are ignored.
+     - Documentation only. No case writes a value above 65,535 at the
+       ports.
+   * - V7
+     - ``ID`` is the same on both grades, and ``GAP_LIMIT``'s reset value
+       tells them apart only until software writes it.
+     - low
+     - None. The grade keeps revision 2's register map, as the plan
+       requires, and software takes the grade from the chip's clock plan.
+     - Not run (declined).
+   * - V8
+     - The root clock gates' enables are launched late by the tree and
+       captured early near the clock port. At 833 ps this path class is not
+       shown to close.
+     - medium
+     - None needed: sign-off times every gate enable, and the worst root
+       gate enable has 199 ps of slack at SS (correlator), the others 205 to
+       383 ps.
+     - ``make grade-path-report`` (``gate_paths_SS.txt``) and sign-off
+       ``slack`` (run 019).
+   * - V9
+     - At an exactly 3:1 ratio the crossings would see one clock phase for
+       ever, and resolution time in each synchronizer stage shrinks by
+       108 ps, which lowers the MTBF.
+     - medium
+     - The bench's clocks at 0.833 ns are not locked: three periods are
+       2,499 ps against 2,500, so every run sweeps all phases. Runs at
+       0.8327 and 0.8337 ns add hclk periods with two and four ``clk``
+       edges. The clocks stay asynchronous at the chip. No MTBF is computed,
+       because the kit gives no resolution time constant for its flip-flops.
+     - ``make test-grade-phase-sweep`` (14 runs, all 84 phase bins of 10 ps
+       each). MTBF: not run (open).
+   * - V10
+     - The SRAM figures rest on a typical-only view, and the macro's
+       minimum period and pulse width are not shown at 833 ps.
+     - medium
+     - The SRAM figures are marked as estimates, as for the releases. The
+       view's minimum period is 157 ps.
+     - Sign-off ``slack`` with its ``min_period`` and ``min_pulse_width``
+       reports (run 019), and ``make grade-path-report``
+       (``macro_paths_SS.txt`` and ``macro_paths_FF.txt``).
+   * - V11
+     - The grade's cells grow 3.5% in a frozen outline, so its utilization
+       is not that of release 1.1.
+     - low
+     - The frozen outline governs, and the specification gives the
+       figure: 54.59% at the floorplan and 54.56% final by the
+       specification's measure.
+     - Own check ``check-utilization`` (run 019).
+   * - V12
+     - The 94 ps budget of ``rst_n`` looks like a tenth of 941 ps, so a
+       constraint derived from the period would give 83 ps.
+     - low
+     - The constraints give 94 ps and 250 ps as fixed values, and the
+       specification says so.
+     - Sign-off ``sdc`` and ``constrained`` (run 019).
+   * - V13
+     - It is unclear what ``shift_1200.sdc`` changes, since shift runs both
+       clocks at 10 ns.
+     - low
+     - The specification states that it differs only in the 833 ps bound
+       on the crossings and the reset synchronizers.
+     - Sign-off ``clocks`` and ``exceptions`` in shift mode (run 019).

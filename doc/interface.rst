@@ -326,6 +326,13 @@ read-only: a write to ``DROP_COUNT`` or ``SYMBOL_COUNT`` crosses to the core
 like any core access and ends with OKAY (ERROR while the core is inactive),
 but has no effect. Everything else on this page applies to both revisions.
 
+The 1.2 GHz speed grade is revision 2 with ``clk`` at 833 ps. Its
+``GAP_LIMIT`` resets to 48,236, which is 4.5 symbol periods of 10,719
+cycles, and everything else on this page applies to it unchanged. A value
+that you write to ``GAP_LIMIT`` counts ``clk`` cycles, so the same gap in
+time takes 941/833 times as many cycles in the grade. The register holds 16
+bits, and bits 31 to 16 of a write are ignored.
+
 Each bit of ``DROP_FLAGS`` stands for one cause:
 
 .. list-table::

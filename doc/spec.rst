@@ -648,3 +648,153 @@ access, as they are here.
 
 Idle power at the slow corner is mostly leakage, so SLVT cells are used only
 where slack needs them, and at most 35% of cells are SLVT.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz speed grade, ``sawatch_pnc_1200``, is revision 2 laid out anew
+with ``clk`` at 833 ps. It replaces the 1.0625 GHz macro on the chip without
+a change there. The outline, every pin's layer, shape, place and order, the
+M8 and M9 straps and the port names are those of release 1.1, and the top
+module is still ``sawatch_pnc``. The ``ID`` register reads 0x504E4302, as in
+revision 2. Every target of the requirements stands except the core clock.
+Setup is met at SS 0.63 V 100 C with 5% OCV, hold at SS and FF, with 28 ps
+and 8 ps of uncertainty. The port budgets stay in picoseconds (detector
+425 ps, demapper 375 ps, AHB-Lite 1.25 ns on the unchanged 2.5 ns ``hclk``),
+and so do the reset budgets (94 ps for ``rst_n`` and 250 ps for
+``hresetn``), which the constraints give as fixed values, not as shares of
+the period. The crossings and the reset synchronizers' first stages are
+bounded by one core period, 833 ps, in both modes. Scan shifts at 100 MHz,
+as before, and the grade's shift constraints differ from release 1.1's only
+in that 833 ps bound.
+
+The grade's changes to revision 2 are a patch of their own
+(``grade/rtl_1200.patch``), applied after revision 2's to a copy of the
+sources, so that releases 1.0 and 1.1 rebuild unchanged. Its constraints
+are ``constraints/func_1200.sdc``, ``constraints/shift_1200.sdc`` and
+``constraints/sawatch_pnc_1200.sdc``, which set the core period and source
+the released file. Its layout settings are ``grade/settings.tcl``, read after
+the released ones, and its layout copies every signal pin from release 1.0's
+pin stage, which release 1.1 kept, in place of placing pins.
+
+Constants counted in clock cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same count of ``clk`` cycles is 11.5% shorter at 833 ps. Every constant
+that stands for a time was recomputed. The symbol period is 10,719 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - 941 ps
+     - 833 ps
+     - Reason
+   * - Reset value of ``GAP_LIMIT``
+     - 42,700
+     - 48,236
+     - 4.5 symbol periods. At 42,700, PT-RS on every fourth symbol
+       (42,876 cycles apart) would find its history expired and lose the
+       slope without any error.
+   * - Symbol spacing of the model tests
+     - 9,487
+     - 10,719
+     - The symbol period in cycles.
+   * - Core period in the constraints, and the bound on the crossings and the
+       reset synchronizers' first stages
+     - 941 ps
+     - 833 ps
+     - One core period.
+   * - Workload period of the power and latency checks
+     - 0.941 ns
+     - 0.833 ns
+     - Power is measured at the grade's clock.
+   * - Gap counter limit
+     - 65,535
+     - 65,535 (unchanged)
+     - A 16-bit count, 6.1 symbol periods at 833 ps. It still holds the
+       largest useful limit.
+   * - Minimum length of ``rst_n``
+     - 16 cycles
+     - 16 cycles (unchanged)
+     - The sum in the core reset section becomes 3 + 1 + 6.0 + 3.0, about
+       13 cycles, which still rounds up to 16.
+   * - Start-up count of the core's active flag
+     - 8 cycles
+     - 8 cycles (unchanged)
+     - It counts cycles of the core's own synchronizer, not a time.
+   * - Synchronizer stages
+     - 3 and 2
+     - 3 and 2 (unchanged)
+     - Stages, not a time. Each first stage still gets a whole core period.
+   * - Symbol spacing and ``GAP_LIMIT`` of the bench's cases
+     - 9,487 and 42,700
+     - unchanged
+     - The locked bench writes ``GAP_LIMIT`` itself and times its stimulus in
+       cycles, so it tests the same function at either clock.
+
+Firmware that writes ``GAP_LIMIT`` scales its value by 941/833 and limits
+the result to 65,535, which it leaves unscaled. The register holds 16 bits,
+so a scaled value above 65,535 would otherwise wrap to a short limit. The
+register map, ``ID`` included, is revision 2's, so software learns the grade
+from the chip's clock plan. ``GAP_LIMIT`` reads its reset value (42,700 or
+48,236) only until software first writes it.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Release 1.0's worst path had 23.2 ps of setup slack at 941 ps, so the
+released netlist would miss 833 ps by about 85 ps. Its worst paths were the
+CORDIC iteration in the angle unit, the tap-product adder tree of each lane
+and the slope add of the phase history, all deep in logic. The planned order
+of attack was placement and useful skew, then the threshold-voltage mix on
+the critical cones, then register cloning, then the RTL.
+
+Synthesis at 833 ps closed all three classes by itself. Against revision 2
+synthesized at 941 ps, it builds about 8% fewer full-adder cells and more
+AND-OR and XOR gates in their place, and uses more LVT cells (10,433 against
+8,272) and SLVT cells (754 against 501, 1.4% of cells). The netlist has 4%
+more cells (53,888 against 52,061), and synthesis states the clock met by its
+estimate of the layout. Placed with the released settings, the worst
+100 setup paths all met, by 15.6 ps to 40 ps (run 018). They are logic-depth
+paths of 14 to 23 levels in the tap generator, the correlator, the angle
+unit, the phase history and the lanes. No wire, SRAM or clock-gate enable
+path is among them, and the few with a driver of more than 16 loads lose
+under 100 ps to it.
+
+After the clock tree and routing, sign-off measures +25.5 ps of setup slack
+at SS and +8.5 ps of hold slack at FF (run 019). The worst 100 setup paths
+keep the same classes. Their capture clocks arrive, on average per class, 9
+to 37 ps before their launch clocks, counting the derates and the pessimism
+removed, and the slack above is what remains after that. The enable of every unit's root clock gate
+has at least 199 ps of slack. No useful skew, threshold-voltage change beyond
+the repair's own, register cloning or pipeline change was needed, so none
+was made, and the grade's layout scripts and settings are release 1.1's
+except for the copied pins.
+
+The pipeline is unchanged, and the latency stays 32 cycles in the RTL and in
+every netlist. The eight spare cycles of the 40-cycle budget stay free.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At 1.2 GHz the cells switch 13% more often, and sign-off takes each macro
+at 3.4 mW, the 3 mW of the 1.0625 GHz block scaled with the clock. Sign-off
+measures 41.43 mW on the workload at SS, 14.5% more than release 1.1's
+36.19 mW. The block's static drop stays held to 3% per rail with every M9
+strap as a feed, and is 1.00% on VDD and 1.08% on VSS (6.8 mV), against
+1.05% and 0.88% for release 1.1. The worst node depends on where the placer
+put the densest registers, so the worst drop rose less than the current,
+while the mean drop rose 18%. The chip's grid had the 1.95% that release 1.1
+left it at 1.0625 GHz. It now carries 14.5% more current into the block, so
+its own drop rises to about 2.2% if it was designed to that share, and the
+sum would exceed 3%. The chip grid must therefore be analysed again at
+1.2 GHz, and may drop at most 1.92% with this block.
+
+Idle and full-load power are both measured at 1.2 GHz. The workload's
+standard cells draw 17.73 mW at full load and 2.34 mW idle, so idle power is
+13.18% of full load (release 1.1: 13.09%). SLVT cells leak about six times
+as much as LVT, so the idle ratio, not the 35% SLVT ceiling, bounds the
+threshold-voltage mix. The grade keeps the released rule that synthesis and
+repair use SLVT only where slack needs it, and 5.96% of its cells are SLVT
+(release 1.1: 5.53%).

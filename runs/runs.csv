@@ -30,3 +30,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 016,2026-12-25,cdd56f9,signoff,0.023,0.000,0.008,0,0,18765
 016,2026-12-25,cdd56f9,eco,0.023,0.000,0.008,0,0,18767
 017,2026-12-25,253761f,eco,0.023,0.000,0.008,0,0,18767
+018,2026-12-25,a1b87d9,synth,0.001,,,,,17427
+018,2026-12-25,a1b87d9,place,0.016,0.000,0.017,,,18792
+018,2026-12-25,a1b87d9,signoff,0.027,0.000,0.006,0,0,18898
+019,2026-12-25,2ee181a,place,0.012,0.000,,,,
+019,2026-12-25,2ee181a,signoff,0.026,0.000,0.008,0,0,18945
