@@ -17,14 +17,6 @@ check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Remove the blockages of the die margin
-# They only kept the routes inside the core, and the abstract must leave the margin open where they stood.
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] in $margin_blocked_layers} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-
 # Write the hand-off database and DEF
 # Both are written ahead of extraction, which drops the router's patches.
 write_db $final_dir/$design.odb

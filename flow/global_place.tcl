@@ -3,25 +3,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 open_stage 5_scan_swap
 
-# Block the die margin on the listed layers
-# The routers then keep those layers inside the core, and the final stage removes the blockages again. The supply
-# rails and vias reach a few nanometres past the core edge, so the blockages leave the supply nets alone.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-foreach layer_name $margin_blocked_layers {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  foreach {x1 y1 x2 y2} [list \
-      [$die xMin] [$die yMin] [$die xMax] [$core yMin] \
-      [$die xMin] [$core yMax] [$die xMax] [$die yMax] \
-      [$die xMin] [$core yMin] [$core xMin] [$core yMax] \
-      [$core xMax] [$core yMin] [$die xMax] [$core yMax]] {
-    set obstruction [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-    $obstruction setExceptPGNetsObstruction
-  }
-  puts "blocked the die margin on $layer_name"
-}
-
 # Place with timing
 # The clock tree is not built yet, so ports are timed against its expected latency.
 global_placement -timing_driven -virtual_cts -density $place_density

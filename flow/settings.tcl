@@ -56,8 +56,6 @@ set west_strip 24.0
 set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-# Layers that no route may use in the die margin outside the core, which a drop-in layout names
-set margin_blocked_layers {}
 
 # Placement
 set place_density 0.62
