@@ -369,6 +369,92 @@ obstructions differ only along the rerouted nets and at the new gates, on M3
 to M7 and the threshold-voltage layers. Budgets, clock insertion, scan chains
 and leakage are those given above.
 
+Speed grade 1.2 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade is revision 2 laid out anew for ``clk`` at 1.2 GHz
+(833 ps). ``hclk`` stays at 400 MHz. ``make grade-views`` writes its views
+under the same names to ``build/g1200/views/``, and ``make grade-check-views``
+compares them with its layout and holds its abstract to release 1.1's.
+
+The grade replaces release 1.1 in the chip's floorplan. Outline, every pin's
+layer, shape, place and order, and the M8 and M9 straps are release 1.1's,
+as sign-off's frozen check and the abstract check hold, and M1 to M7 are
+closed over the core as before. Inside the core the layout is new. In the
+die margin, the 2.16 um ring outside the core, the grade's wires on M1 and
+M4 to M7 lie inside release 1.1's obstructions, but on M2 and M3 they do not:
+15 M2 shapes (6.6 um2) beside the detector pins on the west edge and 38 M3
+shapes (6.1 um2) that reach up to 0.245 um past the core edge on all four
+sides (run 019). Keep the chip's M2 and M3 routes out of the block's margin,
+or check them against the grade's abstract. The register map, ``ID``
+included, is revision 2's.
+
+What the chip must redo for the grade:
+
+* Drive ``clk`` at 1.2 GHz, and close the detector and demapper at 833 ps.
+  The demapper receives 2 REs a cycle, 2.4 GRE/s. The port budgets stay in
+  picoseconds (detector 425 ps, demapper 375 ps, AHB-Lite 1.25 ns).
+* Time the chip with the grade's models (``build/g1200/views/sawatch_pnc_SS.lib``
+  and ``_FF.lib``), netlist and SPEF, in place of release 1.1's. They keep the
+  cell name ``sawatch_pnc``, so keep the two grades' views in separate
+  libraries.
+* Balance ``clk`` to the grade's insertion delay, which is shorter than
+  release 1.1's:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+     * - ``clk``
+       - 231.3 ps
+       - 171.3 ps
+       - 138.2 ps
+     * - ``hclk``
+       - 128.9 ps
+       - 93.1 ps
+       - 73.7 ps
+
+  Sign-off measured 21.8 ps of clock skew and found the port registers within
+  11.1 ps of the mean arrival (run 019).
+* Analyse the chip's grid again at 1.2 GHz. Sign-off measures 41.43 mW for
+  the block on the workload at SS, 14.5% more than release 1.1's 36.19 mW,
+  so each copy draws about 66 mA from the 0.63 V supply at SS, against about
+  57 mA. The block's own static drop, fed over every M9 strap, is 1.00% on
+  VDD and 1.08% on VSS (6.8 mV), which leaves 1.92% of the 3% to the chip's
+  grid. A chip grid that used its full 1.95% at 1.0625 GHz drops about 2.2%
+  with the grade's current, so the released split does not hold.
+* Run the chip's routing checks against the grade's abstract, because of the
+  M2 and M3 margin shapes above.
+* Run the chip's antenna check and generate the scan patterns again, since
+  the netlist and the chains are new. The scan ports and the chain lengths
+  are in the test section, with chains 0 to 6 of 1,459 or 1,460 flip-flops
+  and chain 7 of 327.
+* Scale any ``GAP_LIMIT`` that firmware writes by 941/833, as
+  min(round(v × 941/833), 65,535), and leave 65,535 as it is. The grade's
+  reset value is already scaled (48,236).
+
+Leakage of the grade's final layout, measured beside each timing model (run
+019):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Total
+   * - SS, 0.63 V, 100 C
+     - 0.487 mW
+     - 0.902 mW
+     - 1.390 mW
+   * - FF
+     - 0.041 mW
+     - 0.902 mW
+     - 0.943 mW
+
 Known limits
 ------------
 

@@ -72,3 +72,49 @@ which puts sign-off's own average over the workload at 36.19 mW.
 Leakage alone, measured by ``make views`` beside each timing model on the same
 layout, is 1.286 mW at SS and 0.934 mW at FF, of which the macros' estimate
 is 0.902 mW at both corners.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade was measured the same way at its own clock, with every
+workload run at ``clk`` = 0.833 ns, on the layout of run 019 (commit
+2ee181a). Because the cycles are shorter, its windows are shorter in time:
+the full-load window runs from 6,896 to 25,394 ns and the idle window from
+25,530 to 29,695 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Run
+     - Latency
+   * - RTL
+     - Sign-off's testbench run of the workload (``bench``)
+     - 32 cycles, every symbol
+   * - RTL, synthesized netlist and final netlist
+     - Workload runs of ``check-latency``
+     - 32 cycles each
+
+The workload run sustains 2.0 REs a cycle, which is 2.4 GRE/s at 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Standard cells
+     - SRAM macros
+     - Total
+   * - Full load
+     - 17.733 mW
+     - 3.154 mW
+     - 20.887 mW
+   * - Idle
+     - 2.338 mW
+     - 0.902 mW
+     - 3.240 mW
+
+Idle standard-cell power is 13.18% of full load, against the limit of 15%.
+Full-load standard-cell power is 17.6% above release 1.1's. The faster clock
+alone would account for about 13%, and the grade's larger netlist and its
+greater share of LVT and SLVT cells for the rest. Sign-off's own
+average over the workload, with 3.4 mW added to each macro, is 41.43 mW.

@@ -653,8 +653,9 @@ Speed grade 1.2 GHz
 -------------------
 
 The 1.2 GHz speed grade, ``sawatch_pnc_1200``, is revision 2 laid out anew
-with ``clk`` at 833 ps. It replaces the 1.0625 GHz macro on the chip without
-a change there. The outline, every pin's layer, shape, place and order, the
+with ``clk`` at 833 ps. It takes the 1.0625 GHz macro's place in the chip's
+floorplan, and the integration notes list what the chip must run again. The
+outline, every pin's layer, shape, place and order, the
 M8 and M9 straps and the port names are those of release 1.1, and the top
 module is still ``sawatch_pnc``. The ``ID`` register reads 0x504E4302, as in
 revision 2. Every target of the requirements stands except the core clock.
@@ -675,7 +676,10 @@ are ``constraints/func_1200.sdc``, ``constraints/shift_1200.sdc`` and
 ``constraints/sawatch_pnc_1200.sdc``, which set the core period and source
 the released file. Its layout settings are ``grade/settings.tcl``, read after
 the released ones, and its layout copies every signal pin from release 1.0's
-pin stage, which release 1.1 kept, in place of placing pins.
+pin stage, which release 1.1 kept, in place of placing pins. Its routes in the
+die margin outside the core are its own: on M2 and M3 they leave release
+1.1's obstructions there (run 019), so the chip keeps its M2 and M3 routes
+out of the block's margin.
 
 Constants counted in clock cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -222,3 +222,68 @@ The ports cannot show a clear in the cycle of a drop at 65,535 or at the wrap
 of ``SYMBOL_COUNT``, nor that a clear while the core is inactive had no
 effect, because the core reset clears the counters. The design review lists
 these cases.
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade's sources are revision 2 with ``grade/rtl_1200.patch``, which
+changes only the reset value of ``GAP_LIMIT`` and the model tests' symbol
+spacing. The locked bench passes on the grade's RTL at 833 ps in sign-off,
+and on its synthesized and final netlists in sign-off's gate simulation
+(run 019). It reads ``GAP_LIMIT`` after reset against the RTL package's
+constant, so on the grade it expects 48,236, but every case writes its own
+``GAP_LIMIT`` before traffic. The grade's own tests therefore cover the
+reset value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``test-grade``
+     - The grade's model tests (135) and the locked bench through sign-off
+   * - ``test-grade-gap``
+     - Model tests in ``tests/grade``, and the bench
+       ``tb/pnc_tb_gap_limit.sv`` on three cases from the grade's model:
+       PT-RS every fourth symbol at 10,719 cycles with ``GAP_LIMIT`` never
+       written, a symbol without PT-RS at exactly 48,236 cycles (phase kept)
+       and at 48,237 cycles (phase 0), and a fabric reset in mid-traffic
+       after which ``GAP_LIMIT`` reads 48,236 and the slope survives
+   * - ``test-grade-gap-on-rev2``
+     - The same on revision 2's RTL and model, where each must fail with the
+       lost slope or the expired history
+   * - ``test-grade-gap-off-by-one``
+     - The boundary case on the grade's RTL with reset values of 48,235 and
+       48,237, where it must fail
+   * - ``test-grade-phase-sweep``
+     - The locked bench's reset, crossing and workload runs on the grade's
+       RTL at 0.8327 and 0.8337 ns (``counters`` at 0.832 and 0.834 ns), with
+       ``tb/pnc_tb_clock_phase.sv`` requiring ``hclk`` edges in all 84
+       10 ps bins of the ``clk`` period
+
+How the grade's RTL keeps revision 2's function is shown by these runs, not
+by a proof: the patch changes one reset constant, the locked bench passes,
+and the revision 2 tests run on the grade unchanged apart from the spacing
+of the model tests. No sequential equivalence with revision 2 was run,
+because the reset value of ``GAP_LIMIT`` differs by design. Every netlist of
+the grade (synthesized, scan-stitched and final) is proved equal to the
+grade's RTL (``make grade-equivalence``).
+
+Three limits of the bench came up at the grade's clock:
+
+* At 0.833 ns the bench's clocks are not locked at 3:1: three ``clk``
+  periods are 2,499 ps against 2,500, so every run sweeps all phases once
+  every 2.08 us. A truly locked 0.8333333 ns would see one phase only.
+* The ``counters`` run times its clears from the period rounded to whole
+  picoseconds, so it fails at any period that is not a whole number of
+  picoseconds (0.8327 ns, for example). This is the bench's timing, not the
+  design's, and the phase sweep runs it at 0.832 and 0.834 ns.
+* In the simulator, the ``reset_both`` run ends with exit code 1 despite
+  BENCH PASS, at every period, because an assertion in the writer fires on
+  unknown values before the first reset. The phase sweep judges the run by
+  its BENCH PASS line and any assertion after the first 10 ns. Sign-off's
+  simulator passes the run.
+
+The grade's sign-off (run 019) measured the same coverage and mutant figures
+as revision 2: 99.8% of lines, 98.6% of branches, 96.7% of mutants caught
+(90% in control logic).

@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 018,2026-12-25,a1b87d9,signoff,0.027,0.000,0.006,0,0,18898
 019,2026-12-25,2ee181a,place,0.012,0.000,,,,
 019,2026-12-25,2ee181a,signoff,0.026,0.000,0.008,0,0,18945
+019,2026-12-25,5eea7d7,route,0.023,0.000,0.006,0,0,
