@@ -415,9 +415,9 @@ tests are named by their make target, and its runs by their record in
      - ``make check-lef-dropin`` in ``make check-views``, and
        ``make check-lef-dropin-selftest`` (a moved pin and a stub moved
        outside) in CI. On the grade the check fails on the margin of M2
-       and M3 (12.7 um2 outside release 1.1's obstructions, run 019), which
-       stays open. Two layouts with routing blockages in the margin did
-       not close it.
+       to M7 (34.7 um2 outside release 1.1's obstructions, runs 019 and
+       020), which stays open. Two layouts with routing blockages in the
+       margin did not close it.
    * - V1
      - The grade's drop adds to a chip grid designed for 1.95%. With 14%
        more current both rise, to about 1.2% and 2.2%, 3.4% in sum. A block
@@ -467,7 +467,7 @@ tests are named by their make target, and its runs by their record in
        in their own folder under the release name.
      - Sign-off ``frozen`` (ports, pins, pin order, outline, M8, V8 and M9)
        and ``make check-lef-dropin`` (run 019), which fails on the margin of
-       M2 and M3 (row G5). The chip's own runs are not part of this
+       M2 to M7 (row G5). The chip's own runs are not part of this
        block.
    * - V5
      - The grade's clock tree has no insertion-delay target, so the port

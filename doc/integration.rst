@@ -381,13 +381,12 @@ The grade replaces release 1.1 in the chip's floorplan. Outline, every pin's
 layer, shape, place and order, and the M8 and M9 straps are release 1.1's,
 as sign-off's frozen check and the abstract check hold, and M1 to M7 are
 closed over the core as before. Inside the core the layout is new. In the
-die margin, the 2.16 um ring outside the core, the grade's wires on M1 and
-M4 to M7 lie inside release 1.1's obstructions, but on M2 and M3 they do not:
-15 M2 shapes (6.6 um2) beside the detector pins on the west edge and 38 M3
-shapes (6.1 um2) that reach up to 0.245 um past the core edge on all four
-sides (run 019). Keep the chip's M2 and M3 routes out of the block's margin,
-or check them against the grade's abstract. The register map, ``ID``
-included, is revision 2's.
+die margin, the 2.16 um ring outside the core, the grade's wires on M1 lie
+inside release 1.1's obstructions, but on M2 to M7 they do not: 188 shapes,
+34.7 um2 in all, most of them beside the detector pins on the west edge and
+within 0.25 um of the core edge on all four sides (runs 019 and 020). Keep
+the chip's routes out of the block's margin, or check them against the
+grade's abstract. The register map, ``ID`` included, is revision 2's.
 
 What the chip must redo for the grade:
 
@@ -427,7 +426,7 @@ What the chip must redo for the grade:
   grid. A chip grid that used its full 1.95% at 1.0625 GHz drops about 2.2%
   with the grade's current, so the released split does not hold.
 * Run the chip's routing checks against the grade's abstract, because of the
-  M2 and M3 margin shapes above.
+  margin shapes above.
 * Run the chip's antenna check and generate the scan patterns again, since
   the netlist and the chains are new. The scan ports and the chain lengths
   are in the test section, with chains 0 to 6 of 1,459 or 1,460 flip-flops

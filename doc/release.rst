@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.2 GHz speed grade of ``sawatch_pnc``, signed off as
+``sawatch_pnc_1200``. It is revision 2, the function of release 1.1, laid out
+anew with ``clk`` at 833 ps in release 1.1's outline, pins and M8 and M9
+straps. Its one RTL change sets the reset value of ``GAP_LIMIT`` to 48,236
+cycles, 4.5 symbol periods at 833 ps. The specification's section on the
+grade lists every constant counted in cycles, and the integration notes say
+what the chip must run again. The release run (run 020,
+``runs/020-release-1.2.rst``) built all three layouts from a clean clone of
+commit 6724fa1 with an empty ``build/``. Releases 1.0 and 1.1 are unchanged
+and rebuild to the same final DEFs and GDS.
+
+The grade's sources are revision 2 with ``grade/rtl_1200.patch`` applied
+after ``eco/revision2.patch``, in a copy under ``build/g1200/source/``, so the
+repository's own RTL stays release 1.0's. Its constraints are
+``constraints/*_1200.sdc`` and its layout settings ``grade/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable of the 1.2 GHz grade
+     - Files
+     - Rebuild with
+   * - Layout
+     - ``build/g1200/views/sawatch_pnc.gds``
+     - ``make grade-views`` (or ``make views``, which makes all three
+       releases' views)
+   * - Abstract, timing models at SS and FF, scan-inserted netlist,
+       parasitics at SS and FF, constraints of both modes
+     - ``build/g1200/views/``, under the names of release 1.0's views
+     - ``make grade-views``
+   * - All of the above, checked against the grade's layout, and the abstract
+       against release 1.1's
+     -
+     - ``make grade-check-views`` (or ``make check-views`` for all three)
+   * - Final layout
+     - ``build/g1200/final/sawatch_pnc.odb``, ``.def``, ``.gds``
+     - ``make grade-final``
+   * - Patched sources and their synthesis
+     - ``build/g1200/source/``, ``build/g1200/synth/sawatch_pnc.v``
+     - ``make grade-source``, ``make grade-synth``
+   * - Sign-off
+     - ``build/signoff/sawatch_pnc_1200/report.json``,
+       ``build/g1200/reports/own_checks.txt``
+     - ``make signoff`` (all three), then
+       ``signoff run signoff/sawatch_pnc_1200.toml --release``
+   * - Equivalence of every netlist with the grade's RTL, and the reports
+     - ``build/g1200/equivalence*/``, ``build/g1200/reports/paths/``
+     - ``make grade-equivalence``, ``make grade-path-report``
+   * - The grade's tests
+     -
+     - ``make test-grade``, ``make test-grade-gap``,
+       ``make test-grade-gap-on-rev2``, ``make test-grade-gap-off-by-one``,
+       ``make test-grade-phase-sweep``
+
+Known limits of release 1.2, besides those of releases 1.0 and 1.1:
+
+* The grade's abstract has wires on M2 to M7 in the die margin outside
+  release 1.1's obstructions (34.7 um2 in 188 shapes), so the abstract check
+  in ``make check-views`` fails there. The chip must keep its routes out of
+  the block's margin, or check them against the grade's abstract.
+* The chip must run again its clock tree, timing, grid and drop analysis at
+  1.2 GHz, antenna check and scan patterns for the grade, as the integration
+  notes list.
+* No MTBF of the synchronizers and no current density is checked, because
+  the kit gives no data for either.
+* DRC of the grade's layout is judged on four draws of sign-off's sampled
+  windows (the default and seeds 2 to 4), all clean, whose overlap was not
+  measured.
+
 Release 1.1
 -----------
 

@@ -677,9 +677,9 @@ are ``constraints/func_1200.sdc``, ``constraints/shift_1200.sdc`` and
 the released file. Its layout settings are ``grade/settings.tcl``, read after
 the released ones, and its layout copies every signal pin from release 1.0's
 pin stage, which release 1.1 kept, in place of placing pins. Its routes in the
-die margin outside the core are its own: on M2 and M3 they leave release
-1.1's obstructions there (run 019), so the chip keeps its M2 and M3 routes
-out of the block's margin.
+die margin outside the core are its own: on M2 to M7 they leave release
+1.1's obstructions there (run 019), so the chip keeps its routes out of the
+block's margin.
 
 Constants counted in clock cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -206,18 +206,22 @@ abstract to release 1.1's:
     PASS  core obstruction M1 ... M7: 2.160 2.160 236.736 147.150 present
     PASS  straps M8: obstructions equal (36 rectangles), supply pins equal (0 rectangles)
     PASS  straps M9: obstructions equal (20 rectangles), supply pins equal (40 rectangles)
-    FAIL  margin obstructions M2: 44 rectangles outside the core, 15 reach 6.6189 um2 outside the reference's,
-          first 0.031 107.298 0.067 107.820
-    FAIL  margin obstructions M3: 82 rectangles outside the core, 38 reach 6.0783 um2 outside the reference's,
-          first 122.976 1.915 122.994 2.160
+    PASS  margin obstructions M1: 8 rectangles outside the core, all inside the reference's
+    FAIL  margin obstructions M2: 44 rectangles outside the core, 15 reach 6.6189 um2 outside the reference's, ...
+    FAIL  margin obstructions M3: 82 rectangles outside the core, 38 reach 6.0783 um2 outside the reference's, ...
+    FAIL  margin obstructions M4: 214 rectangles outside the core, 113 reach 15.1722 um2 outside the reference's, ...
+    FAIL  margin obstructions M5: 60 rectangles outside the core, 20 reach 4.6102 um2 outside the reference's, ...
+    FAIL  margin obstructions M6: 3 rectangles outside the core, 1 reach 2.1125 um2 outside the reference's, ...
+    FAIL  margin obstructions M7: 2 rectangles outside the core, 1 reach 0.0665 um2 outside the reference's, ...
+    check-lef-dropin: 6 of 54 comparisons failed
 
-Size, pins, straps and the core obstructions are release 1.1's, and so are
-the margin obstructions of M1 and M4 to M7. On M2 and M3 the router used the
-die margin outside the core in other places than release 1.1's router did:
-M2 beside the detector pins on the west edge, and M3 up to 0.245 um past the
-core edge on all four sides. A chip route that is legal against release
-1.1's abstract and runs through the block's margin on M2 or M3 could meet
-these wires.
+Size, pins, straps, the core obstructions and the margin of M1 are release
+1.1's. On M2 to M7 the router used the die margin outside the core in other
+places than release 1.1's router did: 188 shapes, 34.7 um2 in all, most of
+them beside the detector pins on the west edge (M2 and M4) and within
+0.25 um of the core edge on all four sides (M3 and M5). A chip route that is
+legal against release 1.1's abstract and runs through the block's margin on
+M2 to M7 could meet these wires.
 
 Two layouts tried to keep the grade's routes inside release 1.1's margin
 obstructions, each by routing blockages placed at global placement and
@@ -231,18 +235,24 @@ nanometres past the core edge):
      - Result
    * - M2 and M3 over the whole margin (commit 5eea7d7)
      - Routed clean, setup +22.9 ps and hold +6.0 ps by the layout's own
-       extraction. M2 and M3 passed, but the router took M4 to M7 into the
-       margin instead: 16 M4, 24 M5, 3 M6 and 1 M7 shapes, 27 um2 outside
-       release 1.1's obstructions.
+       extraction. M2 and M3 passed, but the router took M4 to M7 further
+       into the margin: 27.1 um2 outside release 1.1's obstructions (14.2 on
+       M4, 12.7 on M5, 0.1 on M6 and M7), measured on the abstract with the
+       same geometry as the check.
    * - M1 to M7 over the margin, one spacing away from release 1.1's
        obstructions and pins
      - The detailed router left 501 violations (corner spacing, line-end
        keep-out and spacing against the blockages, 371 of them along the
        south edge and 130 at the west pins) and did not close.
 
-Neither was kept (commit 6724fa1). The grade's layout is the one without
-blockages, whose margin routes differ least, and the miss is listed in the
-README, the release page, the integration notes and design review row G5.
+Neither was kept (commit 6724fa1). That choice rested on an incomplete
+reading of the first check, of which only the M2 and M3 lines had been read
+when the blockages were taken out, and its commit message compares 27 um2
+with those 12.7 um2. The whole check gives 34.7 um2 without blockages, so the
+M2 and M3 blockages had in fact lowered the area outside release 1.1's
+obstructions, though not to zero. The released grade is the layout without
+blockages, and the miss is listed in the README, the release page, the
+integration notes and design review row G5.
 
 Not checked here: the SRAM figures rest on the typical-only macro view; DRC is
 judged on sign-off's sample of windows, one draw on this layout; the chip's own

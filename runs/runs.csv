@@ -36,3 +36,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 019,2026-12-25,2ee181a,place,0.012,0.000,,,,
 019,2026-12-25,2ee181a,signoff,0.026,0.000,0.008,0,0,18945
 019,2026-12-25,5eea7d7,route,0.023,0.000,0.006,0,0,
+020,2026-12-25,6724fa1,signoff,0.023,0.000,0.008,0,0,18765
+020,2026-12-25,6724fa1,eco,0.023,0.000,0.008,0,0,18767
+020,2026-12-25,6724fa1,signoff,0.026,0.000,0.008,0,0,18945
