@@ -78,7 +78,8 @@ Speed grade 1.2 GHz
 
 The 1.2 GHz grade was measured the same way at its own clock, with every
 workload run at ``clk`` = 0.833 ns, on the layout of run 019 (commit
-2ee181a). Because the cycles are shorter, its windows are shorter in time:
+2ee181a). The release run of 1.2 (run 020) rebuilt that layout and gave the
+same figures. Because the cycles are shorter, its windows are shorter in time:
 the full-load window runs from 6,896 to 25,394 ns and the idle window from
 25,530 to 29,695 ns.
 
