@@ -245,7 +245,18 @@ nanometres past the core edge):
        keep-out and spacing against the blockages, 371 of them along the
        south edge and 130 at the west pins) and did not close.
 
-Neither was kept (commit 6724fa1). That choice rested on an incomplete
+A third layout, after the release run and in a working copy that was not
+kept, blocked M2 and M3 over the whole margin and M4 to M7 over the south
+margin and over the west, east and north margins outside the pin bands.
+The detailed router left 22 violations (8 along the south edge, shorts of
+M4 wires with the SRAM of bank 1 and with VSS beside it, and 14 at the west
+pin band's edges), and extraction stopped on the touching nets. Release
+1.1's router had used the south margin beside the bank row to reach the
+SRAM pins, so a drop-in layout needs its margin there, and the way to a
+contained margin is more likely a fixed copy of release 1.1's margin wires
+than blockages.
+
+Neither of the first two was kept (commit 6724fa1). That choice rested on an incomplete
 reading of the first check, of which only the M2 and M3 lines had been read
 when the blockages were taken out, and its commit message compares 27 um2
 with those 12.7 um2. The whole check gives 34.7 um2 without blockages, so the
