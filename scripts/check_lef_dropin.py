@@ -7,6 +7,9 @@ import re
 import sys
 from decimal import Decimal, InvalidOperation
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_views  # noqa: E402
+
 try:
     import klayout.db as geometry
 except ImportError:
@@ -214,20 +217,12 @@ def read_abstract(path):
     return abstract
 
 
-class Comparison:
-    """Count of passed and failed comparisons."""
+class Comparison(check_views.Comparison):
+    """Count of passed and failed comparisons, with rectangles printed in microns."""
 
     def __init__(self, units):
-        self.failed = 0
-        self.passed = 0
+        super().__init__()
         self.units = units
-
-    def verdict(self, good, text):
-        if good:
-            self.passed += 1
-        else:
-            self.failed += 1
-        print(("PASS  " if good else "FAIL  ") + text, flush=True)
 
     def microns(self, rectangle):
         return " ".join(f"{value / self.units:.3f}" for value in rectangle)
@@ -400,11 +395,7 @@ def main():
         compare_margin(reference, candidate, core, check)
 
     # Verdict
-    if check.failed:
-        print(f"check-lef-dropin: {check.failed} of {check.passed + check.failed} comparisons failed")
-        return 1
-    print(f"check-lef-dropin: all {check.passed} comparisons passed")
-    return 0
+    return check.summary("check-lef-dropin")
 
 
 if __name__ == "__main__":

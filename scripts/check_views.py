@@ -31,6 +31,14 @@ class Comparison:
     def fail(self, text):
         self.verdict(False, text)
 
+    def summary(self, name):
+        """Print the count under the check's name and return its exit code."""
+        if self.failed:
+            print(f"{name}: {self.failed} of {self.passed + self.failed} comparisons failed")
+            return 1
+        print(f"{name}: all {self.passed} comparisons passed")
+        return 0
+
 
 def read_records(path):
     """Tab-separated lines of a figures file, or None when it is missing or empty."""
@@ -249,11 +257,7 @@ def main():
     if check.passed + check.failed == 0:
         print("FAIL  nothing was compared")
         return 1
-    if check.failed:
-        print(f"check-views: {check.failed} of {check.passed + check.failed} comparisons failed")
-        return 1
-    print(f"check-views: all {check.passed} comparisons passed")
-    return 0
+    return check.summary("check-views")
 
 
 if __name__ == "__main__":
