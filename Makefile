@@ -182,7 +182,7 @@ early: place
 
 ci: test-model test-bench test-eco eco-tests-on-release ci-flow early check-layout check-layout-selftest check-views-selftest \
   test-grade test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by-one test-grade-phase-sweep grade-ci-flow \
-  grade-early check-release-gds-selftest check-lef-dropin-selftest
+  grade-early check-release-gds-selftest check-lef-dropin-selftest test-margin-wires
 
 # ---------------------------------------------------------------------------
 # Housekeeping

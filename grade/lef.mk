@@ -8,7 +8,7 @@ LEF_DROPIN_CASES := tests/cases/lef_dropin_bad
 # can name release 1.1's abstract instead
 LEF_DROPIN_SELFTEST_REFERENCE ?= $(LEF_DROPIN_CASES)/reference.lef
 
-.PHONY: check-lef-dropin check-lef-dropin-selftest
+.PHONY: check-lef-dropin check-lef-dropin-selftest test-margin-wires
 
 # Hold the grade's abstract to release 1.1's
 # Both views are read as they stand, so run eco-views and grade-views first. A missing view fails the check.
@@ -43,3 +43,20 @@ check-lef-dropin-selftest:
 	@mkdir -p $(LEF_DROPIN_WORK)
 	$(call lef_dropin_expect,moved_pin,$(LEF_DROPIN_MOVED_PIN))
 	$(call lef_dropin_expect,stub_outside,$(LEF_DROPIN_STUB_OUTSIDE))
+
+# The list of released port wiring that the grade copies into its margin (scripts/margin_wires.py)
+# A small routed DEF must give the committed list, and DEFs with a statement that is not read or a connected port
+# without a wire must stop the script.
+MARGIN_WIRES_CASES := tests/cases/margin_wires
+
+test-margin-wires:
+	@mkdir -p $(LEF_DROPIN_WORK)
+	python3 scripts/margin_wires.py --def $(MARGIN_WIRES_CASES)/good.def --out $(LEF_DROPIN_WORK)/margin_wires_good.txt
+	diff $(MARGIN_WIRES_CASES)/expected.txt $(LEF_DROPIN_WORK)/margin_wires_good.txt
+	@for case in bad_statement unrouted_port; do \
+	  if python3 scripts/margin_wires.py --def $(MARGIN_WIRES_CASES)/$$case.def \
+	      --out $(LEF_DROPIN_WORK)/margin_wires_$$case.txt > $(LEF_DROPIN_WORK)/margin_wires_$$case.log 2>&1; then \
+	    echo "$$case: the bad DEF was read"; exit 1; \
+	  fi; \
+	  echo "$$case: stopped as expected: $$(cat $(LEF_DROPIN_WORK)/margin_wires_$$case.log)"; \
+	done
