@@ -71,6 +71,11 @@ macros: floorplan
 PIN_SOURCE_DEF ?=
 export PIN_SOURCE_DEF
 
+# A drop-in layout names the list of the released port wiring whose margin part it copies (flow/margin_copy.tcl)
+MARGIN_WIRES ?=
+export MARGIN_WIRES
+MARGIN_INPUTS = $(if $(MARGIN_WIRES),$(MARGIN_WIRES) flow/margin_copy.tcl)
+
 pins: macros
 	$(call layout_stage,pins,$(if $(PIN_SOURCE_DEF),pins_copy,pins),$(LAYOUT_DIR)/2_macros.odb $(PIN_SOURCE_DEF),3_pins)
 

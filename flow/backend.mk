@@ -14,7 +14,7 @@ cts: place
 	$(call layout_stage,clock-tree,clock_tree,$(CORNERS_TCL) $(LAYOUT_DIR)/8_detail_place.odb,9_clock_tree)
 
 global-route: cts
-	$(call layout_stage,global-route,global_route,$(CORNERS_TCL) $(LAYOUT_DIR)/9_clock_tree.odb,10_global_route)
+	$(call layout_stage,global-route,global_route,$(CORNERS_TCL) $(LAYOUT_DIR)/9_clock_tree.odb $(MARGIN_INPUTS),10_global_route)
 
 # Picture of the global routes' use of each layer
 congestion-map: global-route
@@ -23,7 +23,7 @@ congestion-map: global-route
 	  --png $(LAYOUT_DIR)/reports/congestion.png
 
 detail-route: global-route
-	$(call layout_stage,detail-route,detail_route,$(CORNERS_TCL) $(LAYOUT_DIR)/10_global_route.odb,11_detail_route)
+	$(call layout_stage,detail-route,detail_route,$(CORNERS_TCL) $(LAYOUT_DIR)/10_global_route.odb $(MARGIN_INPUTS),11_detail_route)
 
 eco: detail-route
 	$(call layout_stage,eco,eco,$(CORNERS_TCL) $(LAYOUT_DIR)/11_detail_route.odb,12_eco)

@@ -9,6 +9,7 @@ file mkdir $report_dir
 
 # Route
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+stage_step after_detailed_route
 puts "router violations: [router_markers $report_dir/route_check.rpt]"
 puts "antenna violations: [check_antennas]"
 

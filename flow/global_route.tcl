@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 open_corners 9_clock_tree
+stage_step before_global_route
 
 set report_dir $layout_dir/reports
 file mkdir $report_dir

@@ -111,6 +111,15 @@ proc save_stage {name} {
   puts "saved $layout_dir/$name.odb and .def"
 }
 
+# Steps that another implementation adds at a named point of a stage
+# Its settings file defines a procedure stage_step_<point>. The released layouts define none, so their stages
+# run as before.
+proc stage_step {point} {
+  if {[llength [info procs ::stage_step_$point]]} {
+    ::stage_step_$point
+  }
+}
+
 # Settings of another implementation of the same design
 # A file named by LAYOUT_SETTINGS, such as the 1.2 GHz grade's, is read last, so its values and procedures
 # replace those above. The released layouts name none.

@@ -15,6 +15,9 @@ GRADE_SIGNOFF_DIR := $(BUILD)/signoff/$(GRADE_NAME)
 # Release 1.0's pins, which release 1.1 keeps and the grade copies
 GRADE_PINS := $(LAYOUT_DIR)/3_pins.def
 
+# Release 1.1's routing of the port nets, whose part in the die margin the grade copies
+GRADE_MARGIN_WIRES := $(GRADE_BUILD)/margin_wires.txt
+
 # Own checks of the grade run the workload at its own clock, and time power with its functional constraints
 GRADE_WORKLOAD := +test=workload +period_ns=0.833
 
@@ -22,9 +25,9 @@ GRADE_WORKLOAD := +test=workload +period_ns=0.833
 GRADE_MAKE = $(SUBMAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) FLOW_SDC=$(GRADE_SDC) \
   LAYOUT_SETTINGS=$(GRADE_SETTINGS) SIGNOFF_REPORT=$(GRADE_SIGNOFF_DIR)/report.json \
   WORKLOAD_PLUSARGS="$(GRADE_WORKLOAD)" POWER_MODE_SDC=constraints/func_1200.sdc MODE_SDC_SUFFIX=_1200 \
-  PIN_SOURCE_DEF=$(GRADE_PINS)
+  PIN_SOURCE_DEF=$(GRADE_PINS) MARGIN_WIRES=$(GRADE_MARGIN_WIRES)
 
-.PHONY: grade-source grade-synth grade-place grade-timing grade-final grade-image grade-ci-flow grade-early \
+.PHONY: grade-source grade-margin-wires grade-synth grade-place grade-timing grade-final grade-image grade-ci-flow grade-early \
   grade-views grade-check-views signoff-grade grade-own-checks test-grade grade-path-report grade-equivalence
 
 # Copy the committed sources and apply revision 2, then the grade's changes
@@ -53,8 +56,15 @@ grade-place: grade-synth pins
 
 grade-timing: grade-place
 
+# Release 1.1's port wiring, one path element a line
+grade-margin-wires: eco-final
+	mkdir -p $(GRADE_BUILD)
+	$(STAGE) --name grade-margin-wires --inputs scripts/margin_wires.py $(ECO_FINAL_DIR)/$(DESIGN).def \
+	  --outputs $(GRADE_MARGIN_WIRES) -- \
+	  python3 scripts/margin_wires.py --def $(ECO_FINAL_DIR)/$(DESIGN).def --out $(GRADE_MARGIN_WIRES)
+
 # Routed database, DEF and GDS
-grade-final: grade-synth pins
+grade-final: grade-synth pins grade-margin-wires
 	$(GRADE_MAKE) final
 
 grade-image: grade-final
