@@ -23,3 +23,8 @@ proc stage_step_after_detailed_route {} {
   margin_hold_end [margin_wires_file]
 }
 
+# Abstract: obstructions in the die margin from the unmerged shapes
+# The merged obstructions of release 1.1's abstract close gaps between its margin wires and its core wires near
+# the edge. The grade has the same margin wires beside other core wires, so merging would reach other parts of
+# the margin (0.005 um2 on M5 in a trial); the unmerged shapes are release 1.1's margin wires alone.
+set abstract_exact_margin 1
