@@ -24,19 +24,19 @@ sawatch_pnc_1200,bench_latency_cycles,32
 sawatch_pnc_1200,bench_load_end_ns,25393.7
 sawatch_pnc_1200,bench_load_start_ns,6896.07
 sawatch_pnc_1200,bench_throughput_res_per_cycle,2
-sawatch_pnc_1200,cell_area_um2,9113.86
+sawatch_pnc_1200,cell_area_um2,9115.26
 sawatch_pnc_1200,core_area_um2,34011.2
 sawatch_pnc_1200,die_area_um2,35669.6
 sawatch_pnc_1200,excepted_endpoints,712
 sawatch_pnc_1200,exceptions,16
-sawatch_pnc_1200,hold_slack_ns,0.008471
+sawatch_pnc_1200,hold_slack_ns,0.006547
 sawatch_pnc_1200,max_delays_ns,0.833
 sawatch_pnc_1200,period_ns,0.833
-sawatch_pnc_1200,power_mw,41.4301
-sawatch_pnc_1200,setup_slack_ns,0.025529
+sawatch_pnc_1200,power_mw,41.435
+sawatch_pnc_1200,setup_slack_ns,0.02548
 sawatch_pnc_1200,synth_cells,53888
 sawatch_pnc_1200,timed_endpoints,44242
-sawatch_pnc_1200,wire_length_um,337811
+sawatch_pnc_1200,wire_length_um,337907
 sawatch_pnc_eco1,bench_idle_end_ns,33333.6
 sawatch_pnc_eco1,bench_idle_start_ns,28628.6
 sawatch_pnc_eco1,bench_latency_cycles,32
