@@ -388,8 +388,8 @@ tests are named by their make target, and its runs by their record in
        The specification and integration notes give the grade's drop, its
        current against release 1.1's and the share left to the chip, and say
        that the chip grid must be analysed again at 1.2 GHz.
-     - Sign-off ``ir`` on the grade's layout (run 019), and the integration
-       notes.
+     - Sign-off ``ir`` on the grade's layout (runs 019 and 021), and the
+       integration notes.
    * - G3
      - A fallback that lists a setup miss could never reach release 1.2 if
        ``--release`` had to pass on every level.
@@ -414,10 +414,12 @@ tests are named by their make target, and its runs by their record in
        other metal or cut obstruction inside release 1.1's on its layer.
      - ``make check-lef-dropin`` in ``make check-views``, and
        ``make check-lef-dropin-selftest`` (a moved pin and a stub moved
-       outside) in CI. On the grade the check fails on the margin of M2
-       to M7 (34.7 um2 outside release 1.1's obstructions, runs 019 and
-       020), which stays open. Two layouts with routing blockages in the
-       margin did not close it.
+       outside) in CI. On the layout of runs 019 and 020 the check failed on
+       the margin of M2 to M7 (34.7 um2 outside release 1.1's
+       obstructions), and three layouts with routing blockages in the
+       margin did not close it. Since run 021 the grade copies release
+       1.1's port wiring into its margin and routes inside the core only,
+       and the check passes all 54 comparisons.
    * - V1
      - The grade's drop adds to a chip grid designed for 1.95%. With 14%
        more current both rise, to about 1.2% and 2.2%, 3.4% in sum. A block
@@ -429,17 +431,18 @@ tests are named by their make target, and its runs by their record in
        above release 1.1's), the 1.92% left to the chip and that the chip
        grid must be analysed again. Current density is not checked, because
        the kit gives no limits.
-     - Sign-off ``ir`` and ``power`` (run 019). Electromigration: not run.
+     - Sign-off ``ir`` and ``power`` (runs 019 and 021). Electromigration:
+       not run.
    * - V2
      - The placed slack (15.6 ps) less the 20 to 30 ps by which the capture
        clocks arrive early would leave a negative slack, and no routed
        figure was stated.
      - high
      - The specification gives the routed sign-off figures: +25.5 ps setup
-       at SS and +8.5 ps hold at FF. The early capture clocks are counted in
-       them.
-     - Sign-off ``slack`` (run 019), and ``make grade-path-report`` with the
-       100 worst paths and their clock arrivals.
+       at SS and +6.5 ps hold at FF (run 021; +8.5 ps in run 019). The early
+       capture clocks are counted in them.
+     - Sign-off ``slack`` (runs 019 and 021), and ``make grade-path-report``
+       with the 100 worst paths and their clock arrivals.
    * - V3
      - The locked bench writes ``GAP_LIMIT`` itself, so nothing tests the
        grade's reset value, its boundary or its return after a fabric
@@ -466,9 +469,8 @@ tests are named by their make target, and its runs by their record in
        grade's views keep the cell name ``sawatch_pnc`` and are handed over
        in their own folder under the release name.
      - Sign-off ``frozen`` (ports, pins, pin order, outline, M8, V8 and M9)
-       and ``make check-lef-dropin`` (run 019), which fails on the margin of
-       M2 to M7 (row G5). The chip's own runs are not part of this
-       block.
+       and ``make check-lef-dropin``, which passes since run 021 (row G5).
+       The chip's own runs are not part of this block.
    * - V5
      - The grade's clock tree has no insertion-delay target, so the port
        budgets at the chip move by the difference from 257 ps.
@@ -477,7 +479,7 @@ tests are named by their make target, and its runs by their record in
        the timing models carry it. The integration notes give the grade's
        insertion delay (231 ps at SS, 171 ps at TT, 138 ps at FF), so the
        chip balances its tree with the grade's models.
-     - Sign-off ``clocks`` (run 019), and the grade's models in
+     - Sign-off ``clocks`` (runs 019 and 021), and the grade's models in
        ``make check-views``.
    * - V6
      - Firmware that scales ``GAP_LIMIT`` by 941/833 wraps any value above
@@ -501,10 +503,10 @@ tests are named by their make target, and its runs by their record in
        shown to close.
      - medium
      - None needed: sign-off times every gate enable, and the worst root
-       gate enable has 199 ps of slack at SS (correlator), the others 205 to
-       383 ps.
+       gate enable has 191 ps of slack at SS (correlator), the others of the
+       ``clk`` domain 208 to 384 ps (run 021; 199 ps in run 019).
      - ``make grade-path-report`` (``gate_paths_SS.txt``) and sign-off
-       ``slack`` (run 019).
+       ``slack`` (runs 019 and 021).
    * - V9
      - At an exactly 3:1 ratio the crossings would see one clock phase for
        ever, and resolution time in each synchronizer stage shrinks by
@@ -524,7 +526,7 @@ tests are named by their make target, and its runs by their record in
      - The SRAM figures are marked as estimates, as for the releases. The
        view's minimum period is 157 ps.
      - Sign-off ``slack`` with its ``min_period`` and ``min_pulse_width``
-       reports (run 019), and ``make grade-path-report``
+       reports (runs 019 and 021), and ``make grade-path-report``
        (``macro_paths_SS.txt`` and ``macro_paths_FF.txt``).
    * - V11
      - The grade's cells grow 3.5% in a frozen outline, so its utilization
@@ -533,18 +535,19 @@ tests are named by their make target, and its runs by their record in
      - The frozen outline governs, and the specification gives the
        figure: 54.59% at the floorplan and 54.56% final by the
        specification's measure.
-     - Own check ``check-utilization`` (run 019).
+     - Own check ``check-utilization`` (runs 019 and 021).
    * - V12
      - The 94 ps budget of ``rst_n`` looks like a tenth of 941 ps, so a
        constraint derived from the period would give 83 ps.
      - low
      - The constraints give 94 ps and 250 ps as fixed values, and the
        specification says so.
-     - Sign-off ``sdc`` and ``constrained`` (run 019).
+     - Sign-off ``sdc`` and ``constrained`` (runs 019 and 021).
    * - V13
      - It is unclear what ``shift_1200.sdc`` changes, since shift runs both
        clocks at 10 ns.
      - low
      - The specification states that it differs only in the 833 ps bound
        on the crossings and the reset synchronizers.
-     - Sign-off ``clocks`` and ``exceptions`` in shift mode (run 019).
+     - Sign-off ``clocks`` and ``exceptions`` in shift mode (runs 019 and
+       021).

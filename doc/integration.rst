@@ -380,13 +380,14 @@ compares them with its layout and holds its abstract to release 1.1's.
 The grade replaces release 1.1 in the chip's floorplan. Outline, every pin's
 layer, shape, place and order, and the M8 and M9 straps are release 1.1's,
 as sign-off's frozen check and the abstract check hold, and M1 to M7 are
-closed over the core as before. Inside the core the layout is new. In the
-die margin, the 2.16 um ring outside the core, the grade's wires on M1 lie
-inside release 1.1's obstructions, but on M2 to M7 they do not: 188 shapes,
-34.7 um2 in all, most of them beside the detector pins on the west edge and
-within 0.25 um of the core edge on all four sides (runs 019 and 020). Keep
-the chip's routes out of the block's margin, or check them against the
-grade's abstract. The register map, ``ID`` included, is revision 2's.
+closed over the core as before. Inside the core the layout is new. The die
+margin, the 2.16 um ring outside the core, holds release 1.1's own wiring
+from each pin to the core edge and nothing else (run 021), so every
+obstruction of the grade's abstract outside the core lies inside release
+1.1's on its layer, and a chip route that is legal against release 1.1's
+abstract is legal against the grade's. The grade's margin obstructions are
+its unmerged shapes, smaller than release 1.1's merged ones. The register
+map, ``ID`` included, is revision 2's.
 
 What the chip must redo for the grade:
 
@@ -408,16 +409,16 @@ What the chip must redo for the grade:
        - TT
        - FF
      * - ``clk``
-       - 231.3 ps
-       - 171.3 ps
-       - 138.2 ps
+       - 231.2 ps
+       - 171.4 ps
+       - 138.3 ps
      * - ``hclk``
-       - 128.9 ps
-       - 93.1 ps
-       - 73.7 ps
+       - 129.5 ps
+       - 93.5 ps
+       - 73.9 ps
 
-  Sign-off measured 21.8 ps of clock skew and found the port registers within
-  11.1 ps of the mean arrival (run 019).
+  Sign-off measured 22.9 ps of clock skew and found the port registers within
+  12.3 ps of the mean arrival (run 021).
 * Analyse the chip's grid again at 1.2 GHz. Sign-off measures 41.43 mW for
   the block on the workload at SS, 14.5% more than release 1.1's 36.19 mW,
   so each copy draws about 66 mA from the 0.63 V supply at SS, against about
@@ -425,8 +426,6 @@ What the chip must redo for the grade:
   VDD and 1.08% on VSS (6.8 mV), which leaves 1.92% of the 3% to the chip's
   grid. A chip grid that used its full 1.95% at 1.0625 GHz drops about 2.2%
   with the grade's current, so the released split does not hold.
-* Run the chip's routing checks against the grade's abstract, because of the
-  margin shapes above.
 * Run the chip's antenna check and generate the scan patterns again, since
   the netlist and the chains are new. The scan ports and the chain lengths
   are in the test section, with chains 0 to 6 of 1,459 or 1,460 flip-flops
@@ -435,8 +434,8 @@ What the chip must redo for the grade:
   min(round(v × 941/833), 65,535), and leave 65,535 as it is. The grade's
   reset value is already scaled (48,236).
 
-Leakage of the grade's final layout, measured beside each timing model (run
-019):
+Leakage of the grade's final layout, measured beside each timing model (runs
+019 and 021, which gave the same figures):
 
 .. list-table::
    :header-rows: 1

@@ -77,9 +77,10 @@ Speed grade 1.2 GHz
 -------------------
 
 The 1.2 GHz grade was measured the same way at its own clock, with every
-workload run at ``clk`` = 0.833 ns, on the layout of run 019 (commit
-2ee181a). The release run of 1.2 (run 020) rebuilt that layout and gave the
-same figures. Because the cycles are shorter, its windows are shorter in time:
+workload run at ``clk`` = 0.833 ns, on the layout of run 021 (commit
+fd1e4a1), which keeps release 1.1's wiring in the die margin. The layout of
+run 019 (commit 2ee181a), whose router used the margin freely, gave 17.733 mW
+at full load, 2.338 mW idle and the same share and latency. Because the cycles are shorter, its windows are shorter in time:
 the full-load window runs from 6,896 to 25,394 ns and the idle window from
 25,530 to 29,695 ns.
 
@@ -106,9 +107,9 @@ The workload run sustains 2.0 REs a cycle, which is 2.4 GRE/s at 1.2 GHz.
      - SRAM macros
      - Total
    * - Full load
-     - 17.733 mW
+     - 17.737 mW
      - 3.154 mW
-     - 20.887 mW
+     - 20.891 mW
    * - Idle
      - 2.338 mW
      - 0.902 mW

@@ -676,10 +676,14 @@ are ``constraints/func_1200.sdc``, ``constraints/shift_1200.sdc`` and
 ``constraints/sawatch_pnc_1200.sdc``, which set the core period and source
 the released file. Its layout settings are ``grade/settings.tcl``, read after
 the released ones, and its layout copies every signal pin from release 1.0's
-pin stage, which release 1.1 kept, in place of placing pins. Its routes in the
-die margin outside the core are its own: on M2 to M7 they leave release
-1.1's obstructions there (run 019), so the chip keeps its routes out of the
-block's margin.
+pin stage, which release 1.1 kept, in place of placing pins. Its die margin,
+the 2.16 um ring outside the core, holds release 1.1's own wiring from each
+pin to the core edge, copied from release 1.1's final DEF, and no other
+route: the grade routes inside the core only, and meets each copied wire at
+its end 50 nm or more inside the core edge (``flow/margin_copy.tcl``, run
+021). Its abstract gives the margin's metal unmerged, so its margin
+obstructions lie inside release 1.1's on every layer. The layout of run 019,
+whose router used the margin freely, left 34.7 um2 of M2 to M7 outside them.
 
 Constants counted in clock cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -767,14 +771,16 @@ path is among them, and the few with a driver of more than 16 loads lose
 under 100 ps to it.
 
 After the clock tree and routing, sign-off measures +25.5 ps of setup slack
-at SS and +8.5 ps of hold slack at FF (run 019). The worst 100 setup paths
+at SS and +6.5 ps of hold slack at FF (run 021), the latter on bank 4's write
+data against the macro's estimated 50 ps hold time. The worst 100 setup paths
 keep the same classes. Their capture clocks arrive, on average per class, 9
 to 37 ps before their launch clocks, counting the derates and the pessimism
-removed, and the slack above is what remains after that. The enable of every unit's root clock gate
-has at least 199 ps of slack. No useful skew, threshold-voltage change beyond
-the repair's own, register cloning or pipeline change was needed, so none
-was made, and the grade's layout scripts and settings are release 1.1's
-except for the copied pins.
+removed, and the slack above is what remains after that. The enable of
+every unit's root clock gate has at least 191 ps of slack. No useful skew,
+threshold-voltage change beyond the repair's own, register cloning or
+pipeline change was needed, so none was made, and the grade's layout scripts
+and settings are release 1.1's except for the copied pins and the copied
+margin wiring.
 
 The pipeline is unchanged, and the latency stays 32 cycles in the RTL and in
 every netlist. The eight spare cycles of the 40-cycle budget stay free.
@@ -796,9 +802,9 @@ sum would exceed 3%. The chip grid must therefore be analysed again at
 1.2 GHz, and may drop at most 1.92% with this block.
 
 Idle and full-load power are both measured at 1.2 GHz. The workload's
-standard cells draw 17.73 mW at full load and 2.34 mW idle, so idle power is
+standard cells draw 17.74 mW at full load and 2.34 mW idle, so idle power is
 13.18% of full load (release 1.1: 13.09%). SLVT cells leak about six times
 as much as LVT, so the idle ratio, not the 35% SLVT ceiling, bounds the
 threshold-voltage mix. The grade keeps the released rule that synthesis and
-repair use SLVT only where slack needs it, and 5.96% of its cells are SLVT
+repair use SLVT only where slack needs it, and 5.92% of its cells are SLVT
 (release 1.1: 5.53%).

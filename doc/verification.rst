@@ -284,6 +284,6 @@ Three limits of the bench came up at the grade's clock:
   its BENCH PASS line and any assertion after the first 10 ns. Sign-off's
   simulator passes the run.
 
-The grade's sign-off (run 019) measured the same coverage and mutant figures
-as revision 2: 99.8% of lines, 98.6% of branches, 96.7% of mutants caught
-(90% in control logic).
+The grade's sign-offs (runs 019 and 021) measured the same coverage and
+mutant figures as revision 2: 99.8% of lines, 98.6% of branches, 96.7% of
+mutants caught (90% in control logic).
