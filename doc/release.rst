@@ -10,10 +10,14 @@ anew with ``clk`` at 833 ps in release 1.1's outline, pins and M8 and M9
 straps. Its one RTL change sets the reset value of ``GAP_LIMIT`` to 48,236
 cycles, 4.5 symbol periods at 833 ps. The specification's section on the
 grade lists every constant counted in cycles, and the integration notes say
-what the chip must run again. The release run (run 020,
-``runs/020-release-1.2.rst``) built all three layouts from a clean clone of
-commit 6724fa1 with an empty ``build/``. Releases 1.0 and 1.1 are unchanged
-and rebuild to the same final DEFs and GDS.
+what the chip must run again. The grade's die margin holds release 1.1's own
+wiring from each pin to the core edge and no other route, so its abstract
+obstructs no more of the margin than release 1.1's (run 021). The release
+run (run 022, ``runs/022-release-1.2.rst``) built all three layouts from a
+clean clone of commit 1060388 with an empty ``build/``. Releases 1.0 and 1.1
+are unchanged and rebuild to the same final DEFs and GDS. An earlier release
+run (run 020, commit 6724fa1) had built the grade before its margin was
+copied, and its abstract check failed; that build is not release 1.2.
 
 The grade's sources are revision 2 with ``grade/rtl_1200.patch`` applied
 after ``eco/revision2.patch``, in a copy under ``build/g1200/source/``, so the
@@ -41,6 +45,9 @@ repository's own RTL stays release 1.0's. Its constraints are
    * - Final layout
      - ``build/g1200/final/sawatch_pnc.odb``, ``.def``, ``.gds``
      - ``make grade-final``
+   * - Release 1.1's port wiring, which the grade copies into its margin
+     - ``build/g1200/margin_wires.txt``
+     - ``make grade-margin-wires``
    * - Patched sources and their synthesis
      - ``build/g1200/source/``, ``build/g1200/synth/sawatch_pnc.v``
      - ``make grade-source``, ``make grade-synth``
@@ -60,18 +67,17 @@ repository's own RTL stays release 1.0's. Its constraints are
 
 Known limits of release 1.2, besides those of releases 1.0 and 1.1:
 
-* The grade's abstract has wires on M2 to M7 in the die margin outside
-  release 1.1's obstructions (34.7 um2 in 188 shapes), so the abstract check
-  in ``make check-views`` fails there. The chip must keep its routes out of
-  the block's margin, or check them against the grade's abstract.
+* At 8 ports the grade's own route overlaps the end of the copied margin
+  wire on one track instead of meeting it end to end. The metal is joined and
+  sign-off finds no open; the router's wiring check lists them.
 * The chip must run again its clock tree, timing, grid and drop analysis at
   1.2 GHz, antenna check and scan patterns for the grade, as the integration
   notes list.
 * No MTBF of the synchronizers and no current density is checked, because
   the kit gives no data for either.
 * DRC of the grade's layout is judged on four draws of sign-off's sampled
-  windows (the default and seeds 2 to 4), all clean, whose overlap was not
-  measured.
+  windows (the default and seeds 2 to 4, run 022), all clean, whose overlap
+  was not measured.
 
 Release 1.1
 -----------

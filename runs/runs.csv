@@ -41,3 +41,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 020,2026-12-25,6724fa1,signoff,0.026,0.000,0.008,0,0,18945
 021,2026-12-25,160c359,route,0.019,0.000,0.008,0,0,
 021,2026-12-25,fd1e4a1,signoff,0.025,0.000,0.007,0,0,18947
+022,2026-12-25,1060388,signoff,0.023,0.000,0.008,0,0,18765
+022,2026-12-25,1060388,eco,0.023,0.000,0.008,0,0,18767
+022,2026-12-25,1060388,signoff,0.025,0.000,0.007,0,0,18947
