@@ -396,7 +396,7 @@ tests are named by their make target, and its runs by their record in
      - medium
      - In the fallback, ``--release`` runs on release 1.0 and ECO 1 only.
        The grade signed off, so the fallback was not needed.
-     - Release run 1.2 (run 020).
+     - Release runs of 1.2 (runs 020 and 022).
    * - G4
      - A rebuilt GDS never has run 016's SHA-256, because the writer stamps
        the write time.
