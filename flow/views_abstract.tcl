@@ -12,6 +12,12 @@ read_db $::env(FINAL_DIR)/$design.odb
 set lef_file $::env(VIEWS_DIR)/$design.lef
 write_abstract_lef $lef_file
 
+# The core, and the signal layers that the abstract closes over it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set closed_layers {M1 M2 M3 M4 M5 M6 M7}
+
 # Margin obstructions of the exact shapes, where a settings file asks for them
 # The merge above grows each shape and closes the gaps between neighbours, so the obstruction of a wire in the
 # die margin also follows the core's wires beside it. A drop-in layout whose margin wires are a released
@@ -41,16 +47,11 @@ proc abstract_obstructions {text file} {
 
 proc abstract_inside_core {rectangle core dbu} {
   lassign $rectangle x0 y0 x1 y1
-  lassign $core cx0 cy0 cx1 cy1
-  return [expr {round($x0 * $dbu) >= $cx0 && round($y0 * $dbu) >= $cy0 && round($x1 * $dbu) <= $cx1 &&
-    round($y1 * $dbu) <= $cy1}]
+  return [expr {round($x0 * $dbu) >= [$core xMin] && round($y0 * $dbu) >= [$core yMin] &&
+    round($x1 * $dbu) <= [$core xMax] && round($y1 * $dbu) <= [$core yMax]}]
 }
 
 if {[info exists abstract_exact_margin] && $abstract_exact_margin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core_box [$block getCoreArea]
-  set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
   set exact_file $lef_file.exact
   write_abstract_lef -bloat_factor 0 $exact_file
   set stream [open $exact_file]
@@ -66,11 +67,11 @@ if {[info exists abstract_exact_margin] && $abstract_exact_margin} {
   foreach layer $layers {
     append body "    LAYER $layer ;\n"
     foreach rectangle [dict get $merged $layer] {
-      if {$layer ni {M1 M2 M3 M4 M5 M6 M7} || [abstract_inside_core $rectangle $core $dbu]} {
+      if {$layer ni $closed_layers || [abstract_inside_core $rectangle $core $dbu]} {
         append body "     RECT  [join $rectangle] ;\n"
       }
     }
-    if {$layer in {M1 M2 M3 M4 M5 M6 M7} && [dict exists $exact $layer]} {
+    if {$layer in $closed_layers && [dict exists $exact $layer]} {
       foreach rectangle [dict get $exact $layer] {
         if {![abstract_inside_core $rectangle $core $dbu]} {
           append body "     RECT  [join $rectangle] ;\n"
@@ -88,13 +89,10 @@ if {[info exists abstract_exact_margin] && $abstract_exact_margin} {
 # Obstruct the signal layers over the whole core
 # The shapes alone leave gaps on M1 to M7 that a chip router could use over the block. The die margin outside the
 # core keeps its shape obstructions, so the pins stay reachable from the edge.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set core_rect [format "%.3f %.3f %.3f %.3f" [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
   [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
 set full_layers {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer $closed_layers {
   append full_layers "    LAYER $layer ;\n     RECT  $core_rect ;\n"
 }
 set stream [open $lef_file]
