@@ -22,6 +22,12 @@ set margin_layers {M2 M3 M4 M5 M6 M7}
 set margin_gap 50
 set margin_property margin_pin
 
+# Join each copied wire at the router's via
+# The router can reach a pin from a track between the pin and the core edge, and its stub back to the pin then
+# lies on the copied wire and ends in nothing once the pin is restored. A layout that sets 1 drops that stub and
+# starts the copied wire at the stub's other end. The released layouts keep 0, which leaves their DEFs as built.
+set margin_join_ends 0
+
 # Read the element list: net, layer, taper flag, points, via, patch
 proc margin_read_elements {file} {
   set elements {}
@@ -230,8 +236,115 @@ proc margin_hold_begin {file} {
     [expr {4 * [llength $margin_layers]}] margin blockages"
 }
 
+# Router's paths of a wire, each as {layer type rule steps}
+proc margin_router_paths {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      lappend paths [list [$decoder getLayer] [$decoder getWireType] NULL {}]
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_RULE} {
+      lset paths end 2 [$decoder getRule]
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      set step [list point {*}[$decoder getPoint]]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set step [list point {*}[$decoder getPoint_ext] 0]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set step [list tech_via [$decoder getTechVia]]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set step [list via [$decoder getVia]]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set step [list rect {*}[$decoder getRect]]
+    } elseif {$opcode == $odb::dbWireDecoder_ITERM} {
+      set step [list iterm [$decoder getITerm]]
+    } elseif {$opcode == $odb::dbWireDecoder_BTERM} {
+      set step [list bterm [$decoder getBTerm]]
+    } else {
+      error "wire of net [[$wire getNet] getName] holds a junction or short, which is not rewritten"
+    }
+    set path [lindex $paths end]
+    lset paths end 3 [linsert [lindex $path 3] end $step]
+  }
+  return $paths
+}
+
+proc margin_encode_path {encoder path} {
+  lassign $path layer type rule steps
+  if {$rule ne "NULL"} {
+    $encoder newPath $layer $type $rule
+  } else {
+    $encoder newPath $layer $type
+  }
+  foreach step $steps {
+    set values [lassign $step kind]
+    switch $kind {
+      point {$encoder addPoint {*}$values}
+      tech_via {$encoder addTechVia {*}$values}
+      via {$encoder addVia {*}$values}
+      rect {$encoder addRect {*}$values}
+      iterm {$encoder addITerm {*}$values}
+      bterm {$encoder addBTerm {*}$values}
+    }
+  }
+}
+
+# Drop the router's stubs that lie on a copied wire from its inner end, and start that wire where each ended
+# Returns {paths elements joined}, with no paths where nothing was dropped.
+proc margin_join {wire elements boxes} {
+  set core [margin_core]
+  set paths [margin_router_paths $wire]
+  set joined 0
+  foreach box $boxes {
+    lassign $box layer_name x0 y0 x1 y1
+    set end [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+
+    # Find the copied wire that ends at this pin
+    set found ""
+    foreach index [lsearch -all -exact -index 0 $elements $layer_name] {
+      lassign [lindex $elements $index] layer taper points via patch
+      if {[llength $points] == 2 && $via eq "" && ![llength $patch] && $end in $points} {
+        set found $index
+        break
+      }
+    }
+    if {$found eq ""} continue
+    set points [lindex $elements $found 2]
+    set end_index [lsearch -exact $points $end]
+    lassign [lindex $points [expr {1 - $end_index}]] outer_x outer_y
+    lassign $end x y
+
+    # Find a plain router segment from the pin along the copied wire, ending inside the core
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer_name]
+    foreach path_index [lsearch -all -exact -index 0 $paths $tech_layer] {
+      set steps [lindex $paths $path_index 3]
+      set ends [lmap step $steps {lrange $step 1 end}]
+      if {[llength $steps] != 2 || [lsearch -not -exact -index 0 $steps point] >= 0 || [llength [join $ends]] != 4 ||
+          $end ni $ends} continue
+      lassign [lindex $ends [expr {1 - [lsearch -exact $ends $end]}]] other_x other_y
+      set along [expr {($other_x == $x && $x == $outer_x) || ($other_y == $y && $y == $outer_y)}]
+      set between [expr {($other_x - $x) * ($outer_x - $other_x) >= 0 &&
+        ($other_y - $y) * ($outer_y - $other_y) >= 0}]
+      if {!$along || !$between || [list $other_x $other_y] eq $end} continue
+      if {[margin_point_outside [list $other_x $other_y] $core]} continue
+      set paths [lreplace $paths $path_index $path_index]
+      lset elements $found 2 $end_index [list $other_x $other_y]
+      incr joined
+      break
+    }
+  }
+  if {!$joined} {
+    set paths {}
+  }
+  return [list $paths $elements $joined]
+}
+
 proc margin_hold_end {file} {
-  global margin_layers margin_property
+  global margin_layers margin_property margin_join_ends
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set kept [margin_kept_elements $file]
@@ -254,6 +367,7 @@ proc margin_hold_end {file} {
   # Give each port its pin back, and add the released margin wiring to its net
   set restored 0
   set added 0
+  set joined_total 0
   foreach bterm [$block getBTerms] {
     set property [odb::dbStringProperty_find $bterm $margin_property]
     if {$property eq "NULL"} continue
@@ -275,9 +389,22 @@ proc margin_hold_end {file} {
       error "net [$net getName] of port [$bterm getName] was not routed"
     }
     set rule [$net getNonDefaultRule]
+    lassign [dict get $kept [$net getName]] elements boxes
+    set paths {}
+    if {$margin_join_ends} {
+      lassign [margin_join $wire $elements $boxes] paths elements joined
+      incr joined_total $joined
+    }
     set encoder [odb::dbWireEncoder]
-    $encoder append $wire
-    foreach element [lindex [dict get $kept [$net getName]] 0] {
+    if {[llength $paths]} {
+      $encoder begin $wire
+      foreach path $paths {
+        margin_encode_path $encoder $path
+      }
+    } else {
+      $encoder append $wire
+    }
+    foreach element $elements {
       lassign $element layer_name taper points via patch
       set layer [$tech findLayer $layer_name]
       if {$rule ne "NULL" && !$taper} {
@@ -301,4 +428,7 @@ proc margin_hold_end {file} {
   }
   puts "margin: $removed margin blockages removed, $restored port pins restored, $added released path elements\
     added in the margin"
+  if {$margin_join_ends} {
+    puts "margin: $joined_total copied wires joined at the router's vias, the router's stubs on them dropped"
+  }
 }
