@@ -76,6 +76,11 @@ MARGIN_WIRES ?=
 export MARGIN_WIRES
 MARGIN_INPUTS = $(if $(MARGIN_WIRES),$(MARGIN_WIRES) flow/margin_copy.tcl)
 
+# A layout with spare cells names the boxes where its grid is denser (flow/spare_cells.tcl)
+SPARE_REGIONS ?=
+export SPARE_REGIONS
+SPARE_INPUTS = $(if $(SPARE_REGIONS),$(SPARE_REGIONS) flow/spare_cells.tcl spare/mix.txt)
+
 pins: macros
 	$(call layout_stage,pins,$(if $(PIN_SOURCE_DEF),pins_copy,pins),$(LAYOUT_DIR)/2_macros.odb $(PIN_SOURCE_DEF),3_pins)
 
@@ -86,10 +91,10 @@ scan-swap: power
 	$(call layout_stage,scan-swap,scan_swap,$(LAYOUT_DIR)/4_power.odb,5_scan_swap)
 
 global-place: scan-swap
-	$(call layout_stage,global-place,global_place,$(LAYOUT_DIR)/5_scan_swap.odb,6_global_place)
+	$(call layout_stage,global-place,global_place,$(LAYOUT_DIR)/5_scan_swap.odb $(SPARE_INPUTS),6_global_place)
 
 scan-stitch: global-place
-	$(call layout_stage,scan-stitch,scan_stitch,$(LAYOUT_DIR)/6_global_place.odb,7_scan_stitch)
+	$(call layout_stage,scan-stitch,scan_stitch,$(LAYOUT_DIR)/6_global_place.odb $(SPARE_INPUTS),7_scan_stitch)
 
 place: scan-stitch
 	$(call layout_stage,detail-place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb,8_detail_place)
@@ -187,7 +192,8 @@ early: place
 
 ci: test-model test-bench test-eco eco-tests-on-release ci-flow early check-layout check-layout-selftest check-views-selftest \
   test-grade test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by-one test-grade-phase-sweep grade-ci-flow \
-  grade-early check-release-gds-selftest check-lef-dropin-selftest test-margin-wires
+  grade-early check-release-gds-selftest check-lef-dropin-selftest test-margin-wires \
+  test-spare spare-ci-flow spare-early spare-placed-check
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -206,4 +212,5 @@ include flow/views.mk
 include flow/signoff.mk
 include eco/eco.mk
 include grade/grade.mk
+include spare/spare.mk
 include flow/releases.mk

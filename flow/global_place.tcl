@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 open_stage 5_scan_swap
+stage_step before_global_place
 
 # Place with timing
 # The clock tree is not built yet, so ports are timed against its expected latency.

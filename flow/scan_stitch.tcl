@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 open_stage 6_global_place
+stage_step before_scan_stitch
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
