@@ -16,6 +16,7 @@ FLIP_FLOP = re.compile(r"^(SDF|DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 CLOCK_PORTS = ("clk", "hclk")
+SPARE_PREFIX = "spare_"
 
 
 def clock_source(design, net, memory):
@@ -72,6 +73,7 @@ def main():
 
     # Count standard cells by threshold voltage, without macros, taps, fillers and decaps
     flavours = collections.Counter()
+    spare_flavours = collections.Counter()
     physical = 0
     macros = 0
     for name, (master, _) in design.instances.items():
@@ -79,6 +81,8 @@ def main():
             macros += 1
         elif design.is_physical(name):
             physical += 1
+        elif name.startswith(SPARE_PREFIX):
+            spare_flavours[netlist_reader.vt_of(master) or "other"] += 1
         else:
             flavours[netlist_reader.vt_of(master) or "other"] += 1
 
@@ -92,13 +96,29 @@ def main():
           f"limit {100 * SLVT_LIMIT:.0f}%", flush=True)
     failures += not passed
 
+    # Judge the SLVT share again with the spare cells counted in
+    spares = sum(spare_flavours.values())
+    all_cells = cells + spares
+    all_slvt = flavours["SL"] + spare_flavours["SL"]
+    slvt_with_spares = all_slvt / all_cells if all_cells else 1.0
+    if spares:
+        print(f"  {spares} spare cells: {spare_flavours['R']} RVT, {spare_flavours['L']} LVT, "
+              f"{spare_flavours['SL']} SLVT, {spare_flavours['other']} other", flush=True)
+        passed = flavours["other"] + spare_flavours["other"] == 0 and slvt_with_spares <= SLVT_LIMIT
+        print(f"{'PASS' if passed else 'FAIL'}  SLVT share with the spare cells {100 * slvt_with_spares:.1f}% "
+              f"({all_slvt} of {all_cells}), limit {100 * SLVT_LIMIT:.0f}%", flush=True)
+        failures += not passed
+
     # Trace each flip-flop's clock pin back to a clock gate or a port
     memory = {}
     kinds = collections.Counter()
     ports = collections.Counter()
     gates = set()
     examples = {}
-    flops = [name for name, (master, _) in design.instances.items() if FLIP_FLOP.match(master)]
+    spare_flops = [name for name, (master, _) in design.instances.items()
+                   if FLIP_FLOP.match(master) and name.startswith(SPARE_PREFIX)]
+    flops = [name for name, (master, _) in design.instances.items()
+             if FLIP_FLOP.match(master) and not name.startswith(SPARE_PREFIX)]
     for name in flops:
         net = design.pin_net(name, "CLK")
         kind, source = clock_source(design, net, memory) if net else ("unconnected", name)
@@ -125,12 +145,45 @@ def main():
           + (f"; clocked from other ports {unexpected}" if unexpected else ""), flush=True)
     failures += not passed
 
+    # Trace the spare flip-flops' clocks apart from the others
+    spare_kinds = collections.Counter()
+    spare_ports = collections.Counter()
+    spare_examples = {}
+    for name in spare_flops:
+        net = design.pin_net(name, "CLK")
+        kind, source = clock_source(design, net, memory) if net else ("unconnected", name)
+        spare_kinds[kind] += 1
+        spare_examples.setdefault(kind, f"{name} from {source}")
+        if kind == "port":
+            spare_ports[source] += 1
+
+    # Judge the gated share again with the spare flip-flops counted in
+    spare_gated = spare_kinds["gate"]
+    all_flops = len(flops) + len(spare_flops)
+    gated_with_spares = (gated + spare_gated) / all_flops if all_flops else 0.0
+    if spare_flops:
+        others = "".join(f", {count} {kind} (such as {spare_examples[kind]})"
+                         for kind, count in sorted(spare_kinds.items()) if kind not in ("gate", "port"))
+        print(f"  {len(spare_flops)} spare flip-flops: {spare_gated} behind clock gates, "
+              + ", ".join(f"{spare_ports[port]} on the free {port}" for port in CLOCK_PORTS) + others, flush=True)
+        unexpected = sorted(set(unexpected) | {port for port in spare_ports if port not in CLOCK_PORTS})
+        passed = gated_with_spares >= GATED_MINIMUM and not unexpected
+        print(f"{'PASS' if passed else 'FAIL'}  {100 * gated_with_spares:.1f}% of flip-flops behind clock gates "
+              f"with the spare flip-flops ({gated + spare_gated} of {all_flops}), minimum {100 * GATED_MINIMUM:.0f}%"
+              + (f"; clocked from other ports {unexpected}" if unexpected else ""), flush=True)
+        failures += not passed
+
     # Write the figures
     if options.figures:
         with open(options.figures, "w") as handle:
             handle.write(f"standard_cells {cells}\nslvt_cells {flavours['SL']}\nslvt_pct {100 * slvt:.2f}\n")
             handle.write(f"flip_flops {len(flops)}\ngated_flip_flops {gated}\ngated_pct {100 * share:.2f}\n")
             handle.write(f"clock_gates_used {len(gates)}\n")
+            if spares:
+                handle.write(f"spare_cells {spares}\nspare_flip_flops {len(spare_flops)}\n")
+                handle.write(f"spare_gated_flip_flops {spare_gated}\n")
+                handle.write(f"slvt_pct_with_spares {100 * slvt_with_spares:.2f}\n")
+                handle.write(f"gated_pct_with_spares {100 * gated_with_spares:.2f}\n")
     return 1 if failures else 0
 
 

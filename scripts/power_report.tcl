@@ -45,3 +45,15 @@ if {$spef_file ne ""} {
 # Report the window's power
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_power -digits 5
+
+# Report the spare cells' power by instance
+# An empty match must stop the run, because a report without them would read as spare cells that draw nothing.
+if {[info exists ::env(POWER_SPARE_PATTERN)]} {
+  set spare_cells [get_cells -quiet $::env(POWER_SPARE_PATTERN)]
+  if {![llength $spare_cells]} {
+    puts "no instance matches $::env(POWER_SPARE_PATTERN)"
+    exit 1
+  }
+  puts "spare cells: [llength $spare_cells] instances"
+  report_power -instances $spare_cells -digits 5
+}

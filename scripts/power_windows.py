@@ -22,6 +22,9 @@ IDLE_LIMIT = 0.15
 PIN_COVERAGE = 0.95
 SAIF_NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)(?: \(TC (\d+)\))?")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
+SPARE_PREFIX = "spare_"
+NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+SPARE_ROW = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({SPARE_PREFIX}\S*)\s*$", re.M)
 
 
 class PowerError(Exception):
@@ -103,11 +106,13 @@ def write_pin_activity(design, nets, duration, path):
     return covered, total
 
 
-def report_power(options, window, saif, log_path):
+def report_power(options, window, saif, log_path, spares):
     environment = dict(os.environ, PLATFORM_DIR=options.platform, POWER_DEF=options.layout, POWER_SDC=options.sdc,
                        POWER_SAIF=saif, POWER_SCOPE="/".join(SCOPE))
     if options.spef:
         environment["POWER_SPEF"] = options.spef
+    if spares:
+        environment["POWER_SPARE_PATTERN"] = SPARE_PREFIX + "*"
     command = simulation.words(options.power_tool) + [REPORT_TCL]
     print(f"  {window}: power analysis ... (log {log_path})", flush=True)
     start = time.time()
@@ -124,7 +129,16 @@ def report_power(options, window, saif, log_path):
         raise PowerError(f"{window}: no power report (exit code {result.returncode}, log {log_path})")
     annotated = re.findall(r"Annotated (\d+) pin activities", result.stdout)
     parasitics = re.findall(r"^parasitics: (.*)$", result.stdout, re.M)
-    return rows, int(annotated[-1]) if annotated else 0, parasitics[0] if parasitics else "unknown"
+
+    # Sum the spare cells' rows, which must cover every spare cell of the netlist
+    spare = None
+    if spares:
+        instances = {row[4]: [float(value) for value in row[:4]] for row in SPARE_ROW.findall(result.stdout)}
+        if len(instances) != spares:
+            raise PowerError(f"{window}: the power report lists {len(instances)} of the netlist's {spares} spare "
+                             f"cells (log {log_path})")
+        spare = [sum(values[kind] for values in instances.values()) for kind in range(4)]
+    return rows, int(annotated[-1]) if annotated else 0, parasitics[0] if parasitics else "unknown", spare
 
 
 def main():
@@ -179,6 +193,12 @@ def main():
         print("FAIL  the workload run failed, so its activity is not the workload's")
         return 1
 
+    # Count the spare cells, whose power is reported apart
+    spares = sum(name.startswith(SPARE_PREFIX) and not design.is_physical(name) and not design.is_macro(name)
+                 for name in design.instances)
+    if spares:
+        print(f"  {spares} spare cells in the netlist", flush=True)
+
     # Record each window's activity in a run of its own, cut at the window's end
     def window_activity(window, start, end):
         net_file = os.path.join(options.work, f"{window}_nets.saif")
@@ -199,9 +219,9 @@ def main():
               flush=True)
         if covered < PIN_COVERAGE * total:
             raise PowerError(f"{window}: only {covered} of {total} pins have activity")
-        rows, annotated, parasitics = report_power(options, window, pin_file,
-                                                   os.path.join(options.work, f"{window}_power.log"))
-        return rows, annotated, parasitics, covered
+        rows, annotated, parasitics, spare = report_power(options, window, pin_file,
+                                                          os.path.join(options.work, f"{window}_power.log"), spares)
+        return rows, annotated, parasitics, covered, spare
 
     try:
         with ThreadPoolExecutor(max_workers=len(windows)) as pool:
@@ -214,8 +234,9 @@ def main():
     # Compare standard-cell power of the two windows
     failures = []
     power = {}
+    spare_power = {}
     for window, _, _ in windows:
-        rows, annotated, parasitics, covered = results[window]
+        rows, annotated, parasitics, covered, spare = results[window]
         total = rows["Total"][3] * 1e3
         macro = rows["Macro"][3] * 1e3
         pad = rows["Pad"][3] * 1e3
@@ -231,6 +252,11 @@ def main():
               f"leakage {leakage:.3f}, clock {clock:.3f}), macros {macro:.3f} mW from their Liberty model "
               f"({100 * macro / total:.1f}% of {total:.3f} mW); {annotated} pins annotated; parasitics {parasitics}",
               flush=True)
+        if spare:
+            spare_power[window] = spare[3] * 1e3
+            print(f"  {window}: spare cells {spare[3] * 1e3:.3f} mW (internal {spare[0] * 1e3:.3f}, switching "
+                  f"{spare[1] * 1e3:.3f}, leakage {spare[2] * 1e3:.3f}), {100 * spare[3] * 1e3 / cells:.1f}% of "
+                  f"the standard cells' {cells:.3f} mW", flush=True)
         if annotated < 0.9 * covered:
             failures.append(f"{window}: the power analysis annotated {annotated} of {covered} pins")
             print(f"FAIL  {failures[-1]}")
@@ -241,6 +267,14 @@ def main():
     print(f"{'PASS' if within else 'FAIL'}  idle standard-cell power {power['idle'][0]:.3f} mW is "
           f"{100 * ratio:.1f}% of full load {power['load'][0]:.3f} mW (limit {100 * IDLE_LIMIT:.0f}%)", flush=True)
 
+    # Give the idle share without the spare cells, for comparison only
+    if spare_power:
+        idle = power["idle"][0] - spare_power["idle"]
+        load = power["load"][0] - spare_power["load"]
+        functional_ratio = idle / load if load > 0 else float("inf")
+        print(f"  idle standard-cell power without the spare cells {idle:.3f} mW is {100 * functional_ratio:.1f}% of "
+              f"full load {load:.3f} mW", flush=True)
+
     # Write the figures
     if options.figures:
         with open(options.figures, "w") as handle:
@@ -250,6 +284,10 @@ def main():
                 handle.write(f"power_{window}_macros_mw {macro:.4f}\n")
                 handle.write(f"power_{window}_total_mw {total:.4f}\n")
             handle.write(f"power_idle_share_pct {100 * ratio:.2f}\n")
+            if spare_power:
+                handle.write(f"power_load_spare_mw {spare_power['load']:.4f}\n")
+                handle.write(f"power_idle_spare_mw {spare_power['idle']:.4f}\n")
+                handle.write(f"power_idle_share_without_spares_pct {100 * functional_ratio:.2f}\n")
     return 0 if within and not failures else 1
 
 

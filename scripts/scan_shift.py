@@ -17,6 +17,7 @@ EXTRA_CYCLES = 256
 SCAN_CELL = re.compile(r"^SDFH")
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
 INVERTER_CELL = re.compile(r"^INV")
+SPARE_PREFIX = "spare_"
 
 
 def read_chains(path):
@@ -134,6 +135,13 @@ def main():
               f"lists {len(listed)}" + ("" if same else f", first difference at position {first}")
               + f"; {inverting} inversions")
 
+    # Count the spare flip-flops on each chain
+    spares = {index: sum(name.startswith(SPARE_PREFIX) for name in members)
+              for index, (_, members) in chains.items()}
+    if any(spares.values()):
+        print(f"  {sum(spares.values())} spare flip-flops on the chains: "
+              + ", ".join(f"{spares[index]} on chain {index}" for index in sorted(spares)), flush=True)
+
     # Shift a random pattern through all chains at once
     longest = max((len(members) for _, members in chains.values()), default=0)
     cycles = longest + EXTRA_CYCLES
@@ -180,6 +188,10 @@ def main():
                 handle.write(f"scan_chain_{index}_length {len(chains[index][1])}\n")
                 handle.write(f"scan_chain_{index}_emerged_cycles {results.get(index)}\n")
             handle.write(f"scan_failures {len(failures)}\n")
+            if any(spares.values()):
+                for index in sorted(chains):
+                    handle.write(f"scan_chain_{index}_spare_flip_flops {spares[index]}\n")
+                handle.write(f"scan_spare_flip_flops {sum(spares.values())}\n")
     print(f"scan shift: {len(failures)} checks failed" if failures else "scan shift: every chain shifts its pattern")
     return 1 if failures else 0
 

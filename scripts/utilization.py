@@ -14,6 +14,7 @@ TOLERANCE = 0.01
 ROW_HEIGHT_UM = 0.27
 TAP_CELL = re.compile(r"^TAPCELL")
 FILL_CELL = re.compile(r"^(FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 
 
 class LayoutError(Exception):
@@ -67,11 +68,13 @@ def read_def(path):
 
 
 def measure(path, cells, synthesized):
-    """Area of the synthesized cells, taps and macros, and of all cells, over the core area."""
+    """Area of the synthesized cells, taps and macros, of the spare cells, and of all cells, over the core area."""
     die, core, components = read_def(path)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = {"synthesized": 0.0, "taps": 0.0, "macros": 0.0, "added": 0.0, "fill": 0.0}
     count = dict.fromkeys(area, 0)
+    spare_area = 0.0
+    spare_count = 0
     unknown = set()
     for name, master in components:
         if master not in cells:
@@ -90,13 +93,19 @@ def measure(path, cells, synthesized):
             kind = "added"
         area[kind] += width * height
         count[kind] += 1
+
+        # Count the spare cells among the added ones as well
+        if kind == "added" and name.startswith(SPARE_PREFIX):
+            spare_area += width * height
+            spare_count += 1
     if unknown:
         raise LayoutError(f"{path}: masters without LEF: {', '.join(sorted(unknown)[:5])}")
     found = count["synthesized"]
+    specified = area["synthesized"] + area["taps"] + area["macros"]
     return {"die": die, "core": core, "core_area": core_area, "area": area, "count": count,
-            "missing": len(synthesized) - found,
-            "specified": (area["synthesized"] + area["taps"] + area["macros"]) / core_area,
-            "all": (area["synthesized"] + area["taps"] + area["macros"] + area["added"]) / core_area}
+            "missing": len(synthesized) - found, "spare_area": spare_area, "spare_count": spare_count,
+            "specified": specified / core_area, "with_spares": (specified + spare_area) / core_area,
+            "all": (specified + area["added"]) / core_area}
 
 
 def main():
@@ -126,6 +135,9 @@ def main():
         print(f"  {label}: core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um ({result['core_area']:.1f} um2); "
               + ", ".join(f"{result['count'][kind]} {kind} {result['area'][kind]:.1f} um2" for kind in result["area"])
               + f"; {result['missing']} synthesized cells removed by the layout", flush=True)
+        if result["spare_count"]:
+            print(f"  {label}: {result['spare_count']} of the added cells are spare cells, "
+                  f"{result['spare_area']:.1f} um2", flush=True)
 
     # Floorplan utilization against the target
     describe("floorplan", floorplan)
@@ -147,6 +159,10 @@ def main():
         print(f"  final utilization {100 * final['specified']:.2f}% by the specification's measure, "
               f"{100 * final['all']:.2f}% with the {final['count']['added']} cells the layout added "
               f"(fill and decap left out)", flush=True)
+        if final["spare_count"]:
+            print(f"  final utilization {100 * final['specified']:.2f}% without the spare cells, "
+                  f"{100 * final['with_spares']:.2f}% with the {final['spare_count']} spare cells "
+                  f"({final['spare_area']:.1f} um2)", flush=True)
 
     # Write the figures
     if options.figures:
@@ -155,6 +171,11 @@ def main():
             if final:
                 handle.write(f"utilization_final_pct {100 * final['specified']:.2f}\n")
                 handle.write(f"utilization_final_all_cells_pct {100 * final['all']:.2f}\n")
+                if final["spare_count"]:
+                    handle.write(f"spare_cells {final['spare_count']}\n")
+                    handle.write(f"spare_area_um2 {final['spare_area']:.1f}\n")
+                    handle.write(f"utilization_final_without_spares_pct {100 * final['specified']:.2f}\n")
+                    handle.write(f"utilization_final_with_spares_pct {100 * final['with_spares']:.2f}\n")
     return 1 if failures else 0
 
 
