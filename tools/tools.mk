@@ -29,3 +29,6 @@ SIMULATE_GATES_SEEDED = -nospecify -initreg random:1 --x-initial 0
 
 # Activity of one window as SAIF, from its start in ps to the end of the run
 SIMULATE_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {start_ps}
+
+# The layout tool's own check of routed wiring for opens, dead ends, rings and joints
+WIRING_CHECK = laypnr -exit tools/wiring_check.tcl
