@@ -8,7 +8,7 @@ CORNERS_TCL := flow/corners.tcl
 
 export FINAL_DIR
 
-.PHONY: cts global-route congestion-map detail-route eco final-layout gds final final-image
+.PHONY: cts global-route congestion-map detail-route eco final-layout gds final final-image wiring-check
 
 cts: place
 	$(call layout_stage,clock-tree,clock_tree,$(CORNERS_TCL) $(LAYOUT_DIR)/8_detail_place.odb,9_clock_tree)
@@ -51,3 +51,9 @@ final-image: final-layout
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(FINAL_DEF)) \
 	  IMAGE_PNG=$(abspath $(FINAL_DIR)/$(DESIGN).png) IMAGE_LAYERS="M4 M5 M6 M7" IMAGE_RESOLUTION=0.25 \
 	  openroad -exit scripts/layout_image.tcl
+
+# The layout tool's own check of the final layout's wiring for opens, dead ends, rings and overlapping joints
+wiring-check:
+	mkdir -p $(LAYOUT_DIR)/reports
+	WIRING_DB=$(FINAL_ODB) $(WIRING_CHECK) 2>&1 | tee $(LAYOUT_DIR)/reports/wiring_check.log \
+	  | grep -E "^wiring faults|^Error"

@@ -22,7 +22,7 @@ SPARE_MAKE = $(SUBMAKE) BUILD=$(SPARE_BUILD) DESIGN_JSON=$(SPARE_DESIGN) LAYOUT_
   SIGNOFF_REPORT=$(SPARE_SIGNOFF_DIR)/report.json PIN_SOURCE_DEF=$(GRADE_PINS) MARGIN_WIRES=$(GRADE_MARGIN_WIRES) \
   SPARE_REGIONS=$(SPARE_REGIONS_FILE) SPARE_CHECK_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def
 
-.PHONY: spare-regions spare-synth spare-place spare-final spare-image spare-picture spare-ci-flow spare-early spare-views \
+.PHONY: spare-regions spare-synth spare-place spare-final spare-image spare-picture spare-wiring-check spare-ci-flow spare-early spare-views \
   spare-check-views signoff-spare spare-own-checks test-spare spare-path-report spare-equivalence \
   spare-placed-check
 
@@ -43,6 +43,10 @@ spare-final: spare-synth pins grade-margin-wires
 
 spare-image: spare-final
 	$(SPARE_MAKE) final-image
+
+# Wiring of the final layout, with no open, dead end or overlapping joint, the copied margin wires' joints included
+spare-wiring-check: spare-final
+	$(SPARE_MAKE) wiring-check
 
 # Picture of the final layout's cells with the spare-cell groups in red
 spare-picture: spare-final
@@ -74,7 +78,7 @@ spare-equivalence: spare-final
 	$(SPARE_MAKE) equivalence-synth equivalence equivalence-final
 
 # Sign-off of the spare layout and its own checks, the spare-cell check among them
-SPARE_OWN_CHECKS := $(OWN_CHECKS) spare-cells-check
+SPARE_OWN_CHECKS := $(OWN_CHECKS) spare-cells-check wiring-check
 
 signoff-spare: spare-final
 	$(SPARE_MAKE) views-netlist
