@@ -8,34 +8,10 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set views_dir $::env(VIEWS_DIR)
 
-# Copy the kit's register libraries without the clock gates' enable condition
-# With the test enable held at 1 in shift mode, the timer passes only the falling edge through a clock gate whose
-# clock arc has this condition, and every register behind a gate goes unclocked. Sign-off drops it the same way.
-set liberty_dir $::env(VIEWS_WORK)/liberty_$corner
-file mkdir $liberty_dir
-set libraries {}
-foreach lib [corner_liberty $corner] {
-  if {[string match *_SEQ_* [file tail $lib]]} {
-    set stream [open $lib]
-    set text [read $stream]
-    close $stream
-    set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
-    if {!$removed} {
-      error "no clock gate condition found in $lib"
-    }
-    set lib $liberty_dir/[file tail $lib]
-    set stream [open $lib w]
-    puts -nonewline $stream $text
-    close $stream
-    puts "removed $removed clock gate conditions in $lib"
-  }
-  lappend libraries $lib
-}
-
 # Read the kit at this corner, the netlist view and its parasitics
 # The kit's Liberty puts timing groups on a few output pins, which the timer warns of at every read.
 suppress_msg 1212
-foreach lib $libraries {
+foreach lib [ungated_corner_liberty $corner $::env(VIEWS_WORK)/liberty_$corner] {
   read_liberty $lib
 }
 read_verilog $views_dir/$design.v

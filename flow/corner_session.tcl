@@ -14,6 +14,32 @@ proc open_layout_corner {corner spef} {
   read_spef $spef
 }
 
+# Give a corner's Liberty with copies of the kit's register libraries without the clock gates' enable condition
+# With the test enable held at 1 in shift mode, the timer passes only the falling edge through a clock gate whose
+# clock arc has this condition, and every register behind a gate goes unclocked. Sign-off drops it the same way.
+proc ungated_corner_liberty {corner liberty_dir} {
+  file mkdir $liberty_dir
+  set libraries {}
+  foreach lib [corner_liberty $corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set stream [open $lib]
+      set text [read $stream]
+      close $stream
+      set removed [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+      if {!$removed} {
+        error "no clock gate condition found in $lib"
+      }
+      set lib $liberty_dir/[file tail $lib]
+      set stream [open $lib w]
+      puts -nonewline $stream $text
+      close $stream
+      puts "removed $removed clock gate conditions in $lib"
+    }
+    lappend libraries $lib
+  }
+  return $libraries
+}
+
 # Convert a port path's slack to the arc value that a timing model gives
 # With a zero port delay, an input's setup is the period less the slack and its hold the negative slack, and an
 # output's clock-to-output is the period less the setup slack or the hold slack.

@@ -20,8 +20,9 @@ MODEL_TIMER := sta -no_splash -exit
 VIEW_LAYOUT_TARGET ?= final-layout
 VIEW_GDS_TARGET ?= gds
 
-# The parasitics are extracted by OpenROAD, as sign-off extracts them
+# The parasitics are extracted by OpenROAD, as sign-off extracts them, and the views check times the layout in it
 EXTRACT := openroad -no_splash -exit
+LAYOUT_TIMER := openroad -no_splash -exit
 
 export VIEWS_DIR VIEWS_WORK
 
@@ -106,7 +107,7 @@ build-check-views: build-views
 	for session in $(CHECK_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_FIGURES=$(VIEWS_WORK)/timing_layout_$${mode}_$$corner.txt \
-	    $(LAYOUT) flow/check_views_layout.tcl 2>&1 | tee $(VIEWS_WORK)/check_layout_$${mode}_$$corner.log \
+	    $(LAYOUT_TIMER) flow/check_views_layout.tcl 2>&1 | tee $(VIEWS_WORK)/check_layout_$${mode}_$$corner.log \
 	    | grep -E '^layout '; \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_FIGURES=$(VIEWS_WORK)/timing_views_$${mode}_$$corner.txt \
 	    $(MODEL_TIMER) flow/check_views_netlist.tcl 2>&1 | tee $(VIEWS_WORK)/check_views_$${mode}_$$corner.log \
