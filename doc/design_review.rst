@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed before design work by reviewers who had no
 part in it and who worked from the requirements alone. A second review later
-added the cases S1 and S2. Each row gives the failing case, its severity, the
+added the cases R20 and R21. Each row gives the failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Bench runs are named by their plusarg (``+test=NAME``), model tests by their
 function in ``tests/model``, and layout runs by their record in ``runs/``.
@@ -166,7 +166,7 @@ function in ``tests/model``, and layout runs by their record in ``runs/``.
        closure.
      - ``check-power`` and ``check-cell-mix`` on the final netlist in run 008
        (idle 13.09% of full load, 5.53% SLVT)
-   * - S1
+   * - R20
      - A default gap limit of 14,000 cycles disables the slope for PT-RS
        symbols two or more apart at the real symbol spacing of 9,487 cycles.
        At distance 2 the gap is about 18,970 cycles.
@@ -175,7 +175,7 @@ function in ``tests/model``, and layout runs by their record in ``runs/``.
        and counters.
      - ``+test=density`` at 9,487-cycle spacing, and model test
        ``test_history_distances_at_symbol_spacing``
-   * - S2
+   * - R21
      - A first symbol without PT-RS in a new slot was rotated by the stale
        phase and slope of the previous slot, because the carry-forward rule
        did not check the history.
@@ -551,3 +551,144 @@ tests are named by their make target, and its runs by their record in
        on the crossings and the reset synchronizers.
      - Sign-off ``clocks`` and ``exceptions`` in shift mode (runs 019 and
        021).
+
+Spare-cell base
+---------------
+
+The spare-cell base was reviewed twice. The plan's section on it and its
+limits were read against the requirements, the released scripts and the
+measured figures of ECO 1 and the 1.2 GHz grade (rows S1 to S4). The
+specification's section on spare cells, with its mix, grid and clocking
+rule, was then given to a reviewer who had no part in it, together with the
+requirements and the plan alone, to work concrete cases through (rows P1 to
+P6). Rows D1 to D3 are faults that the first layouts showed. The spare-cell
+check is ``scripts/check_spare_cells.py`` (``make spare-cells-check``), and
+its self-test is ``make spare-cells-selftest``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flip-flop with its clock tied low stops scan stitching, and
+       the timer lists its register pins as unclocked, which the flow's
+       constraint check and sign-off fail.
+     - high
+     - Each spare flip-flop has its data input tied low and its clock from a
+       leaf of a root clock gate of the domain around its group, so it is a
+       tree sink, gated, on that domain's chain and timed. Figures give the
+       spare flip-flops apart.
+     - ``make spare-ci-flow`` and ``make spare-early`` in CI; the spare-cell
+       check's clock and scan items; ``check-scan`` through all eight chains
+       at their new lengths; sign-off ``clocks``, ``constrained`` and
+       ``timing`` in both modes (run 024).
+   * - S2
+     - Groups kept out of the bank channels leave the bank registers and
+       the macros' hold buffers, about a tenth of the cells, with no spare
+       within 15 um.
+     - medium
+     - A column of groups on each bank channel's centre line, and columns in
+       the west strip and the gaps between bank pairs.
+     - The spare-cell check's reach item (run 024), and its self-test, in
+       which removing the five groups of the channel between banks 0 and 1
+       fails the reach item.
+   * - S3
+     - Without three-input gates the counter clear needs three to four
+       groups where one was promised.
+     - medium
+     - NAND3, NOR3, AND2, OR2 and AND3 join the groups, a square 10 um grid
+       puts four groups within 15 um of every register of the register file
+       and counters, and ECO 1's 20 gates map onto distinct spare cells.
+     - The spare-cell check's dense reach and ECO 1 mapping items (run 024),
+       and its self-test, in which removing the counters' 14 groups fails
+       both.
+   * - S4
+     - A new clock tree moves the insertion delay of ``clk``, and new chains
+       invalidate the chip's scan patterns, so the block does not replace
+       release 1.1 without a change on the chip.
+     - medium
+     - The block keeps the floorplan and wiring promise only. The
+       integration notes give the new insertion delays at SS, TT and FF and
+       tell the chip to rebalance ``clk``, time the block with its new views
+       and generate its scan patterns again.
+     - Integration notes; ``make spare-check-views`` (runs 024 and 025).
+   * - P1
+     - ECO 1's ID read needs two AND3 and three AND2 near the ``ahb_hrdata``
+       outputs, two groups, but the AHB slave was in no dense region, and a
+       point of the staggered 14 um grid often has one group in reach.
+     - high
+     - The register file's dense region includes the AHB slave
+       (``u_ahb``), whose registers lie beside the register file, and the
+       spare-cell check demands four groups at each of its registers.
+     - The spare-cell check's dense reach and ECO 1 mapping items (run 024).
+   * - P2
+     - Reach is laid out to a group's centre, but a spare cell at the end of
+       a row lies up to 1.75 um from it, so an ECO gate's spare may be
+       16.75 um away.
+     - medium
+     - The plan defines the reach rule from cell to group centre, and it is
+       kept. The ECO 1 mapping measures from the middle of what each gate
+       drives to each spare cell's own centre.
+     - The spare-cell check's ECO 1 mapping item, which prints each
+       distance (run 024).
+   * - P3
+     - The dense boxes come from release 1.1's placement, and the new
+       placement can move the registers out of them.
+     - medium
+     - Each box is widened by 6 um, more than half a pitch, and the spare-cell
+       check counts the groups around every register of the new layout.
+     - The spare-cell check's two dense reach items on the placed layout in
+       CI (``make spare-placed-check``) and on the final layout (run 024).
+   * - P4
+     - The staggered 10 um grid over the estimator chain leaves some of its
+       registers with one group in reach, where the plan asks for four.
+     - medium
+     - The angle and phase units take the square 10 um grid with the same
+       margin, and the check demands four groups at each of their registers.
+     - The spare-cell check's item ``dense reach estimator`` (run 024).
+   * - P5
+     - A spare flip-flop behind a gate that synthesis inferred for a
+       register's enable is clocked only when that register loads.
+     - medium
+     - Each spare flip-flop takes a branch of a root clock gate, the gate
+       that a unit's clock passes first.
+     - The spare-cell check's clock item, which fails any other gate
+       (runs 023 and 024).
+   * - P6
+     - The west strip holds only taps and filler, so its 12 groups serve no
+       logic.
+     - low
+     - Declined. The groups are placed before the logic, and the strip is
+       left empty only because nothing pulls cells there, so the grid covers
+       it as the rest of the standard-cell area.
+     - The spare-cell check's reach item covers whatever the placer puts
+       there (run 024).
+   * - D1
+     - A four-input AND has no two-cell form among inverting gates, so the
+       plan's mix cannot give ECO 1's two AND4 gates a stated pair.
+     - medium
+     - The group holds an AND3, and an AND4 is taken as AND3 with AND2.
+     - The spare-cell check's ECO 1 mapping item (run 024).
+   * - D2
+     - A spare flip-flop near the boundary of ``clk`` and ``hclk`` took the
+       domain of its own nearest register at global placement, and after
+       legalization the register nearest to its group was in the other
+       domain.
+     - low
+     - The domain around a group is that of most registers within 15 um of
+       its centre, in the layout and in the check alike.
+     - The spare-cell check's clock item, which failed on 6 and then 4
+       flip-flops in run 023 and passes in run 024.
+   * - D3
+     - Sign-off's equivalence of the final netlist with the synthesized one
+       could not decide the next state of 67 spare flip-flops that hung on
+       inferred clock gates.
+     - high
+     - Root clock gates only (row P5). Every spare flip-flop's next state
+       is then decided.
+     - Sign-off ``equiv`` (failed in run 023, passes in run 024).

@@ -345,8 +345,11 @@ copy of the kit's register libraries, as ``make check-views`` does.
 times the netlist with each corner's SPEF, the kit's Liberty (with the
 register libraries copied as above) and each mode's constraints in OpenSTA,
 one session for each mode and corner, and compares the worst setup and hold
-slacks with those of the final layout timed with the committed constraints.
-It also times the worst port of every interface through each model (setup and
+slacks with those of the final layout, read from its DEF and timed in
+OpenSTA too, with the same libraries and the committed constraints. The
+layout tool's own timer takes other conditional arcs of some cells, such as
+AO331 and the full adder, by up to 14 ps a stage, so it would not give the
+same slacks as the views. It also times the worst port of every interface through each model (setup and
 hold of the inputs, the longest and shortest clock-to-output of the outputs)
 and compares it with the layout, together with the area and every input's
 capacitance. Slacks and arcs must agree within 2 ps, and the target fails
@@ -453,6 +456,128 @@ Leakage of the grade's final layout, measured beside each timing model (runs
      - 0.902 mW
      - 0.943 mW
 
+Spare-cell base
+~~~~~~~~~~~~~~~
+
+The spare-cell base is revision 2 laid out anew at 941 ps with 197 groups of
+spare cells, so that a later logic change can be made in the metal layers
+alone. ``make spare-views`` writes its views under the same names to
+``build/spare/views/``, together with ``sawatch_pnc_spare_cells.txt``, which
+lists every spare cell with its group, kind, cell, place and tie net. ``make
+spare-check-views`` compares the views with the layout, the list with one
+written anew from the final layout, and the abstract with release 1.1's.
+
+The base replaces release 1.1 in the chip's floorplan and wiring. Outline,
+every pin's layer, shape, place and order, the M8 and M9 straps and the die
+margin's wiring are release 1.1's, as for the 1.2 GHz grade, and so are the
+register map and ``ID`` (0x504E4302). Inside the core the layout is new,
+with a new clock tree and new scan chains.
+
+What the chip must redo for the base:
+
+* Balance ``clk`` and ``hclk`` to the base's insertion delays, measured by
+  sign-off as the mean arrival at the registers (run 024):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+     * - ``clk``
+       - 265.3 ps
+       - 193.3 ps
+       - 153.6 ps
+     * - ``hclk``
+       - 128.4 ps
+       - 93.3 ps
+       - 74.0 ps
+
+  Release 1.1's ``clk`` arrived at 257.1, 187.4 and 149.1 ps, so a chip
+  balanced to it sees 8.2 ps of skew at SS on every detector and demapper
+  path. Sign-off measured 21.5 ps of clock skew and found the port registers
+  within 9.9 ps of the mean arrival.
+* Time the chip with the base's models (``build/spare/views/sawatch_pnc_SS.lib``
+  and ``_FF.lib``), netlist and SPEF in place of release 1.1's. They keep the
+  cell name ``sawatch_pnc``.
+* Generate the scan patterns again. Chains 0 to 6 now hold 1,486 or 1,487
+  flip-flops and chain 7 holds 336, the spare flip-flops among them (21, 31,
+  20, 22, 16, 15, 63 and 9 on chains 0 to 7).
+* Check the chip's grid with the base's current. Sign-off measures 36.91 mW on
+  the workload at SS (release 1.1: 36.19 mW) and a static drop of 1.30% on
+  VDD and 1.09% on VSS (release 1.1: 1.05% and 0.88%), which leaves 1.70% of
+  the 3% to the chip's grid, against 1.95% for release 1.1.
+
+Leakage of the base's final layout, measured beside each timing model
+(run 024):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Total
+   * - SS, 0.63 V, 100 C
+     - 0.451 mW
+     - 0.902 mW
+     - 1.353 mW
+   * - FF
+     - 0.038 mW
+     - 0.902 mW
+     - 0.940 mW
+
+Metal-only changes on the spare-cell base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later logic change on the base may alter the top cell's wiring on M1 to
+M7 and the vias V1 to V6, and nothing else. The wells, fins, gates, active,
+selects, SDT, LISD, LIG, V0 and the cells' own M1 belong to the placed cells
+and stay. No instance is added, removed, moved, resized or given another cell,
+the fill and the taps included, and the pins, the outline, V7, M8, V8 and M9
+stay as they are.
+
+A spare cell is taken into use as follows:
+
+#. Find the spare cells of the functions that the change needs near the
+   registers and ports that it drives, by name in
+   ``sawatch_pnc_spare_cells.txt``. Four groups lie within 15 um of every
+   register of the register file, counters, AHB slave, angle unit and phase
+   history, and one within 15 um of every other standard cell. A four-input
+   AND is an AND3 followed by an AND2.
+#. In a script on the base's routed database, disconnect each input pin of
+   the spare cell from its group's tie net and connect the pins and the
+   output to the change's nets. A spare flip-flop keeps its clock and its
+   place on its chain, and only its data input leaves the tie net.
+#. Start incremental global routing, destroy the wires of every net whose
+   pins changed (the tie nets included), end it, and route those nets in
+   detail. Run no placement, repair or filling command.
+#. Write the final layout, its GDS and its views as for the base.
+
+A metal-only change must pass:
+
+* sign-off with the base's limits and a ``[frozen]`` table against the base's
+  final DEF that keeps ``ports``, ``clock_tree``, ``placement``,
+  ``base_layers``, ``pins``, ``pin_order`` and ``outline``, with goals of 0
+  cells added, removed, resized and moved;
+* the GDS layer comparison (``eco/layer_changes.py``, as ``make
+  eco-layer-report`` runs it for ECO 1) between the base's GDS and the
+  changed one, which must list wiring changes on M1 to M7 and V1 to V6 of the
+  top cell only, and no placed cell added or removed;
+* equivalence of the changed netlist with the new RTL, and the bench on the
+  new RTL;
+* the wiring check (``make wiring-check``), LVS and DRC draws over the
+  changed windows (``eco/drc_windows.py``);
+* the spare-cell check, whose reach, dense reach and clock items must still
+  pass. Its group and tie items then fail on the spares taken into use and
+  must fail on no other group. The check has no list of used spares, so this
+  is read from its output.
+
+ECO 1, which needed new cells on 25 drawn layers in release 1.1, maps onto 22
+spare cells of the base within 15 um of what its gates drive, as the
+spare-cell check shows on every build.
+
 Known limits
 ------------
 
@@ -468,10 +593,7 @@ Known limits
   them. The verification notes list them.
 * The timing models give ``rst_n`` and ``hresetn`` plain setup and hold
   checks, which the chip can waive, as the views section explains.
-* The layout has no spare cells, so even a small logic change needs new cells
-  on the base layers. ECO 1 changed 25 drawn layers, from the wells up to M7
-  (``runs/015-eco1.rst``). A change on the metal layers alone would need
-  spare gates of the common types (inverters, NAND, NOR, AND-OR and a few
-  flip-flops), spread over the core with their inputs tied and placed after
-  global placement, in the release that precedes the change. At 54%
-  utilization there is room for them.
+* Releases 1.0, 1.1 and 1.2 have no spare cells, so a logic change on them
+  needs new cells on the base layers. ECO 1 changed 25 drawn layers, from the
+  wells up to M7 (``runs/015-eco1.rst``). The spare-cell base is the layout
+  for changes in metal alone.

@@ -808,3 +808,167 @@ as much as LVT, so the idle ratio, not the 35% SLVT ceiling, bounds the
 threshold-voltage mix. The grade keeps the released rule that synthesis and
 repair use SLVT only where slack needs it, and 5.92% of its cells are SLVT
 (release 1.1: 5.53%).
+
+Spare-cell base
+---------------
+
+The spare-cell base, ``sawatch_pnc_spare``, is revision 2 laid out anew at
+941 ps with groups of spare cells, so that a later logic change can be made
+in the metal layers alone. It takes release 1.1's place in the chip's
+floorplan and wiring as the 1.2 GHz grade does: the outline, every pin's
+layer, shape, place and order, the M8 and M9 straps, release 1.1's wiring in
+the die margin and the port names stay, and the top module is still
+``sawatch_pnc``. Every target of the 1.0625 GHz block stands, at 941 ps. The
+RTL is revision 2's, with no change of its own. The clock tree and the scan
+chains are new, so the chip rebalances ``clk``, times the block with its new
+views and generates its scan patterns again, as the integration notes say.
+
+Its layout settings are ``spare/settings.tcl``, read after the released
+ones, and the groups are placed by ``flow/spare_cells.tcl`` from two named
+steps of the placement and scan stages that only these settings define, so
+releases 1.0, 1.1 and 1.2 rebuild unchanged.
+
+Group contents
+~~~~~~~~~~~~~~
+
+The mix is sized from ECO 1, the one logic change made so far. Its 20 gates
+were, by function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ECO 1
+     - Gates
+   * - Counter clear (13 gates, at the counters)
+     - AND3 2, NOR3 3, NAND3 2, AND2 3, OR2 2, NOR2 1
+   * - ID read (7 gates, at the ``ahb_hrdata`` outputs)
+     - INV 2, AND4 2, NAND2 1, AND2 1, OR2 1
+
+Each gate must find a spare cell of its own function within reach, or a
+stated pair of spare cells. A four-input AND has no two-cell form among
+inverting gates, because the last stage of such a pair must be a
+non-inverting AND whose other input is already the AND of three inputs. The
+group therefore holds a three-input AND, and an AND4 is taken as AND3
+followed by AND2, its only stated pair. Every other gate of ECO 1 maps onto
+one spare cell of its function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter, buffer
+     - INVx1, BUFx2
+     - 2, 1
+   * - Two-input NAND, NOR, AND, OR, XOR
+     - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1
+     - 2, 1, 2, 1, 1
+   * - Three-input NAND, NOR, AND
+     - NAND3x1, NOR3x1, AND3x1
+     - 1, 1, 1
+   * - AND-OR-invert, OR-AND-invert
+     - AOI21x1, OAI21x1
+     - 1, 1
+   * - Scan flip-flop
+     - SDFHx1
+     - 1
+   * - Tie-low cell
+     - TIELOx1
+     - 1
+
+All cells are RVT, the design's most common type, and none of the small xp
+cells that the layout never uses. A group is 17 cells, 7.07 um of cell width
+in two abutted rows, 1.91 um2. Four groups hold the counter clear's 13 gates
+with one to spare of each kind, and two hold the ID read's 7 gates with the
+AND4 pairs. The list of the mix is ``spare/mix.txt``, which the layout and
+the spare-cell check both read.
+
+Grid
+~~~~
+
+Every standard cell has a complete group within 15 um (Manhattan, from the
+cell's centre to the group's centre). The grid is laid out for 14 um, which
+leaves 1 um for the group's fit to rows and sites. The groups stand on
+centres of four kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Grid
+     - Groups
+   * - Logic band above the bank row
+     - staggered: rows 14 um apart, centres 28 um apart along a row and offset
+       by 14 um from the row below, so that every point is within 14 um
+     - 26
+   * - Strips between the bank row's macros
+     - columns: one on the centre line of each bank channel, two in the west
+       strip and in the gaps between bank pairs, with centres as far apart as
+       the reach left by the column's half-width allows (18 um in a channel)
+     - 52
+   * - Register file, counters and AHB slave (``u_regs``, ``u_cdc.u_core``,
+       ``u_ahb``)
+     - square, 10 um, over their registers' box in release 1.1 widened by 6 um
+     - 36
+   * - Estimator chain (``u_angle``, ``u_phase``)
+     - square, 10 um, over their registers' box in release 1.1 widened by 6 um
+     - 76
+   * - Points still out of reach after the grids
+     - one group each
+     - 7
+
+No group stands under a macro or in its halo, and where the two dense grids
+overlap a centre within 2.5 um of one already taken is left out. A square grid
+of 10 um puts four centres within 15 um of every point inside it, so every
+register of the dense units has at least four complete groups within reach.
+That covers the counter clear and the ID read wherever their gates land. The
+estimator chain is taken as the angle unit and the phase history, whose
+control a revision of the estimation would change. The table lookup and the
+tap products stay on the base grid. The dense boxes come from release 1.1's
+placement of the same RTL (``spare/regions.txt``, written by
+``scripts/spare_regions.py``), because the groups must stand before the new
+layout's own placement, and the spare-cell check counts the groups around
+every register of the new layout.
+
+The 197 groups hold 3,349 cells and 376 um2, 1.11% of the core, and the
+floorplan's 54% utilization is still counted from the synthesized netlist
+without them. That is more than the plan's estimate of 100 to 130 groups and
+half a percent. The plan's own rule of four groups within 15 um over the
+estimator chain needs about 80 groups there alone, and the strips of the bank
+row need 52 for little logic, because every column of a narrow strip covers
+only its own width.
+
+Placement, ties and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are created and placed fixed before global placement, so the
+logic is placed around them, and repair, the clock tree and filling leave
+them alone. Every gate input and the flip-flop's data input are tied to the
+group's tie-low cell, and every gate output is left open. The gates, the
+tie cells and the tie nets are marked do-not-touch. The flip-flop is not,
+because the clock tree builder must take it as a sink.
+
+After global placement each spare flip-flop joins the clock net of the
+register nearest to its group whose clock comes straight from a root clock
+gate, in the domain of most registers within 15 um of the group's centre.
+The tree builder then makes it a sink of that gate's branch, so it is behind
+a clock gate, clocked whenever its unit runs and timed like any other
+register, and the chains are stitched with it in its domain. A gate that
+synthesis inferred for a register's enable is not taken, because it opens
+only when that register loads. Its scan enable is ``scan_en``. The chains
+keep their number (seven on ``clk`` and one on ``hclk``) and grow by the
+spare flip-flops, to 1,486 or 1,487 flip-flops on ``clk`` and 336 on
+``hclk`` (188 and 9 of them spare). Every figure of scan, clock gating,
+cells, utilization and power gives the spare cells apart.
+
+The proofs of equivalence with the RTL hold ``scan_en`` at 0 and leave the
+scan outputs out. The spare gates' outputs drive nothing, and each spare
+flip-flop's only load is the next scan input, which the held enable
+deselects, so no spare cell reaches a compared point and the proofs pass
+with the spare cells in the netlist.
+
+A spare gate is taken into use by cutting its input pins from the tie net
+and routing them and its output, on M1 to M7 and V1 to V6 only. The
+integration notes give the whole metal-only procedure and the checks that
+such a change must pass.
