@@ -2,10 +2,14 @@
 """Picture of the spare-cell groups"""
 
 import argparse
+import os
 import re
-import struct
 import sys
-import zlib
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from congestion_map import write_png  # noqa: E402
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 MACRO = re.compile(r"^MACRO\s+(\S+)")
@@ -30,19 +34,6 @@ def read_sizes(paths):
                 if match and name:
                     sizes[name] = (float(match.group(1)), float(match.group(2)))
     return sizes
-
-
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 def main():
@@ -79,7 +70,8 @@ def main():
     # Draw the macros, the cells and then the spare cells over them, north up
     scale = args.um_per_pixel
     width, height = int(die[0] / scale) + 1, int(die[1] / scale) + 1
-    pixels = bytearray(BACKGROUND * (width * height))
+    image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+    image[:, :] = BACKGROUND
     layers = {"macro": [], "cell": [], "filler": [], "spare": []}
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -97,15 +89,12 @@ def main():
         else:
             layers["cell"].append(box)
     for layer in ("filler", "macro", "cell", "spare"):
-        colour = bytes(COLOURS[layer])
         grow = 1 if layer == "spare" else 0
         for x0, y0, x1, y1 in layers[layer]:
             left, right = max(0, int(x0 / scale) - grow), min(width - 1, int(x1 / scale) + grow)
             top, bottom = max(0, height - 1 - int(y1 / scale) - grow), min(height - 1, height - 1 - int(y0 / scale) + grow)
-            for row in range(top, bottom + 1):
-                start = (row * width + left) * 3
-                pixels[start:(row * width + right + 1) * 3] = colour * (right - left + 1)
-    write_png(args.png, width, height, pixels)
+            image[top:bottom + 1, left:right + 1] = COLOURS[layer]
+    write_png(args.png, image)
     print(f"spare_picture: {len(layers['spare'])} spare cells, {len(layers['cell'])} other cells, "
           f"{len(layers['macro'])} macros drawn to {args.png} ({width} x {height})")
 
