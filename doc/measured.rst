@@ -120,3 +120,58 @@ Full-load standard-cell power is 17.6% above release 1.1's. The faster clock
 alone would account for about 13%, and the grade's larger netlist and its
 greater share of LVT and SLVT cells for the rest. Sign-off's own
 average over the workload, with 3.4 mW added to each macro, is 41.43 mW.
+
+Spare-cell base
+---------------
+
+The spare-cell base was measured the same way at 941 ps, on the layout of
+run 024 (commit af728d4), with the windows of release 1.0 (full load 7,578 to
+28,474 ns, idle 28,629 to 33,334 ns). The power of its 3,349 spare cells
+is given apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Run
+     - Latency
+   * - RTL
+     - Sign-off's testbench run of the workload (``bench``)
+     - 32 cycles, every symbol
+   * - RTL, synthesized netlist and final netlist
+     - Workload runs of ``check-latency``
+     - 32 cycles each
+
+The workload run sustains 2.0 REs a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Standard cells
+     - Of which spare cells
+     - SRAM macros
+     - Total
+   * - Full load
+     - 15.942 mW
+     - 0.116 mW
+     - 2.895 mW
+     - 18.837 mW
+   * - Idle
+     - 2.076 mW
+     - 0.022 mW
+     - 0.902 mW
+     - 2.978 mW
+
+Idle standard-cell power is 13.03% of full load, and 12.98% without the
+spare cells, against the limit of 15%. Full-load standard-cell power is 5.7%
+above release 1.1's 15.077 mW. The spare cells account for 0.116 mW of the
+difference. The rest goes with a new layout that has 11.8% more wire than
+release 1.1's (370,491 um against 331,248 um) and 6.81% SLVT cells against
+5.53%. Sign-off's own average over the workload is 36.91 mW (release 1.1:
+36.19 mW).
+
+Leakage, measured by ``make spare-views`` beside each timing model, is
+1.353 mW at SS and 0.940 mW at FF. The standard cells, spare cells included,
+leak 0.451 mW at SS and 0.038 mW at FF (release 1.1: 0.384 and 0.031 mW), and
+the macros' estimate is 0.902 mW at both corners.

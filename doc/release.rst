@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the spare-cell base of ``sawatch_pnc``, signed off as
+``sawatch_pnc_spare``. It is revision 2, the function of release 1.1 with no
+RTL change of its own, laid out anew with ``clk`` at 941 ps and 197 groups of
+17 spare cells, so that a later logic change can be made on the metal layers
+alone. It keeps release 1.1's outline, pins, pin order, M8 and M9 straps and
+the wiring in the die margin, and its abstract obstructs no more of the
+margin than release 1.1's. The clock tree, the placement and the scan chains
+are new, so the chip must rebalance ``clk``, time the block with its new
+views and generate its scan patterns again. The integration notes give
+the procedure of a metal-only change on the spare cells and the checks that
+it must pass. The base's sign-off (run 024, ``runs/024-spare-signoff.rst``)
+gave SIGNOFF PASS with every own check passing. Release 1.3 was built from
+commit RELEASE_COMMIT by the release run, run 025.
+
+The base reads revision 2's patched sources in ``build/eco1/source/``, which
+``make eco-source`` writes, and release 1.0's constraints. Its layout
+settings are ``spare/settings.tcl``, read after the released ones. They
+define the named steps that place the groups (``flow/spare_cells.tcl``) and
+clock the spare flip-flops, and only they start each copied margin wire at
+the router's via, so releases 1.0 to 1.2 are built as before. A group's
+cells are listed in ``spare/mix.txt``, and the dense regions of the grid,
+taken from release 1.1's layout, in ``spare/regions.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable of the spare-cell base
+     - Files
+     - Rebuild with
+   * - Layout
+     - ``build/spare/views/sawatch_pnc.gds``
+     - ``make spare-views`` (or ``make views``, which makes all four
+       releases' views)
+   * - Abstract, timing models at SS and FF, scan-inserted netlist with the
+       spare cells, parasitics at SS and FF, constraints of both modes
+     - ``build/spare/views/``, under the names of release 1.0's views
+     - ``make spare-views``
+   * - List of every spare cell with its group, kind, cell, placement corner
+       and tie net
+     - ``build/spare/views/sawatch_pnc_spare_cells.txt``
+     - ``make spare-views``
+   * - All of the above, checked against the base's layout, the spare-cell
+       list against one written anew from the final DEF, and the abstract
+       against release 1.1's
+     -
+     - ``make spare-check-views`` (or ``make check-views`` for all four)
+   * - Final layout
+     - ``build/spare/final/sawatch_pnc.odb``, ``.def``, ``.gds``
+     - ``make spare-final``
+   * - Synthesis of revision 2
+     - ``build/spare/synth/sawatch_pnc.v``
+     - ``make spare-synth``
+   * - Sign-off, with the spare-cell check and the router's wiring check
+       among the own checks
+     - ``build/signoff/sawatch_pnc_spare/report.json``,
+       ``build/spare/reports/own_checks.txt``
+     - ``make signoff`` (all four) or ``make signoff-spare``, then
+       ``signoff run signoff/sawatch_pnc_spare.toml --release``
+   * - Equivalence of every netlist with revision 2's RTL, and the reports
+     - ``build/spare/equivalence*/``, ``build/spare/reports/paths/``
+     - ``make spare-equivalence``, ``make spare-path-report``
+   * - Picture of the spare-cell groups
+     - ``build/spare/final/spare_groups.png``
+     - ``make spare-picture``
+   * - Dense regions of the grid, from release 1.1's final layout
+     - ``spare/regions.txt`` (committed)
+     - ``make spare-regions``
+   * - The base's tests
+     -
+     - ``make test-spare``, ``make spare-ci-flow``, ``make spare-early``,
+       ``make spare-placed-check``, ``make spare-wiring-check``,
+       ``make spare-cells-selftest``
+
+Known limits of release 1.3, besides those of releases 1.0 and 1.1:
+
+* The spare cells take 1.11% of the core area, 376.3 um2 in 197 groups,
+  where the plan estimated about half a percent in 100 to 130 groups.
+* The global route left 1 track of overflow on M6 over bank 1. Detailed
+  routing ended with 0 violations, and sign-off's routing and DRC checks
+  pass (runs 023 and 024).
+* The dense regions come from release 1.1's placement, and a later layout
+  that moves the register file, counters, AHB slave or estimator chain must
+  pass the spare-cell check again.
+* No change has been made on the spare cells yet. ECO 1's gates map onto
+  them by the spare-cell check's measure, but no such change was wired.
+* DRC of the base's layout is judged on one draw of sign-off's sampled
+  windows, 72 of 360 (run 024), which was clean.
+* The chip must rebalance its clock tree, time the block with its new views
+  and run its antenna check and scan pattern generation again.
+* No MTBF of the synchronizers and no current density is checked, as for
+  release 1.2.
+
 Release 1.2
 -----------
 

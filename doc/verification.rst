@@ -287,3 +287,161 @@ Three limits of the bench came up at the grade's clock:
 The grade's sign-offs (runs 019 and 021) measured the same coverage and
 mutant figures as revision 2: 99.8% of lines, 98.6% of branches, 96.7% of
 mutants caught (90% in control logic).
+
+Spare-cell base
+---------------
+
+The spare-cell base runs revision 2's RTL unchanged, so revision 2's bench
+and tests hold for it as they are. ``make test-spare`` runs the locked bench
+through sign-off under the base's configuration
+(``signoff/sawatch_pnc_spare.toml``), and CI runs it. Sign-off of the base
+(run 024) passed the bench on the RTL and the gate simulation of every bench
+run on the synthesized and the final netlist, and measured 99.8% of lines,
+98.6% of branches and 96.7% of mutants caught (90% in control logic), with
+survivors of the kinds listed above.
+
+Equivalence
+~~~~~~~~~~~
+
+``make spare-equivalence`` proved the synthesized, scan-stitched and final
+netlists equal to revision 2's RTL (run 024), and CI proves the scan-stitched
+netlist of the placed layout (``make spare-ci-flow``). The proof holds
+``scan_en`` at 0, leaves the scan outputs out and does not pair registers one
+to one. No spare cell reaches a compared point, because the spare gates'
+outputs drive nothing and each spare flip-flop's only load is the scan input
+of the next flip-flop on its chain, which the held ``scan_en`` deselects.
+
+Sign-off's ``equiv`` check compares the final netlist with the synthesized
+one and decided the next state of every register (10,718 of 10,718), the
+spare flip-flops included, because each hangs on a root clock gate. In run
+023, 67 spare flip-flops behind gates that synthesis had inferred were left
+undecided and the check failed. Sign-off's ``rtl`` check proved 9,642 of the
+10,718 next states against the RTL and left the rest to 64 random runs of
+20,000 cycles, as it does on the ECO and the grade, so the complete proof
+against the RTL is ``make spare-equivalence``.
+
+Spare-cell check
+~~~~~~~~~~~~~~~~
+
+``scripts/check_spare_cells.py`` reads a layout's DEF, the kit's LEF,
+``spare/mix.txt`` and ECO 1's gates (``spare/eco1_map.txt``), and fails on
+any item below. It runs on the final layout among the base's own checks and
+in ``make spare-check-views``, and on the placed layout in CI (``make
+spare-placed-check``). All 8 items passed on the final layout of run 024:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What it requires
+     - Run 024
+   * - ``groups``
+     - Every group complete, with the mix's 17 cells, and fixed
+     - 197 of 197
+   * - ``ties``
+     - Every gate input and spare data input on the group's tie-low cell,
+       every gate output open
+     - 197 of 197
+   * - ``spare flop clocks``
+     - Every spare flip-flop on a leaf of a root clock gate of the domain
+       around its group
+     - 197 of 197
+   * - ``spare flop scan``
+     - Every spare flip-flop on a chain of its domain
+     - 197 of 197
+   * - ``reach``
+     - A complete group within 15 um of every standard cell
+     - 58,077 of 58,077, worst 14.34 um
+   * - ``dense reach``
+     - At least four groups within 15 um of every register-file, counter and
+       AHB flip-flop
+     - 405 of 405, least 4
+   * - ``dense reach estimator``
+     - The same for every flip-flop of the angle and phase units
+     - 1,289 of 1,289, least 4
+   * - ``ECO 1 mapping``
+     - ECO 1's 20 gates on distinct spare cells of their function (an AND4
+       as AND3 and AND2) within 15 um of the middle of what each drives
+     - 20 of 20, on 22 spare cells
+
+``make spare-cells-selftest``, which CI runs on the placed layout, removes
+groups from a copy of the layout and requires the check to fail. Without the
+five groups of the channel between banks 0 and 1 the ``reach`` item fails,
+and without the counters' 14 groups ``dense reach`` and ``ECO 1 mapping``
+fail.
+
+Scan, wiring and views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``check-scan`` shifted a pattern through every chain of the final netlist
+(run 024), and each emerged after the chain's length with its polarity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Of which spare
+   * - 0
+     - ``clk``
+     - 1,486
+     - 21
+   * - 1
+     - ``clk``
+     - 1,487
+     - 31
+   * - 2
+     - ``clk``
+     - 1,486
+     - 20
+   * - 3
+     - ``clk``
+     - 1,487
+     - 22
+   * - 4
+     - ``clk``
+     - 1,486
+     - 16
+   * - 5
+     - ``clk``
+     - 1,487
+     - 15
+   * - 6
+     - ``clk``
+     - 1,487
+     - 63
+   * - 7
+     - ``hclk``
+     - 336
+     - 9
+
+The router's own wiring check (``make spare-wiring-check``) is one of the
+base's own checks and fails a final layout on any open, dead end, ring or
+overlapping joint. It found 0 faults on the base (run 024). On the 1.2 GHz
+grade's final layout it lists 16 faults at 8 ports (8 overlaps and 8 dead
+ends) and fails (run 023), which shows that it sees them. There the router had
+reached the moved pin from the track between the pin and the core edge and
+drawn a short stub back to the pin centre, which the copied margin wire then
+overlapped. The base starts each copied wire at the router's via instead (6
+wires were joined so), and the grade keeps its released wiring.
+
+The views check first failed on the base, because the layout tool's own timer
+took other conditional arcs of an ``AO331x1`` and a full adder on an angle-unit
+path, 10 to 14 ps a stage, and read 39.42 ps of setup slack where sign-off
+and the views read 45.11 ps. The check now times the layout side in
+OpenROAD's OpenSTA from the final DEF, as sign-off does, and ``make
+spare-check-views`` passed all 45 comparisons, the spare-cell list equal to
+one written anew from the final DEF (3,349 cells) and all 54 comparisons of
+the abstract with release 1.1's.
+
+The other own checks (``check-reset-x``, ``check-cell-mix``,
+``check-utilization``, ``check-power`` and ``check-latency``) passed on the
+base in run 024, each giving the spare cells apart. ``make spare-early`` runs
+sign-off's early check on the placed layout in CI.
+
+Not run on the base: sign-off's release bars (``--release``), DRC draws
+beyond sign-off's default one, and any change wired on the spare cells. The
+``ECO 1 mapping`` item shows that ECO 1's gates find spare cells within
+reach, not that the change routes. No MTBF and no current density is
+checked, as on the other layouts.

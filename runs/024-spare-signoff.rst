@@ -161,4 +161,4 @@ Not checked
 DRC was judged on sign-off's one draw of 72 of the die's 360 windows; no
 further seed was drawn in this run. The SRAM figures are estimates from the
 typical-only view. Global routing left one track of overflow on M6 over bank
-1 (run 023), which detailed routing resolved.
+1 (the comparison in run 023), which detailed routing resolved.
