@@ -899,13 +899,15 @@ centres of four kinds:
      - Grid
      - Groups
    * - Logic band above the bank row
-     - staggered: rows 14 um apart, centres 28 um apart along a row and offset
-       by 14 um from the row below, so that every point is within 14 um
+     - staggered: rows at most 14 um apart (11.8 um over the 58.8 um band),
+       centres twice as far apart along a row and offset by half of that
+       from the row below, so that every point is within one row pitch
      - 26
    * - Strips between the bank row's macros
      - columns: one on the centre line of each bank channel, two in the west
        strip and in the gaps between bank pairs, with centres as far apart as
-       the reach left by the column's half-width allows (18 um in a channel)
+       the reach left by the column's half-width allows (17.2 um in a bank
+       channel)
      - 52
    * - Register file, counters and AHB slave (``u_regs``, ``u_cdc.u_core``,
        ``u_ahb``)
