@@ -15,10 +15,12 @@ SPARE_REMOVE = python3 tests/cases/spare_cells/remove_groups.py $(addprefix --le
 .PHONY: spare-cells-check spare-cells-selftest
 
 # Check the groups and write the spare-cell list
+SPARE_LIST ?= $(SPARE_BUILD)/spare_cells.txt
+
 spare-cells-check:
 	@echo "spare-cells-check: spare-cell groups of $(SPARE_CHECK_DEF)"
-	mkdir -p $(SPARE_BUILD)
-	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) --list $(SPARE_BUILD)/spare_cells.txt
+	mkdir -p $(dir $(SPARE_LIST))
+	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) --list $(SPARE_LIST)
 
 # $(call spare_expect_failure,copy,quoted items that must fail)
 define spare_expect_failure

@@ -20,7 +20,7 @@ SPARE_REGION_UNITS := --region registers=u_regs.,u_cdc.u_core.,u_ahb. --region e
 # Make in the spare layout's build folder, with release 1.0's pins and release 1.1's margin wiring
 SPARE_MAKE = $(SUBMAKE) BUILD=$(SPARE_BUILD) DESIGN_JSON=$(SPARE_DESIGN) LAYOUT_SETTINGS=$(SPARE_SETTINGS) \
   SIGNOFF_REPORT=$(SPARE_SIGNOFF_DIR)/report.json PIN_SOURCE_DEF=$(GRADE_PINS) MARGIN_WIRES=$(GRADE_MARGIN_WIRES) \
-  SPARE_REGIONS=$(SPARE_REGIONS_FILE) SPARE_CHECK_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def
+  SPARE_REGIONS=$(SPARE_REGIONS_FILE) SPARE_CHECK_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def SPARE_LIST=$(SPARE_BUILD)/spare_cells.txt
 
 .PHONY: spare-regions spare-synth spare-place spare-final spare-image spare-picture spare-wiring-check spare-ci-flow spare-early spare-views \
   spare-check-views signoff-spare spare-own-checks test-spare spare-path-report spare-equivalence \
@@ -122,20 +122,24 @@ spare-path-report:
 	column -t -s "$$(printf '\t')" $(SPARE_PATHS_DIR)/gate_paths_SS.txt
 
 # Hand-off views of the spare layout, with the list of every spare cell
+# The check runs here, not in the spare build's own make, whose SPARE_BUILD would lie one folder deeper.
 SPARE_CELL_LIST := $(SPARE_BUILD)/views/$(DESIGN)_spare_cells.txt
+SPARE_CELL_LIST_CHECK := $(SPARE_BUILD)/views_work/spare_cells_check.txt
 
 spare-views: spare-final
 	$(SPARE_MAKE) build-views
-	$(SPARE_MAKE) spare-cells-check > $(SPARE_BUILD)/views_work/spare_cells_check.log
-	cp $(SPARE_BUILD)/spare_cells.txt $(SPARE_CELL_LIST)
+	rm -f $(SPARE_CELL_LIST)
+	$(SUBMAKE) spare-cells-check SPARE_CHECK_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def SPARE_LIST=$(SPARE_CELL_LIST) \
+	  > $(SPARE_BUILD)/views_work/spare_cells_check.log
 	wc -l $(SPARE_CELL_LIST)
 
-# The spare layout's views against its layout, its spare-cell list against a new one, and its abstract against
-# release 1.1's
+# The spare layout's views against its layout, its spare-cell list against one written anew from the final
+# layout, and its abstract against release 1.1's
 spare-check-views: spare-views eco-views
 	$(SPARE_MAKE) build-check-views
-	$(SPARE_MAKE) spare-cells-check
-	cmp $(SPARE_BUILD)/spare_cells.txt $(SPARE_CELL_LIST)
+	rm -f $(SPARE_CELL_LIST_CHECK)
+	$(SUBMAKE) spare-cells-check SPARE_CHECK_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def SPARE_LIST=$(SPARE_CELL_LIST_CHECK)
+	cmp $(SPARE_CELL_LIST_CHECK) $(SPARE_CELL_LIST)
 	echo "PASS  spare-cell list: $$(($$(wc -l < $(SPARE_CELL_LIST)) - 1)) cells, equal to the final layout's"
 	$(SUBMAKE) check-lef-dropin LEF_DROPIN_CANDIDATE=$(SPARE_BUILD)/views/$(DESIGN).lef \
 	  LEF_DROPIN_WORK=$(SPARE_BUILD)/lef_dropin
