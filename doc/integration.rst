@@ -589,6 +589,8 @@ Known limits
   on release 1.1's layout were clean too and reached 244 of the 360 windows,
   every window that ECO 1 changed among them (run 016). Most of the 116 that
   no draw reached lie over the SRAM row.
+  On the spare-cell base, sign-off's default draw and seeds 2, 3 and 4 were
+  clean (runs 024 and 025).
 * Some mutants of the RTL survive the testbench because no port can show
   them. The verification notes list them.
 * The timing models give ``rst_n`` and ``hresetn`` plain setup and hold

@@ -15,8 +15,12 @@ are new, so the chip must rebalance ``clk``, time the block with its new
 views and generate its scan patterns again. The integration notes give
 the procedure of a metal-only change on the spare cells and the checks that
 it must pass. The base's sign-off (run 024, ``runs/024-spare-signoff.rst``)
-gave SIGNOFF PASS with every own check passing. Release 1.3 was built from
-commit RELEASE_COMMIT by the release run, run 025.
+gave SIGNOFF PASS with every own check passing. Release 1.3 is commit
+b0df24c. Its release run (run 025, ``runs/025-release-1.3.rst``) built
+commit 403efda from a clean clone: CI, sign-off of all four configurations
+and the release bars of each passed, and ``make views`` and ``make
+check-views`` ran again on the same build at b0df24c, which mended the make
+recipe of the spare-cell list.
 
 The base reads revision 2's patched sources in ``build/eco1/source/``, which
 ``make eco-source`` writes, and release 1.0's constraints. Its layout

@@ -880,9 +880,9 @@ one spare cell of its function.
 All cells are RVT, the design's most common type, and none of the small xp
 cells that the layout never uses. A group is 17 cells, 7.07 um of cell width
 in two abutted rows, 1.91 um2. Four groups hold the counter clear's 13 gates
-with one to spare of each kind, and two hold the ID read's 7 gates with the
-AND4 pairs. The list of the mix is ``spare/mix.txt``, which the layout and
-the spare-cell check both read.
+with at least one to spare of each kind, and two hold the ID read's 7 gates
+with the AND4 pairs. The list of the mix is ``spare/mix.txt``, which the
+layout and the spare-cell check both read.
 
 Grid
 ~~~~

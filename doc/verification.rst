@@ -431,9 +431,12 @@ took other conditional arcs of an ``AO331x1`` and a full adder on an angle-unit
 path, 10 to 14 ps a stage, and read 39.42 ps of setup slack where sign-off
 and the views read 45.11 ps. The check now times the layout side in
 OpenROAD's OpenSTA from the final DEF, as sign-off does, and ``make
-spare-check-views`` passed all 45 comparisons, the spare-cell list equal to
-one written anew from the final DEF (3,349 cells) and all 54 comparisons of
-the abstract with release 1.1's.
+spare-check-views`` passed all 45 comparisons and all 54 comparisons of
+the abstract with release 1.1's. Its comparison of the spare-cell list read
+one file twice in run 024, because the make recipe wrote the list one
+folder deeper than it read it. Since commit b0df24c the list is compared
+with one written anew from the final DEF, equal in run 025 (3,349 cells),
+and a list with one cell moved by a site fails the comparison.
 
 The other own checks (``check-reset-x``, ``check-cell-mix``,
 ``check-utilization``, ``check-power`` and ``check-latency``) passed on the

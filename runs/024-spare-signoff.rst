@@ -28,6 +28,12 @@ Results
     PASS  spare-cell list: 3349 cells, equal to the final layout's
     check-lef-dropin: all 54 comparisons passed
 
+The line on the spare-cell list compared one list with its own copy: the make
+recipe ran the check from the spare build's own make, which wrote the list one
+folder deeper, and copied and compared a list that an earlier run of the
+check had written on the same layout. Commit b0df24c mended the recipe, and
+run 025 compared the list with one written anew.
+
 The spare-cell check passed all 8 items:
 
 ::

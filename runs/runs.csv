@@ -47,3 +47,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 023,2026-12-26,339a19e,global-place,0.012,0.000,0.024,,,18976
 023,2026-12-26,339a19e,signoff,0.032,0.000,0.005,0,0,19107
 024,2026-12-26,af728d4,signoff,0.045,0.000,0.005,1,0,19200
+025,2026-12-26,403efda,signoff,0.023,0.000,0.008,0,0,18765
+025,2026-12-26,403efda,eco,0.023,0.000,0.008,0,0,18767
+025,2026-12-26,403efda,signoff,0.025,0.000,0.007,0,0,18947
+025,2026-12-26,403efda,signoff,0.045,0.000,0.005,1,0,19200
