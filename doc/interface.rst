@@ -326,6 +326,16 @@ read-only: a write to ``DROP_COUNT`` or ``SYMBOL_COUNT`` crosses to the core
 like any core access and ends with OKAY (ERROR while the core is inactive),
 but has no effect. Everything else on this page applies to both revisions.
 
+Revision 3 (release 1.4) reads 0x504E4303 from ``ID``. Its ``DROP_COUNT``
+wraps from 65,535 to 0 like ``SYMBOL_COUNT``, and a write still clears it,
+so you can take the windows of both counters as differences modulo 65,536
+and never clear them. ``DROP_FLAGS`` bit 4 is ``COUNT_WRAP`` (RW1C), set in
+the ``clk`` cycle in which a counted drop takes ``DROP_COUNT`` from 65,535
+to 0. It behaves like bits 0 to 3: a write of 1 clears it, a write of 0
+leaves it, the core reset clears it and a fabric reset never changes it. The
+specification's section "Revision 3" gives every meeting of a drop, a write,
+a read and a reset. Everything else on this page applies to revision 3.
+
 The 1.2 GHz speed grade is revision 2 with ``clk`` at 833 ps. Its
 ``GAP_LIMIT`` resets to 48,236, which is 4.5 symbol periods of 10,719
 cycles, and everything else on this page applies to it unchanged. A value
@@ -348,6 +358,9 @@ Each bit of ``DROP_FLAGS`` stands for one cause:
      - symbol index change
    * - 3
      - inconsistent tags
+   * - 4
+     - ``COUNT_WRAP``: ``DROP_COUNT`` wrapped from 65,535 to 0 (revision 3
+       only; revision 2 reads 0)
 
 Coefficient table
 -----------------
@@ -405,6 +418,15 @@ Collisions and order
      - The event is kept and the counter reads 1 afterwards. This holds for
        ``DROP_COUNT`` at 65,535 too. The cause of the drop is set in
        ``DROP_FLAGS`` as for any drop.
+   * - Read of a core register and a drop or accepted symbol in the
+       ``clk`` cycle in which the core executes the read
+     - The read returns the value from before that cycle, and the next read
+       shows the event.
+   * - Revision 3: a drop at 65,535 and a write to ``DROP_COUNT`` or to
+       ``DROP_FLAGS`` in one ``clk`` cycle
+     - A write to ``DROP_COUNT`` loads 1 and ``COUNT_WRAP`` is not set. A
+       write of 1 to bit 4 leaves ``COUNT_WRAP`` set, because the wrap wins.
+       The specification's section "Revision 3" lists every case.
    * - Staged writes to two entries
      - The second entry restarts the staging, and the first is never written.
 
@@ -438,6 +460,17 @@ Accesses around resets
    * - First access after the fabric reset ends (address phase at the third
        rising edge of ``hclk`` after ``hresetn`` rises)
      - Served normally. Fabric registers read their reset values.
+   * - Core register or table access with its address phase at the third or
+       fourth rising edge of ``hclk`` after ``hresetn`` rises, the core
+       active throughout
+     - ERROR response, no effect. The fabric reset also clears the fabric
+       side's copy of the core's active flag, which its two-stage
+       synchronizer shows again after the fourth edge. The slave refuses a
+       core access at its address phase from the copy before that edge, so
+       an access at the fourth edge is refused although a ``CORE_STATUS``
+       read at that edge returns bit 0 as 1 (at the third edge it returns
+       0). An access whose address phase is at the fifth edge or later is
+       served after the configuration push.
    * - First core access after the core reset ends
      - ERROR until ``CORE_STATUS`` bit 0 reads 1, then served normally.
    * - Beat presented in the first cycle after a core reset ends

@@ -17,6 +17,9 @@ buffer, and one holds the ICI coefficient table.
 This document describes revision 2, whose ``ID`` register reads
 0x504E4302. Revision 2 lets software clear the drop and symbol counters with
 a register write. Everything else is as in revision 1 (release 1.0).
+Revision 3 (``ID`` 0x504E4303) lets the drop counter wrap and records the
+wrap in a flag. The section "Revision 3" gives its changes, and everything
+else in this document applies to it unchanged.
 
 This document is the reference for verification. Ports, registers, stream
 formats and the outcome of every collision are given in the interface
@@ -486,6 +489,16 @@ rising edge. A transfer sampled earlier meets the slave still in reset. It
 gets an OKAY response with ``ahb_hreadyout`` high and has no effect. If your
 master comes out of a reset released at the same time as ``hresetn``, it must
 wait two ``hclk`` cycles.
+
+The fabric reset also clears the fabric side's copy of the core's active
+flag, which its two-stage synchronizer shows again from the fourth rising
+edge of ``hclk`` after ``hresetn`` rises. The slave decides at the address
+phase from the copy before the edge, so a core-register or table access
+sampled at the third or fourth edge gets an ERROR response and has no
+effect, even though the core stayed active, while a ``CORE_STATUS`` read
+sampled at the fourth edge already returns bit 0 as 1. From the fifth edge
+a core access is served, after the push of the default configuration that
+the reset starts. Fabric registers are served from the third edge.
 
 The minimum length of ``hresetn`` is 4 ``hclk`` cycles. Two cycles pass
 through the reset synchronizer, and two more let the core's synchronizer
@@ -974,3 +987,106 @@ A spare gate is taken into use by cutting its input pins from the tie net
 and routing them and its output, on M1 to M7 and V1 to V6 only. The
 integration notes give the whole metal-only procedure and the checks that
 such a change must pass.
+
+Revision 3
+----------
+
+Revision 3 changes three things and nothing else. Firmware takes the windows
+of both counters as differences modulo 65,536 and never clears them, as the
+interface description already allows for ``SYMBOL_COUNT``. A ``DROP_COUNT``
+that stops at 65,535 gives a wrong difference once it has stopped, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 2
+     - Revision 3
+   * - ``DROP_COUNT`` (0x014)
+     - stops at 65,535
+     - wraps from 65,535 to 0, like ``SYMBOL_COUNT``; a write still clears
+       it
+   * - ``DROP_FLAGS`` (0x010) bit 4
+     - reads 0
+     - ``COUNT_WRAP``, RW1C: set in the ``clk`` cycle in which a counted drop
+       takes ``DROP_COUNT`` from 65,535 to 0
+   * - ``ID`` (0x000)
+     - 0x504E4302
+     - 0x504E4303
+
+Counter and flag rules
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every dropped symbol is counted, in the ``clk`` cycle of its close. The
+counter adds one modulo 65,536, so the 65,536th drop after a clear or a core
+reset takes it to 0 and the 65,537th to 1. ``COUNT_WRAP`` is set in the cycle
+of a drop that finds the counter at 65,535 and is not met by a write to
+``DROP_COUNT``. It is a sticky flag like bits 0 to 3 of ``DROP_FLAGS``: a
+write of 1 to bit 4 clears it, a write of 0 leaves it, the core reset clears
+it, and a fabric reset never changes it. A later wrap while it is set leaves
+it set.
+
+A write to ``DROP_COUNT`` in the cycle of a drop at 65,535 loads 1, as the
+clear keeps the event in revision 2, so the counter does not pass through 0
+and ``COUNT_WRAP`` is not set (it keeps its value). A write of 1 to bit 4 in
+the cycle in which a wrap sets ``COUNT_WRAP`` leaves it set, as a new cause
+wins over its clear in revision 2. A write to ``DROP_COUNT`` never changes
+``COUNT_WRAP``, and a write to ``DROP_FLAGS`` never changes either counter.
+
+A read of a core register takes the register's value from before the ``clk``
+cycle in which the core executes the read, so an event in that cycle (a drop
+and its cause, a wrap, an accepted symbol) shows in the next read. This rule
+is revision 2's for bits 0 to 3 and the counters, and bit 4 follows it.
+
+The flag lives in the core side of the channel (``pnc_cdc_core``) beside the
+other drop flags. Bit 4 joins the core-side selection that loads the held
+response word, so it crosses to the fabric with bits 0 to 3 under the
+channel's handshake. Only bit 0 of ``ID`` changes on the ``hclk`` side.
+
+Every meeting of a drop, a write, a read and a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - In one ``clk`` cycle, or in the crossing
+     - Outcome
+   * - Counted drop, ``DROP_COUNT`` at 65,535, no write to ``DROP_COUNT``
+     - ``DROP_COUNT`` reads 0, ``COUNT_WRAP`` reads 1, and the drop's cause
+       is set as for any drop
+   * - Counted drop, ``DROP_COUNT`` below 65,535
+     - ``DROP_COUNT`` adds one, ``COUNT_WRAP`` keeps its value
+   * - Counted drop at 65,535 and a write to ``DROP_COUNT``
+     - ``DROP_COUNT`` reads 1, ``COUNT_WRAP`` keeps its value, the cause is
+       set
+   * - Counted drop at 65,535 and a write of 1 to ``DROP_FLAGS`` bit 4
+     - ``COUNT_WRAP`` reads 1 and ``DROP_COUNT`` reads 0; the write clears
+       the other bits written with 1 except the drop's new cause
+   * - Counted drop at 65,535 and a write of 0 to bit 4
+     - As a drop at 65,535 alone; the written bits 0 to 3 clear as in
+       revision 2
+   * - Write of 1 to bit 4 with no wrap in the cycle
+     - ``COUNT_WRAP`` reads 0 afterwards; ``DROP_COUNT``, ``SYMBOL_COUNT``
+       and the bits written with 0 keep their values
+   * - Write to ``DROP_COUNT`` or ``SYMBOL_COUNT`` while ``COUNT_WRAP`` is 1
+     - That counter clears, and ``COUNT_WRAP`` stays 1
+   * - Read of ``DROP_FLAGS`` in the cycle of a wrap
+     - The read returns all five bits from before the cycle (bit 4 and the
+       drop's cause as they were); the next read shows the wrap and the
+       cause
+   * - Read of ``DROP_COUNT`` in the cycle of a wrap
+     - The read returns 65,535; the next read returns 0
+   * - Core reset
+     - ``COUNT_WRAP`` and ``DROP_COUNT`` read 0
+   * - Core reset and a write of 1 to bit 4 waiting in the crossing
+     - ``COUNT_WRAP`` reads 0 either way, because the core reset clears it
+   * - Fabric reset, alone or with a write to ``DROP_FLAGS`` waiting in the
+       crossing
+     - ``COUNT_WRAP`` is never changed by the reset; the write is done in
+       full or not at all, as for every core access
+   * - Bits 31 to 5 of a write to ``DROP_FLAGS``
+     - Ignored; they read 0
+
+Revision 3 is made as a change of the spare-cell base's wiring alone
+(ECO 2, ``sawatch_pnc_eco2``). Its RTL, model and bench change is
+``eco/revision3.patch``, applied after revision 2's to a copy of the sources.
