@@ -7,8 +7,15 @@ import sys
 
 def main():
     source, prefix = sys.argv[1], sys.argv[2].rstrip("/") + "/"
-    # With --release-rtl the RTL stays the project's own, for a run of the new bench on release 1.0's RTL
-    rtl_prefix = "" if sys.argv[3:] == ["--release-rtl"] else prefix
+    # With --release-rtl the RTL stays the project's own, for a run of the new bench on release 1.0's RTL, and with
+    # --rtl-from DIR it is another copy's, for a run on an earlier revision
+    rtl_prefix = prefix
+    if sys.argv[3:] == ["--release-rtl"]:
+        rtl_prefix = ""
+    elif sys.argv[3:4] == ["--rtl-from"] and len(sys.argv) == 5:
+        rtl_prefix = sys.argv[4].rstrip("/") + "/"
+    elif sys.argv[3:]:
+        sys.exit(f"design_paths: unknown options {' '.join(sys.argv[3:])}")
     with open(source) as handle:
         design = json.load(handle)
 
