@@ -32,3 +32,6 @@ SIMULATE_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {
 
 # The layout tool's own check of routed wiring for opens, dead ends, rings and joints
 WIRING_CHECK = laypnr -exit tools/wiring_check.tcl
+
+# The layout tool's own command that keeps chosen nets to a range of routing layers
+NET_LAYERS_HOOK = tools/net_layers.tcl
