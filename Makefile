@@ -193,7 +193,8 @@ early: place
 ci: test-model test-bench test-eco eco-tests-on-release ci-flow early check-layout check-layout-selftest check-views-selftest \
   test-grade test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by-one test-grade-phase-sweep grade-ci-flow \
   grade-early check-release-gds-selftest check-lef-dropin-selftest test-margin-wires \
-  test-spare spare-ci-flow spare-early spare-placed-check
+  test-spare spare-ci-flow spare-early spare-placed-check test-eco2 eco2-tests-on-rev2 test-eco-counter-resets \
+  test-eco-counter-resets-on-release
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -211,6 +212,8 @@ include flow/backend.mk
 include flow/views.mk
 include flow/signoff.mk
 include eco/eco.mk
+include eco/revision2_tests.mk
 include grade/grade.mk
 include spare/spare.mk
+include eco/eco2.mk
 include flow/releases.mk

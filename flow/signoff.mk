@@ -39,6 +39,7 @@ signoff:
 	$(SUBMAKE) signoff-eco1 || status=1; \
 	$(SUBMAKE) signoff-grade || status=1; \
 	$(SUBMAKE) signoff-spare || status=1; \
+	$(SUBMAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 # Run every check even when one fails, and fail when any did
