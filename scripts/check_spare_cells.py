@@ -25,10 +25,12 @@ CLOCK_GATE = re.compile(r"^ICGx")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 NOT_REACHED = re.compile(r"^(TAPCELL|FILLER|DECAP|TIE)")
+TIE_CELL = re.compile(r"^TIE")
 SPARE_NAME = re.compile(r"^spare_(\d{3,})_(?:([a-z][a-z0-9]*)_(\d+)|(flop|tie))$")
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"^scan_out\[\d+\]$")
 FLOP_PINS = {"CLK", "D", "SE", "SI", "QN"}
+USED_HEADER = ["instance", "pin", "net"]
 
 COMPONENT_KEYS = {"SOURCE", "WEIGHT", "HALO", "ROUTEHALO", "REGION", "EEQMASTER", "PROPERTY", "GENERATE"}
 NET_KEYS = {"USE", "ROUTED", "FIXED", "COVER", "NOSHIELD", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PATTERN",
@@ -61,9 +63,9 @@ class Master:
         self.height = None
         self.pins = {}
 
-    def signal_pins(self, direction):
+    def signal_pins(self, direction=None):
         return [pin for pin, (pin_direction, use) in self.pins.items()
-                if pin_direction == direction and use not in ("POWER", "GROUND")]
+                if direction in (None, pin_direction) and use not in ("POWER", "GROUND")]
 
 
 def read_lefs(paths):
@@ -300,6 +302,16 @@ class Layout:
                 found.append((inst, pin))
         return found
 
+    def loads(self, net):
+        found = []
+        for inst, pin in self.nets.get(net, ()):
+            if inst is None:
+                if self.ports.get(pin, {}).get("direction") == "OUTPUT":
+                    found.append((None, pin))
+            elif self.master(inst).pins.get(pin, (None,))[0] == "INPUT":
+                found.append((inst, pin))
+        return found
+
     def microns(self, value):
         return value / self.units
 
@@ -354,6 +366,38 @@ def read_mapping(path):
     if not gates:
         raise InputError(f"ECO 1 table {path}: no gates")
     return gates
+
+
+def read_used(path):
+    """Rows of the list of spares in use: line number, instance, pin and net."""
+    # Names are spelled as the DEF writes them, with escapes such as u_lane\[0\], and lose their backslashes
+    # here as the DEF's do, so both spellings name the same net.
+    if not os.path.isfile(path):
+        raise InputError(f"list {path}: no such file")
+    rows = []
+    header = None
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"list {path}: not readable ({error})")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.rstrip().split("\t")
+        if header is None:
+            if fields != USED_HEADER:
+                raise InputError(f"list {path}: line {number} is not the header '{' '.join(USED_HEADER)}'")
+            header = number
+            continue
+        if len(fields) != 3 or any(not field or field != field.strip() or " " in field for field in fields):
+            raise InputError(f"list {path}: line {number} not read: {line.strip()[:80]}")
+        rows.append((number, unescape(fields[0]), fields[1], unescape(fields[2])))
+    if header is None:
+        raise InputError(f"list {path}: no header")
+    if not rows:
+        raise InputError(f"list {path}: names no spare cell")
+    return rows
 
 
 class Group:
@@ -477,7 +521,23 @@ def check_groups(layout, mix, groups, strays, check):
     return complete
 
 
-def check_ties(layout, groups, check):
+def tie_problems(layout, name, kind, tie_net):
+    """Pins of a free spare cell that must be on the tie net, and where the cell is not free."""
+    master = layout.master(name)
+    inputs = ["D"] if kind == "flop" else master.signal_pins("INPUT")
+    problems = [f"{name} {pin} is on {layout.net(name, pin) or 'no net'}" for pin in inputs
+                if layout.net(name, pin) != tie_net]
+
+    # Open outputs
+    if kind != "flop":
+        for pin in master.signal_pins("OUTPUT"):
+            net = layout.net(name, pin)
+            if net is not None and layout.nets[net] != [(name, pin)]:
+                problems.append(f"{name} {pin} drives {net}")
+    return inputs, problems
+
+
+def check_ties(layout, groups, check, used=None):
     faults = []
     checked = 0
     for group in sorted(groups.values(), key=lambda group: group.number):
@@ -498,22 +558,11 @@ def check_ties(layout, groups, check):
             problems.append(f"{tie} L is on {layout.net(tie, 'L')}")
         expected.add((tie, "L"))
         for (kind, _), name in sorted(group.cells.items()):
-            if kind == "tie":
+            if kind == "tie" or name in (used or ()):
                 continue
-            master = layout.master(name)
-            inputs = ["D"] if kind == "flop" else master.signal_pins("INPUT")
-            for pin in inputs:
-                expected.add((name, pin))
-                if layout.net(name, pin) != tie_net:
-                    problems.append(f"{name} {pin} is on {layout.net(name, pin) or 'no net'}")
-            if kind == "flop":
-                continue
-
-            # Open outputs
-            for pin in master.signal_pins("OUTPUT"):
-                net = layout.net(name, pin)
-                if net is not None and layout.nets[net] != [(name, pin)]:
-                    problems.append(f"{name} {pin} drives {net}")
+            inputs, found = tie_problems(layout, name, kind, tie_net)
+            expected.update((name, pin) for pin in inputs)
+            problems.extend(found)
 
         # Nothing else on the tie net
         others = sorted(set(layout.nets.get(tie_net, ())) - expected, key=str)
@@ -523,10 +572,90 @@ def check_ties(layout, groups, check):
             problems.append(f"{tie_net} also holds " + ", ".join(f"{inst or 'PIN'} {pin}" for inst, pin in others[:3]))
         if problems:
             faults.append(f"{group.prefix}: {'; '.join(problems[:3])}")
-    check.verdict(checked and not faults,
-                  f"ties: {checked - len(faults)} of {checked} groups with every gate input and flop D on their own "
-                  f"tie net, driven by their tie cell's L, and every gate output open")
+    cells = "" if used is None else " of their free cells"
+    text = (f"ties: {checked - len(faults)} of {checked} groups with every gate input and flop D{cells} on their own "
+            f"tie net, driven by their tie cell's L, and every {'' if used is None else 'free '}gate output open")
+    if used is not None:
+        text += f", {len(used)} cells in use left to the used-spares item"
+    check.verdict(checked and not faults, text)
     for fault in faults[:SHOWN]:
+        print(f"      {fault}")
+
+
+def check_used(layout, groups, rows, check):
+    cells = {name: kind for group in groups.values() for (kind, _), name in group.cells.items()}
+    tie_nets = {f"{group.prefix}_low" for group in groups.values()}
+    for name, component in layout.components.items():
+        if TIE_CELL.match(component[0]):
+            tie_nets.update(layout.net(name, pin) for pin in layout.master(name).signal_pins("OUTPUT"))
+    tie_nets.discard(None)
+
+    # Rows of the list
+    faults = []
+    listed = {}
+    bad = set()
+    for number, inst, pin, net in rows:
+        if inst not in layout.components:
+            faults.append(f"line {number}: {inst} is no component")
+        elif inst not in cells:
+            faults.append(f"line {number}: {inst} is no spare cell of a group")
+        elif cells[inst] == "tie":
+            faults.append(f"line {number}: {inst} is a tie cell, which is not taken into use")
+        elif pin not in layout.master(inst).signal_pins():
+            faults.append(f"line {number}: {inst} ({layout.components[inst][0]}) has no signal pin {pin}")
+            bad.add(inst)
+        elif pin in listed.setdefault(inst, {}):
+            faults.append(f"line {number}: {inst} {pin} listed twice")
+            bad.add(inst)
+        else:
+            listed[inst][pin] = net
+
+    # Nets of each listed cell
+    pins = 0
+    for inst, nets in sorted(listed.items()):
+        master = layout.master(inst)
+        problems = []
+        missing = [pin for pin in sorted(master.signal_pins()) if pin not in nets]
+        if missing:
+            problems.append(f"{' '.join(missing)} not listed")
+        for pin in sorted(master.signal_pins()):
+            found = layout.net(inst, pin)
+            if pin in nets and found != nets[pin]:
+                problems.append(f"{pin} is on {found or 'no net'}, not {nets[pin]}")
+            if found in tie_nets:
+                problems.append(f"{pin} is on tie net {found}")
+            if found is None or found in tie_nets:
+                continue
+            drivers = layout.drivers(found)
+            if master.pins[pin][0] == "OUTPUT":
+                if len(drivers) != 1:
+                    others = len(drivers) - 1
+                    problems.append(f"{pin} shares {found} with {others} other driver{'' if others == 1 else 's'}")
+                if not layout.loads(found):
+                    problems.append(f"{pin} drives nothing on {found}")
+            elif len(drivers) != 1:
+                problems.append(f"{pin} is on {found}, which has {len(drivers)} drivers")
+        pins += len(nets)
+        if problems:
+            bad.add(inst)
+            faults.append(f"{inst}: {'; '.join(problems[:3])}")
+
+    # Cells in use but not listed
+    unlisted = []
+    for group in sorted(groups.values(), key=lambda group: group.number):
+        for (kind, _), name in sorted(group.cells.items()):
+            if kind == "tie" or name in listed:
+                continue
+            problems = tie_problems(layout, name, kind, f"{group.prefix}_low")[1]
+            if problems:
+                unlisted.append(f"{name} is not listed, but {problems[0]}")
+    flops = sum(1 for inst in listed if cells[inst] == "flop")
+    check.verdict(listed and not faults and not unlisted,
+                  f"used spares: {len(set(listed) - bad)} of {len(listed)} listed cells ({len(listed) - flops} gates, "
+                  f"{flops} flip-flop{'' if flops == 1 else 's'}, {pins} pins) on exactly their listed nets and on "
+                  f"no tie net, every output with a load and one driver, every input on a driven net, "
+                  f"{len(unlisted) or 'no'} other spare cell{'' if len(unlisted) == 1 else 's'} in use")
+    for fault in (faults + unlisted)[:2 * SHOWN]:
         print(f"      {fault}")
 
 
@@ -752,7 +881,7 @@ def check_flops(layout, groups, tracer, check):
         print(f"      {fault}")
 
 
-def check_reach(layout, complete, check):
+def check_reach(layout, complete, check, free=None):
     reach = REACH_UM * layout.units
     centres = [group.centre + (group.prefix,) for group in complete]
     grid = Grid(centres, reach)
@@ -785,13 +914,17 @@ def check_reach(layout, complete, check):
     for name, x, y, distance in failing[:SHOWN]:
         print(f"      {name} at {layout.microns(x):.3f} {layout.microns(y):.3f}: nearest group "
               f"{layout.microns(distance):.2f} um")
+    if free is not None:
+        print(f"      free groups: {len(free)} of {len(complete)} complete groups with every cell free")
 
 
-def check_dense_reach(layout, complete, check):
+def check_dense_reach(layout, complete, check, free=None):
     reach = REACH_UM * layout.units
     grid = Grid([group.centre + (group.prefix,) for group in complete], reach)
+    free_grid = Grid([group.centre + (group.prefix,) for group in free or ()], reach)
     for label, item, prefixes in DENSE_UNITS:
         least = None
+        least_free = None
         short = []
         flops = 0
         for name, component in layout.components.items():
@@ -804,6 +937,10 @@ def check_dense_reach(layout, complete, check):
                 least = (count, name)
             if count < DENSE_GROUPS:
                 short.append((name, x, y, count))
+            if free is not None:
+                count = sum(1 for _ in free_grid.near(x, y, reach))
+                if least_free is None or count < least_free[0]:
+                    least_free = (count, name)
         check.verdict(flops and not short,
                       f"{item}: {flops - len(short)} of {flops} {label} flops with at least "
                       f"{DENSE_GROUPS} complete groups within {REACH_UM:.1f} um, least "
@@ -811,6 +948,9 @@ def check_dense_reach(layout, complete, check):
         for name, x, y, count in short[:SHOWN]:
             plural = "" if count == 1 else "s"
             print(f"      {name} at {layout.microns(x):.3f} {layout.microns(y):.3f}: {count} group{plural}")
+        if least_free is not None:
+            print(f"      free groups: least {least_free[0]} with every cell free within {REACH_UM:.1f} um, "
+                  f"at {least_free[1]}")
 
 
 def pattern_regex(pattern):
@@ -897,19 +1037,21 @@ def check_eco1(layout, complete, gates, mix, check):
         print(f"      {fault}")
 
 
-def write_list(layout, groups, strays, path):
+def write_list(layout, groups, strays, path, used=None):
+    use = {} if used is None else {True: "\tused", False: "\tfree"}
     with open(path, "w") as stream:
-        stream.write("instance\tgroup\tkind\tcell\tx_um\ty_um\ttie_net\n")
+        stream.write("instance\tgroup\tkind\tcell\tx_um\ty_um\ttie_net" + ("\tuse" if use else "") + "\n")
         for group in sorted(groups.values(), key=lambda group: group.number):
             for (kind, _), name in sorted(group.cells.items()):
                 master, _, x, y, _ = layout.components[name]
                 pins = ["L"] if kind == "tie" else ["D"] if kind == "flop" else layout.master(name).signal_pins("INPUT")
-                tie = layout.net(name, pins[0]) if pins else None
+                tie = layout.net(name, pins[0]) if pins and name not in (used or ()) else None
                 stream.write(f"{name}\t{group.number}\t{kind}\t{master}\t{layout.microns(x):.3f}\t"
-                             f"{layout.microns(y):.3f}\t{tie or '-'}\n")
+                             f"{layout.microns(y):.3f}\t{tie or '-'}{use.get(name in (used or ()), '')}\n")
         for name in strays:
             master, _, x, y, _ = layout.components[name]
-            stream.write(f"{name}\t-\t-\t{master}\t{layout.microns(x):.3f}\t{layout.microns(y):.3f}\t-\n")
+            stream.write(f"{name}\t-\t-\t{master}\t{layout.microns(x):.3f}\t{layout.microns(y):.3f}\t-"
+                         + ("\t-" if use else "") + "\n")
 
 
 def main():
@@ -919,8 +1061,19 @@ def main():
     parser.add_argument("--mix", required=True, help="group mix: kind, cell and count")
     parser.add_argument("--eco1", required=True, help="ECO 1 gates and what each drives")
     parser.add_argument("--list", help="spare-cell list to write")
+    parser.add_argument("--used", help="spares in use after a metal-only change: instance, pin and net")
     options = parser.parse_args()
     check = check_views.Comparison()
+
+    # Read the list of spares in use
+    rows = None
+    if options.used:
+        try:
+            rows = read_used(options.used)
+        except InputError as error:
+            check.fail(f"used spares: {error}")
+            return check.summary("check-spare-cells")
+        print(f"read {options.used}: {len(rows)} pins of {len({row[1] for row in rows})} spare cells in use")
 
     # Read the inputs
     try:
@@ -942,17 +1095,24 @@ def main():
     # Groups and their ties
     groups, strays = find_groups(layout, mix)
     complete = check_groups(layout, mix, groups, strays, check)
-    check_ties(layout, groups, check)
+    used = free = None
+    if rows is not None:
+        cells = {name for group in groups.values() for (kind, _), name in group.cells.items() if kind != "tie"}
+        used = {row[1] for row in rows} & cells
+        free = [group for group in complete if not used & set(group.cells.values())]
+    check_ties(layout, groups, check, used)
+    if rows is not None:
+        check_used(layout, groups, rows, check)
     if options.list:
-        write_list(layout, groups, strays, options.list)
+        write_list(layout, groups, strays, options.list, used)
         print(f"wrote {options.list}")
 
     # Spare flops
     check_flops(layout, groups, Tracer(layout), check)
 
     # Reach of the groups
-    check_reach(layout, complete, check)
-    check_dense_reach(layout, complete, check)
+    check_reach(layout, complete, check, free)
+    check_dense_reach(layout, complete, check, free)
 
     # ECO 1 on the spare cells
     check_eco1(layout, complete, gates, mix, check)

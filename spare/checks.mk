@@ -12,30 +12,34 @@ SPARE_CHECK = python3 scripts/check_spare_cells.py $(addprefix --lef ,$(SPARE_LE
 SPARE_REMOVE = python3 tests/cases/spare_cells/remove_groups.py $(addprefix --lef ,$(SPARE_LEFS)) \
   --mix spare/mix.txt --def $(SPARE_CHECK_DEF)
 
-.PHONY: spare-cells-check spare-cells-selftest
+.PHONY: spare-cells-check spare-cells-selftest spare-cells-used-selftest spare-cells-taken-selftest
 
-# Check the groups and write the spare-cell list
+# Check the groups and write the spare-cell list, with the spares in use after a metal-only change if given
 SPARE_LIST ?= $(SPARE_BUILD)/spare_cells.txt
+SPARE_USED ?=
 
 spare-cells-check:
-	@echo "spare-cells-check: spare-cell groups of $(SPARE_CHECK_DEF)"
+	@echo "spare-cells-check: spare-cell groups of $(SPARE_CHECK_DEF)$(if $(SPARE_USED), with the spares in $(SPARE_USED))"
 	mkdir -p $(dir $(SPARE_LIST))
-	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) --list $(SPARE_LIST)
+	$(SPARE_CHECK) --def $(SPARE_CHECK_DEF) --list $(SPARE_LIST) $(if $(SPARE_USED),--used $(SPARE_USED))
 
-# $(call spare_expect_failure,copy,quoted items that must fail)
-define spare_expect_failure
-	@echo 'spare-cells-selftest: checking $(1).def, which must fail on $(2)'
-	$(SPARE_CHECK) --def $(SPARE_SELFTEST_DIR)/$(1).def > $(SPARE_SELFTEST_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
+# $(call spare_check_fails,copy,check options,quoted items that must fail)
+define spare_check_fails
+	@echo '$@: checking $(1), which must fail on $(3)'
+	$(SPARE_CHECK) $(2) > $(SPARE_SELFTEST_DIR)/$(basename $(1)).log 2>&1 && status=0 || status=$$?; \
 	if [ $$status -eq 0 ]; then \
-	  echo "spare-cells-selftest: $(1).def passed (log $(SPARE_SELFTEST_DIR)/$(1).log)"; exit 1; \
+	  echo "$@: $(1) passed (log $(SPARE_SELFTEST_DIR)/$(basename $(1)).log)"; exit 1; \
 	fi; \
-	for item in $(2); do \
-	  if ! grep -q "^FAIL  $$item:" $(SPARE_SELFTEST_DIR)/$(1).log; then \
-	    echo "spare-cells-selftest: $(1).def failed, but not on $$item (log $(SPARE_SELFTEST_DIR)/$(1).log)"; exit 1; \
+	for item in $(3); do \
+	  if ! grep -q "^FAIL  $$item:" $(SPARE_SELFTEST_DIR)/$(basename $(1)).log; then \
+	    echo "$@: $(1) failed, but not on $$item (log $(SPARE_SELFTEST_DIR)/$(basename $(1)).log)"; exit 1; \
 	  fi; \
 	done; \
-	grep "^FAIL  " $(SPARE_SELFTEST_DIR)/$(1).log | sed "s/^/$(1).def: /"
+	grep "^FAIL  " $(SPARE_SELFTEST_DIR)/$(basename $(1)).log | sed "s/^/$(1): /"
 endef
+
+# $(call spare_expect_failure,copy,quoted items that must fail)
+spare_expect_failure = $(call spare_check_fails,$(1).def,--def $(SPARE_SELFTEST_DIR)/$(1).def,$(2))
 
 # Remove groups from a good layout and see the check fail where they were needed
 spare-cells-selftest:
@@ -46,3 +50,35 @@ spare-cells-selftest:
 	$(call spare_expect_failure,channel,reach)
 	$(call spare_expect_failure,counters,"dense reach" "ECO 1 mapping")
 	@echo "spare-cells-selftest: both copies failed as expected"
+
+# Leave a used spare out of a metal-only change's list, and put one listed pin back on its tie net; each copy must
+# fail where the good pair passes
+SPARE_USED_DEF ?= $(SPARE_CHECK_DEF)
+SPARE_USED_COPY = python3 tests/cases/spare_cells/used_spares.py --used $(SPARE_USED)
+SPARE_UNLISTED = $(SPARE_SELFTEST_DIR)/used_unlisted.tsv
+SPARE_RETIED = $(SPARE_SELFTEST_DIR)/used_retied.def
+
+spare-cells-used-selftest:
+	@test -n "$(SPARE_USED)" || { echo "spare-cells-used-selftest: give the list of spares in use as SPARE_USED"; exit 1; }
+	@echo "spare-cells-used-selftest: copies of $(SPARE_USED) and $(SPARE_USED_DEF) into $(SPARE_SELFTEST_DIR)"
+	mkdir -p $(SPARE_SELFTEST_DIR)
+	$(SPARE_CHECK) --def $(SPARE_USED_DEF) --used $(SPARE_USED) > $(SPARE_SELFTEST_DIR)/used.log 2>&1 || \
+	  { echo "spare-cells-used-selftest: the good pair fails (log $(SPARE_SELFTEST_DIR)/used.log)"; exit 1; }
+	grep "^PASS  used spares:" $(SPARE_SELFTEST_DIR)/used.log
+	$(SPARE_USED_COPY) --case unlisted --out $(SPARE_UNLISTED)
+	$(SPARE_USED_COPY) --case retied --def $(SPARE_USED_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --mix spare/mix.txt \
+	  --out $(SPARE_RETIED)
+	$(call spare_check_fails,used_unlisted.tsv,--def $(SPARE_USED_DEF) --used $(SPARE_UNLISTED),ties "used spares")
+	$(call spare_check_fails,used_retied.def,--def $(SPARE_RETIED) --used $(SPARE_USED),ties "used spares")
+	@echo "spare-cells-used-selftest: both copies failed as expected"
+
+# The used-spares self-test on a copy of a base without a metal-only change, in which three spares of one group
+# are taken into use
+SPARE_TAKEN_DEF = $(SPARE_SELFTEST_DIR)/used_taken.def
+SPARE_TAKEN_LIST = $(SPARE_SELFTEST_DIR)/used_taken.tsv
+
+spare-cells-taken-selftest:
+	mkdir -p $(SPARE_SELFTEST_DIR)
+	python3 tests/cases/spare_cells/used_spares.py --case taken --def $(SPARE_CHECK_DEF) $(addprefix --lef ,$(SPARE_LEFS)) \
+	  --mix spare/mix.txt --used $(SPARE_TAKEN_LIST) --out $(SPARE_TAKEN_DEF)
+	$(MAKE) --no-print-directory spare-cells-used-selftest SPARE_USED=$(SPARE_TAKEN_LIST) SPARE_USED_DEF=$(SPARE_TAKEN_DEF)

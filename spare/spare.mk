@@ -63,11 +63,13 @@ spare-early: spare-synth pins
 	signoff run signoff/$(SPARE_NAME).toml --early $(SPARE_LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS) \
 	  --out $(SPARE_BUILD)/early
 
-# Floorplan and scan targets of the placed layout, the spare-cell check on it, and the check's self-test, which
-# must fail without a channel's groups and without the counters' groups
+# Floorplan and scan targets of the placed layout, the spare-cell check on it, and the check's self-tests, which
+# must fail without a channel's groups and without the counters' groups, and, on a copy with three spares taken
+# into use, with one of them left out of the list or one of its pins put back on the tie net
 spare-placed-check: spare-synth pins
 	$(SPARE_MAKE) check-layout
-	$(SPARE_MAKE) spare-cells-check spare-cells-selftest SPARE_CHECK_DEF=$(SPARE_LAYOUT_DIR)/8_detail_place.def
+	$(SPARE_MAKE) spare-cells-check spare-cells-selftest spare-cells-taken-selftest \
+	  SPARE_CHECK_DEF=$(SPARE_LAYOUT_DIR)/8_detail_place.def
 
 # Revision 2's bench under the spare layout's configuration
 test-spare: eco-source
