@@ -147,13 +147,18 @@ eco2-path-report:
 	  grep -P "^$$corner\t" $(ECO2_REPORTS_DIR)/paths/eco2_paths_$$corner.log; \
 	done
 
-# Picture of the nets that the ECO changed
+# The nets that the ECO changed, with the layers of the wires each lost and gained, and a picture of them over the
+# cells of the counters and the AHB slave, the spare cells in use in yellow
+ECO2_PICTURE_WINDOW := 195,100,235,148
+
 eco2-image: eco2-final
+	mkdir -p $(ECO2_REPORTS_DIR)
 	python3 eco/changed_nets.py --before $(SPARE_FINAL_DEF) --after $(ECO2_FINAL_DEF) \
 	  > $(ECO2_REPORTS_DIR)/changed_nets.txt
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(ECO2_FINAL_DEF)) \
-	  IMAGE_NETS=$(abspath $(ECO2_REPORTS_DIR)/changed_nets.txt) \
-	  IMAGE_PNG=$(abspath $(ECO2_FINAL_DIR)/eco2_nets.png) openroad -exit eco/eco2_image.tcl
+	python3 scripts/spare_picture.py --def $(ECO2_FINAL_DEF) \
+	  $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128,\
+	  --lef $(PLATFORM_DIR)/lef/$(lef).lef) --used $(ECO2_USED) --nets $(ECO2_REPORTS_DIR)/changed_nets.txt \
+	  --window $(ECO2_PICTURE_WINDOW) --um-per-pixel 0.05 --png $(ECO2_FINAL_DIR)/eco2_nets.png
 
 # Layers that the ECO changed, from the GDS of the base and of the ECO
 eco2-layer-report: eco2-final
