@@ -18,6 +18,11 @@ def main():
     for name, changed in changed_wiring(before, after).items():
         print(f"  layer {name}: {changed.area() / 1e6:.3f} um2 differ")
 
+    # The same with the via cells' shapes, which also draw the metal around each cut
+    print("Wiring in the top cell with its vias")
+    for name, changed in changed_wiring(before, after, with_vias=True).items():
+        print(f"  layer {name}: {changed.area() / 1e6:.3f} um2 differ")
+
     # Name the cells placed in the top cell that were not there before
     added_placements, removed_placements = placement_changes(before, after)
     added = [key for key, _ in added_placements]

@@ -32,10 +32,26 @@ def top_wiring(layout):
     return wiring
 
 
-def changed_wiring(before, after):
+def wiring_with_vias(layout):
+    # Collect the top cell's shapes and those of the via cells placed in it, by layer, without the standard cells
+    top = layout.top_cell()
+    vias = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA")]
+    wiring = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        iterator = top.begin_shapes_rec(index)
+        iterator.max_depth = 1
+        iterator.unselect_all_cells()
+        iterator.select_cells(vias + [top.cell_index()])
+        wiring[f"{info.layer}/{info.datatype}"] = pya.Region(iterator)
+    return wiring
+
+
+def changed_wiring(before, after, with_vias=False):
     # Give the merged difference of the top cell's wiring for each layer that changed, in layer order
-    wires_before = top_wiring(before)
-    wires_after = top_wiring(after)
+    collect = wiring_with_vias if with_vias else top_wiring
+    wires_before = collect(before)
+    wires_after = collect(after)
     changes = {}
     for name in sorted(set(wires_before) | set(wires_after), key=layer_order):
         changed = (wires_before.get(name, pya.Region()) ^ wires_after.get(name, pya.Region())).merged()
