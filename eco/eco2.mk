@@ -28,7 +28,7 @@ ECO2_MAKE = $(SUBMAKE) BUILD=$(ECO2_BUILD) DESIGN_JSON=$(ECO2_DESIGN) LAYOUT_SET
 
 .PHONY: eco2-source eco2-synth eco2-start eco2-plan eco2-layout eco2-final eco2-views eco2-check-views signoff-eco2 \
   eco2-own-checks test-eco2 eco2-path-report eco2-image eco2-layer-report eco2-drc-windows eco2-equivalence \
-  eco2-spare-check eco2-tests-on-rev2
+  eco2-spare-check eco2-tests-on-rev2 eco2-reset-x-selftest
 
 # Copy revision 2's sources and apply revision 3
 eco2-source: eco-source
@@ -204,3 +204,20 @@ eco2-tests-on-rev2: eco2-source
 	      echo "eco2-tests-on-rev2: no failure '$$failure' in test=$(run)"; exit 1; \
 	    fi; \
 	  done;)
+
+# The reset X check on a copy of the ECO's netlist whose flag loses its core reset, where the drop flags must read
+# unknown after the reset
+ECO2_RESET_X_BAD := $(ECO2_BUILD)/reset_x_bad
+eco2-reset-x-selftest:
+	mkdir -p $(ECO2_RESET_X_BAD)
+	perl -0pe 's/(\(\.A\(eco2_flag_kept\),\s*\.B\()[^)]*\)/$${1}eco2_flag_kept)/' $(ECO2_BUILD)/views/$(DESIGN).v \
+	  > $(ECO2_RESET_X_BAD)/$(DESIGN).v
+	test "$$(grep -c -F '.B(eco2_flag_kept)' $(ECO2_RESET_X_BAD)/$(DESIGN).v)" = 1
+	if python3 scripts/reset_x.py --netlist $(ECO2_RESET_X_BAD)/$(DESIGN).v $(SIMULATOR_ARGS) \
+	    --gate-options="$(SIMULATE_GATES)" --work $(ECO2_RESET_X_BAD)/run > $(ECO2_RESET_X_BAD)/run.log 2>&1; then \
+	  echo "eco2-reset-x-selftest: the netlist whose flag has no reset passed"; exit 1; \
+	fi
+	grep -E "^(PASS|FAIL)" $(ECO2_RESET_X_BAD)/run.log
+	grep -q -i "^FAIL  $(DESIGN): DROP_FLAGS after the core reset reads 000000x0" $(ECO2_RESET_X_BAD)/run.log || \
+	  { echo "eco2-reset-x-selftest: the check did not fail on the flag"; exit 1; }
+	echo "eco2-reset-x-selftest: the flag without its reset failed as expected"

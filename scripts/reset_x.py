@@ -67,7 +67,7 @@ def main():
             failures += 1
             continue
         for line in output.splitlines():
-            if line.startswith("UNKNOWN") or "released" in line or line.startswith("final"):
+            if line.startswith(("UNKNOWN", "final", "RESETX core", "RESETX read")) or "released" in line:
                 print(f"  {line}")
         summary = re.search(r"^RESETX samples clk (\d+) hclk (\d+) unknown (\d+)\s*$", output, re.M)
         if code != 0 or not summary:
@@ -81,6 +81,16 @@ def main():
               f"{hclk_samples} hclk samples of s_axis_tready, m_axis_tvalid, m_axis_tlast, ahb_hreadyout "
               f"and ahb_hresp", flush=True)
         failures += not passed
+
+        # The drop flags, read once the core is active, must be known and at their reset value
+        active = re.search(r"^RESETX core active after \d+ CORE_STATUS reads: (\d)\s*$", output, re.M)
+        flags = re.search(r"^RESETX read DROP_FLAGS (\S+) response (\S)\s*$", output, re.M)
+        flags_passed = bool(active and flags and active.group(1) == "1" and flags.group(2) == "0"
+                            and re.fullmatch(r"0{8}", flags.group(1)))
+        print(f"{'PASS' if flags_passed else 'FAIL'}  {name}: DROP_FLAGS after the core reset "
+              + (f"reads {flags.group(1)} with response {flags.group(2)}, 00000000 and OKAY expected" if flags
+                 else "was not read"), flush=True)
+        failures += not flags_passed
         figures.append(f"reset_x_unknown_{name} {unknown}")
 
     if options.figures:

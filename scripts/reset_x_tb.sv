@@ -23,6 +23,15 @@ module reset_x_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic [7:0] scan_out;
+  logic ahb_hsel = 1'b0;
+  logic [12:0] ahb_haddr = 'x;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'bx;
+  logic [2:0] ahb_hsize = 'x;
+
+  localparam logic [12:0] CORE_STATUS_ADDRESS = 13'h000C;
+  localparam logic [12:0] DROP_FLAGS_ADDRESS = 13'h0010;
+  localparam int READ_TRIES = 100;
 
   // Hold the inputs idle, with unknown data, as a host does during and after reset
   sawatch_pnc dut (
@@ -39,11 +48,11 @@ module reset_x_tb;
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tuser(m_axis_tuser),
     .m_axis_tlast(m_axis_tlast),
-    .ahb_hsel(1'b0),
-    .ahb_haddr('x),
-    .ahb_htrans(2'b00),
-    .ahb_hwrite(1'bx),
-    .ahb_hsize('x),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
     .ahb_hwdata('x),
     .ahb_hready(1'b1),
     .ahb_hreadyout(ahb_hreadyout),
@@ -134,8 +143,35 @@ module reset_x_tb;
     end
   end
 
+  // Read one register with a single AHB-Lite transfer, the data taken in the cycle that ends it
+  task automatic ahb_read(input logic [12:0] address, output logic [31:0] data, output logic response);
+    int waits;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 'x;
+    ahb_hwrite = 1'bx;
+    ahb_hsize = 'x;
+    for (waits = 0; waits < 64 && ahb_hreadyout !== 1'b1; waits++) begin
+      @(negedge hclk);
+    end
+    data = ahb_hrdata;
+    response = (ahb_hreadyout === 1'b1) ? ahb_hresp : 1'bx;
+  endtask
+
   // Check from the later release for the given number of clk cycles
+  // The drop flags are then read once the fabric side sees the core active, so every flag register, a spare
+  // flip-flop taken into use among them, must have left its unknown start through the core reset.
   initial begin
+    logic [31:0] data;
+    logic response;
+    int tries;
     void'($value$plusargs("cycles=%d", cycles));
     wait (core_released && fabric_released);
     @(negedge clk);
@@ -146,6 +182,15 @@ module reset_x_tb;
     $display("final s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b ahb_hreadyout %b ahb_hresp %b",
              s_axis_tready, m_axis_tvalid, m_axis_tlast, ahb_hreadyout, ahb_hresp);
     $display("RESETX samples clk %0d hclk %0d unknown %0d", clk_samples, hclk_samples, unknown);
+    for (tries = 1; tries <= READ_TRIES; tries++) begin
+      ahb_read(CORE_STATUS_ADDRESS, data, response);
+      if (response === 1'b0 && data[0] === 1'b1) begin
+        break;
+      end
+    end
+    $display("RESETX core active after %0d CORE_STATUS reads: %b", tries, response === 1'b0 && data[0] === 1'b1);
+    ahb_read(DROP_FLAGS_ADDRESS, data, response);
+    $display("RESETX read DROP_FLAGS %h response %b", data, response);
     $finish;
   end
 
