@@ -957,7 +957,7 @@ def pattern_regex(pattern):
     return re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
 
 
-def check_eco1(layout, complete, gates, mix, check):
+def check_eco1(layout, complete, gates, mix, check, used=None):
     reach = REACH_UM * layout.units
     gate_kinds = {kind for kind, _, _ in mix} - {"flop", "tie"}
 
@@ -968,8 +968,9 @@ def check_eco1(layout, complete, gates, mix, check):
             registers.setdefault(name.split("$", 1)[0], []).append(name)
 
     # Slots of one spare cell each, with the cells in reach of the gate's middle
+    # After a metal-only change only the free cells can take a later change.
     spares = [(name, kind) + layout.centre(name) for group in complete
-              for (kind, _), name in sorted(group.cells.items()) if kind in gate_kinds]
+              for (kind, _), name in sorted(group.cells.items()) if kind in gate_kinds and name not in (used or ())]
     slots = []
     faults = []
     failed = set()
@@ -1027,7 +1028,8 @@ def check_eco1(layout, complete, gates, mix, check):
             faults.append(f"{gate} {function}: no free {kind} within {REACH_UM:.1f} um of {middles[gate]}, "
                           f"{len(candidates)} {kind} in reach")
             failed.add(gate)
-    check.verdict(not failed, f"ECO 1 mapping: {len(gates) - len(failed)} of {len(gates)} gates on distinct spare "
+    free = "" if used is None else "free "
+    check.verdict(not failed, f"ECO 1 mapping: {len(gates) - len(failed)} of {len(gates)} gates on distinct {free}spare "
                               f"cells ({len(assigned)} of {len(slots)} cells), each within {REACH_UM:.1f} um of the "
                               f"middle of what it drives")
     for gate, function, _, _ in gates:
@@ -1115,7 +1117,7 @@ def main():
     check_dense_reach(layout, complete, check, free)
 
     # ECO 1 on the spare cells
-    check_eco1(layout, complete, gates, mix, check)
+    check_eco1(layout, complete, gates, mix, check, used if rows is not None else None)
     print(f"checked in {time.time() - start:.1f} s")
     return check.summary("check-spare-cells")
 
