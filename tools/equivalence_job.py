@@ -18,6 +18,37 @@ def strip_scan_outputs(source, target):
     open(target, "w").write(header + body)
 
 
+def synthesized_name(register, synthesized):
+    """The name that synthesis gave an RTL register's cell in its netlist."""
+    pattern = re.compile(r"\\(" + re.escape(register) + r"\$\S+)\s")
+    found = set(pattern.findall(open(synthesized).read()))
+    if len(found) != 1:
+        raise SystemExit(f"equivalence_job: register {register} has {len(found)} cells in {synthesized}")
+    return found.pop()
+
+
+def rename_registers(path, names_file, synthesized):
+    """Give cells of the copied netlist the names that synthesis gave the RTL registers they hold.
+
+    The checker pairs registers by these names, and one held under another name, such as a spare flip-flop
+    taken into use, is otherwise left without a partner."""
+    text = open(path).read()
+    for number, line in enumerate(open(names_file).read().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not all(fields):
+            raise SystemExit(f"equivalence_job: {names_file} line {number} not read: {line}")
+        cell, register = fields
+        register = synthesized_name(register, synthesized)
+        text, count = re.subn(rf"(\s){re.escape(cell)}(\s*\()", lambda match: f"{match.group(1)}\\{register} "
+                              f"{match.group(2)}", text)
+        if count != 1:
+            raise SystemExit(f"equivalence_job: cell {cell} found {count} times in {path}")
+        print(f"renamed {cell} to {register}")
+    open(path, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
@@ -25,6 +56,9 @@ def main():
     parser.add_argument("--hints", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--budget", type=int, default=1800)
+    parser.add_argument("--names", help="cell and RTL register name a line, for cells that hold a register under "
+                                        "another name, such as a spare flip-flop taken into use")
+    parser.add_argument("--synthesized", help="synthesized netlist, which gives the registers' cell names for --names")
     options = parser.parse_args()
 
     # Copy the inputs
@@ -35,6 +69,10 @@ def main():
     strip_scan_outputs(options.netlist, os.path.join(inputs, "net.v"))
     shutil.rmtree(os.path.join(inputs, "hints"), ignore_errors=True)
     shutil.copytree(os.path.realpath(options.hints), os.path.join(inputs, "hints"))
+    if options.names:
+        if not options.synthesized:
+            parser.error("--names needs --synthesized")
+        rename_registers(os.path.join(inputs, "net.v"), options.names, options.synthesized)
 
     # Copy the libraries beside them
     libraries = []
