@@ -128,11 +128,13 @@ flow-checks: scan-stitch
 	  flow-checks,$(LAYOUT_DIR)/logs/$(stage).log)
 
 # $(call prove_equal,name,folder,netlist): prove a scan-inserted netlist equal to the RTL
+# EQUIV_NAMES names a file of cells that hold an RTL register under another name.
+EQUIV_NAMES ?=
 define prove_equal
 	$(STAGE) --name $(1) --log $(2)/run.log \
-	  --inputs $(RTL_FILES) $(3) $(EQUIV_JOB) \
+	  --inputs $(RTL_FILES) $(3) $(EQUIV_JOB) $(if $(EQUIV_NAMES),$(EQUIV_NAMES) $(SYNTH_NETLIST)) \
 	  --outputs $(2)/job.yaml -- \
-	  bash -c '$(EQUIV_PREPARE) --folder $(2) --netlist $(3) \
+	  bash -c '$(EQUIV_PREPARE) --folder $(2) --netlist $(3) $(if $(EQUIV_NAMES),--names $(EQUIV_NAMES) --synthesized $(SYNTH_NETLIST)) \
 	    --hints $(SYNTH_DIR)/hints --libs $(SLOW_LIBS) && \
 	    $(EQUIV_REFERENCE) $(addprefix --lib ,$(SLOW_LIBS)) -o $(2)/in/ref.v $(RTL_FILES) && \
 	    cd $$(realpath $(2)) && $(EQUIV_CHECK) job.yaml'

@@ -71,7 +71,8 @@ eco2-plan: eco2-start
 eco2-layout: eco2-start
 	$(STAGE) --name eco2 --log $(ECO2_LAYOUT_DIR)/logs/eco2.log \
 	  --inputs $(LAYOUT_COMMON) $(CORNERS_TCL) eco/eco2.tcl $(NET_LAYERS_HOOK) $(ECO2_LAYOUT_DIR)/start.odb \
-	  --outputs $(ECO2_LAYOUT_DIR)/12_eco.odb $(ECO2_LAYOUT_DIR)/12_eco.def $(ECO2_USED) -- \
+	  --outputs $(ECO2_LAYOUT_DIR)/12_eco.odb $(ECO2_LAYOUT_DIR)/12_eco.def $(ECO2_USED) \
+	    $(ECO2_LAYOUT_DIR)/register_names.txt -- \
 	  env LAYOUT_DIR=$(ECO2_LAYOUT_DIR) NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) $(LAYOUT) eco/eco2.tcl
 
 # Final database, DEF and GDS of the ECO, made as the base's were
@@ -131,10 +132,11 @@ test-eco2: eco2-source
 	python3 -m pytest -q $(ECO2_SOURCE)/tests/model
 	signoff run signoff/$(ECO2_NAME).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(ECO2_BUILD)/bench_signoff
 
-# Every netlist of the ECO proved equal to revision 3's RTL: the resynthesized one and the final one
+# Every netlist of the ECO proved equal to revision 3's RTL: the resynthesized one and the final one, in which the
+# flag's spare flip-flop takes the name of its RTL register
 eco2-equivalence: eco2-final eco2-synth
 	$(ECO2_MAKE) equivalence-synth
-	$(ECO2_MAKE) equivalence-final SYNTH_DIR=$(SPARE_BUILD)/synth
+	$(ECO2_MAKE) equivalence-final EQUIV_NAMES=$(ECO2_LAYOUT_DIR)/register_names.txt
 
 # Worst paths through the spare cells taken into use, at SS and FF, on sign-off's parasitics
 eco2-path-report:

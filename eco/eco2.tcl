@@ -558,6 +558,11 @@ foreach name [lsort [dict keys $used]] {
 }
 close $list_file
 
+# Name the flag's flip-flop after its RTL register, for the proofs, which pair registers by name
+set names_file [open $layout_dir/register_names.txt w]
+puts $names_file "[$flag_flop getName]\tu_cdc.u_core.count_wrap"
+close $names_file
+
 # Time the changed layout through the new logic
 extract_corners $layout_dir/12_eco.spef
 report_corners "after ECO"
