@@ -692,3 +692,175 @@ its self-test is ``make spare-cells-selftest``.
      - Root clock gates only (row P5). Every spare flip-flop's next state
        is then decided.
      - Sign-off ``equiv`` (failed in run 023, passes in run 024).
+
+Revision 3
+----------
+
+Revision 3 (``DROP_COUNT`` wraps, ``DROP_FLAGS`` bit 4 records the wrap,
+``ID`` 0x504E4303) is made on the spare-cell base's routed layout in the
+metal layers alone (ECO 2). The plan's section on it was reviewed once, by
+reading, against the requirements and the rest of the plan (rows E1 to E4).
+Rows F1 to F7 are the project's own detailed plan and what its first layouts
+and tests showed. The detailed plan (run 026) was then given to a reviewer
+who had no part in it, together with the requirements and the plan alone,
+to work concrete cases through (rows from G1). The bench run is
+``+test=wrap`` of the revision 3 patch, and the revision 2 cases at the
+ports are ``make test-eco-counter-resets``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The flag on the counters' own clock branch gets no edge when
+       firmware writes 0x10 to ``DROP_FLAGS`` in an idle slot, so it reads
+       1 until the next core reset.
+     - high
+     - The flag takes a spare flip-flop behind the core side's own root
+       clock gate, which opens for every close, every executed register
+       access and the core reset, with its own hold term in the data logic.
+       Seventeen such flip-flops are listed, and ``spare_091_flop`` is taken.
+     - Run 026 (the list); sign-off ``equiv`` and ``make eco2-equivalence``
+       on the ECO netlist; ``+test=wrap``, six writes of 1 to bit 4 in idle
+       slots each followed by a read, on revision 3's RTL and, in sign-off
+       ``gatesim``, on the ECO netlist; the reset X check reads
+       ``DROP_FLAGS`` after the core reset (run 028).
+   * - E2
+     - A spare flip-flop on another gate, such as one inferred for
+       ``SYMBOL_COUNT``, gets extra edges or none.
+     - high
+     - No fallback: without a spare flip-flop on the core side's root gate
+       the script stops and says that revision 3 cannot be made in the metal
+       layers.
+     - Run 026 names the flip-flop and its clock net;
+       ``+test=wrap`` reads ``SYMBOL_COUNT`` before and after each idle-slot
+       flag clear.
+   * - E3
+     - Bit 4 ORed into the ``hclk`` read multiplexer changes in its setup
+       window without a synchronizer.
+     - medium
+     - Bit 4 joins the core-side selection that loads the held response
+       word. Only ``ID`` bit 0 changes on the ``hclk`` side.
+     - Sign-off ``crossings`` on the ECO netlist (run 028);
+       ``+test=wrap`` sweeps a ``DROP_FLAGS`` read across the wrap and
+       checks all five bits.
+   * - E4
+     - The chip keeps release 1.3's netlist and patterns and so expects
+       the flag flip-flop to capture its tie.
+     - low
+     - The chip takes the new GDS, ECO netlist, SPEF and Liberty views,
+       generates its patterns from that netlist and reruns its LVS and
+       timing.
+     - Integration notes; ``make eco2-check-views`` (run 028).
+   * - F1
+     - The saturation term is not one net that can be cut: synthesis used
+       it in a NAND2 (the inverted increment) and an AND3 (the carry into
+       bit 1), and a constant 1 would need a spare inverter on its tie net.
+     - medium
+     - Both gates read another of their own input nets in its place (the
+       drop, and bit 0), so no spare cell is needed and the OR tree is left
+       driving only the new wrap gate.
+     - Sign-off ``equiv`` (run 028).
+   * - F2
+     - Revision 2's counter never passed 65,535, so synthesis let bit 15
+       rise and never fall. Removing the saturation term alone leaves the
+       counter at 32,768 to 65,535 after a wrap.
+     - high
+     - Three spare gates make bit 15 toggle with its carry (run 026).
+     - Found by sign-off ``equiv`` on the first trial layout (run 027);
+       sign-off ``equiv`` and ``+test=wrap`` (65,536 and 65,537 drops) on
+       the ECO netlist (run 028).
+   * - F3
+     - The router joins a new pin to the nearest part of its net, which may
+       be an M7 trunk, and a plain top layer of M4 routes every net with
+       upper wire anew.
+     - medium
+     - The changed nets that have no wire above M4 are kept to M2 to M4.
+       The two nets with M5 or M6 wire only gain a pin on the same cell
+       rows and are joined on M1 to M3.
+     - Sign-off ``frozen`` holds V4 to M9 (0 changes); ``make
+       eco2-layer-report`` (run 027).
+   * - F4
+     - The project's own proof of the ECO netlist against revision 3's RTL
+       gives no answer when a register differs, and it gave none on the
+       first trial.
+     - medium
+     - The ECO netlist is proved twice, by sign-off's ``equiv`` against the
+       resynthesized netlist and by the project's proof against the RTL, in
+       which the flag's flip-flop takes its RTL register's name (row G1).
+     - Runs 027 and 028.
+   * - F5
+     - The interface row on accesses after ``hresetn`` rises first said
+       that ``CORE_STATUS`` bit 0 reads 0 at the third and fourth edge, but
+       a read at the fourth edge returns 1, because its data phase follows
+       the edge at which the slave refuses a core access.
+     - low
+     - The row and the specification's section "Fabric reset" now give the
+       behaviour of the RTL, which is revision 1's (design review C13).
+     - ``make test-eco-counter-resets``, case ``fabric_release``, which
+       failed on the first statement.
+   * - F6
+     - A spare flip-flop taken into use keeps its unknown start if its data
+       logic loses the core reset, and no check read a register after reset.
+     - medium
+     - The reset X check reads ``DROP_FLAGS`` once the core is active, on
+       every layout.
+     - ``make eco2-reset-x-selftest``, which takes the flag's reset off a
+       copy of the netlist and sees ``000000X0``.
+   * - F7
+     - The spare-cell check would fail every group whose cells the change
+       takes into use, and it cannot tell a used spare left out of the list.
+     - medium
+     - The check takes the ECO's list of spares in use (``--used``) and
+       judges those cells by it and all others as before.
+     - ``make eco2-spare-check`` and, in CI, ``make spare-placed-check``:
+       the self-test fails with a used spare left out of the list and with
+       a listed pin put back on its tie net.
+   * - G1
+     - The project's own proof of the ECO netlist against revision 3's RTL
+       gave no answer on the first trial, with 9,081 registers unpaired,
+       where the netlist had a real fault in bit 15, and it named a spurious
+       difference at ``ahb_hrdata[0]``.
+     - high
+     - The prover pairs registers by name and left the flag's spare
+       flip-flop, and with it the rest, without a partner. In the proof's
+       copy of the netlist the flip-flop now takes the synthesized name of
+       its RTL register (``u_cdc.u_core.count_wrap``), with revision 3's
+       synthesis as the hints, and the proof ends equivalent. Any other
+       answer fails the step, and sign-off's ``equiv`` and ``rtl`` checks
+       prove the netlist too.
+     - ``make eco2-equivalence`` and sign-off ``equiv`` and ``rtl``
+       (run 028).
+   * - G2
+     - A spare-cell list written before the bit 15 gates were added marked
+       12 cells used, so a later change could take a cell already in use.
+     - low
+     - The views' list is written from the final layout with the ECO's
+       list of spares in use, and ``make eco2-check-views`` compares it with
+       one written anew.
+     - ``make eco2-check-views``: 15 cells used (run 028).
+   * - G3
+     - The reach items count a group with cells in use as complete, so the
+       promise of four groups at every register of the register file no
+       longer holds after the change: 36 of its 405 flip-flops have fewer
+       than four groups with every cell free in reach, and
+       ``DROP_FLAGS`` bits 2 and 3 have one.
+     - low
+     - Accepted in part. The ECO 1 mapping now takes free cells only, and
+       still maps its 20 gates onto 22 distinct free cells. The reach items
+       stay properties of the groups' places, which a metal-only change
+       keeps, and the check prints the groups with every cell free as a
+       note. The specification states what is left for a later change.
+     - The spare-cell check on the ECO layout (run 028).
+   * - G4
+     - The register map's table gave revision 2's ``ID``, ``DROP_FLAGS``
+       width and ``DROP_COUNT`` rule, and only a paragraph below it gave
+       revision 3's.
+     - low
+     - The table gives revision 3's values beside revision 2's.
+     - Read against the bench's constants.

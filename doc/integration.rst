@@ -549,10 +549,18 @@ A spare cell is taken into use as follows:
 #. In a script on the base's routed database, disconnect each input pin of
    the spare cell from its group's tie net and connect the pins and the
    output to the change's nets. A spare flip-flop keeps its clock and its
-   place on its chain, and only its data input leaves the tie net.
-#. Start incremental global routing, destroy the wires of every net whose
-   pins changed (the tie nets included), end it, and route those nets in
-   detail. Run no placement, repair or filling command.
+   place on its chain, and only its data input leaves the tie net. A spare
+   flip-flop that must see every cycle of a unit takes that unit's root
+   clock gate, as the flag of revision 3 does.
+#. Start incremental global routing before the change, destroy the wires
+   of every net that lost a pin (the tie nets included), and keep the wires
+   of nets that only gained one. Keep the changed nets that have no wire
+   above M4 to the layers M2 to M4, end the incremental global route, and
+   route in detail with the top layer left at M7. A top layer of M4 would
+   route every net with upper wire anew, and a net without a layer range
+   may join its new pin to an upper trunk. Run no placement, repair or
+   filling command.
+#. List the spare cells in use, pin by pin, for the spare-cell check.
 #. Write the final layout, its GDS and its views as for the base.
 
 A metal-only change must pass:
@@ -569,14 +577,56 @@ A metal-only change must pass:
   new RTL;
 * the wiring check (``make wiring-check``), LVS and DRC draws over the
   changed windows (``eco/drc_windows.py``);
-* the spare-cell check, whose reach, dense reach and clock items must still
-  pass. Its group and tie items then fail on the spares taken into use and
-  must fail on no other group. The check has no list of used spares, so this
-  is read from its output.
+* the spare-cell check given the list of spares in use (``--used``), which
+  judges those cells by the list (each pin on its listed net and none on a
+  tie net) and every other cell and group as before, and the reset X check,
+  which reads ``DROP_FLAGS`` after the core reset.
 
 ECO 1, which needed new cells on 25 drawn layers in release 1.1, maps onto 22
 spare cells of the base within 15 um of what its gates drive, as the
 spare-cell check shows on every build.
+
+Revision 3 (ECO 2)
+~~~~~~~~~~~~~~~~~~
+
+Revision 3 is the spare-cell base changed in its wiring alone. ``make
+eco2-views`` writes its views under the same names to ``build/eco2/views/``,
+and ``sawatch_pnc_spare_cells.txt`` there marks each spare cell ``used`` or
+``free``. ``make eco2-check-views`` compares the views with the layout, the
+list with one written anew, and the abstract with release 1.3's, which it
+must equal byte for byte.
+
+What the chip keeps from release 1.3: the outline, every pin, the M8 and M9
+straps, the die margin's wiring, the abstract, every cell and its place, the
+clock tree and so the insertion delays of ``clk`` and ``hclk`` (run 028
+measured the same figures as run 024), the scan chains and their lengths,
+and every layer below M1 and from V4 up.
+
+What the chip must take and redo:
+
+* Take the new GDS. It differs from release 1.3's on M1, V1, M2, V2, M3, V3
+  and M4 of the top cell only, so a mask set made for release 1.3 needs
+  these seven masks again.
+* Take the ECO netlist, the SPEF and the Liberty views in place of release
+  1.3's, and time the chip again. The new gates add delay on
+  ``ahb_hrdata[0]`` and on the drop counter and flag paths inside the
+  block.
+* Generate the scan patterns again from the ECO netlist. Release 1.3's
+  patterns expect ``spare_091_flop`` to capture its tie, and it now captures
+  the flag's next state, so every pattern that sets the flag logic to 1
+  would fail. The chains keep their order and length.
+* Run the chip's LVS and timing again.
+
+A chip that merges release 1.3's GDS with revision 3's netlist, or keeps
+release 1.3's netlist, reads ``ID`` 0x504E4302 and a counter that stops at
+65,535, and its LVS fails.
+
+The metal-only procedure above is the one that ECO 2 ran. What the run
+changed in it: the router keeps only the changed nets without upper wire to
+M2 to M4, the bit 15 logic had to be found by sign-off's ``equiv`` because
+synthesis had specialized it to a counter that never wraps, and the spare
+flip-flop takes its RTL register's name in the project's own proof, which
+pairs registers by name.
 
 Known limits
 ------------

@@ -261,8 +261,9 @@ fabric registers with the fabric.
      - RO
      - fabric
      - 0x504E4302
+       (revision 3: 0x504E4303)
      - 31 to 0
-     - identification, revision 2
+     - identification, revision 2 (or 3)
    * - 0x004
      - ``SLOPE_SHIFT``
      - RW
@@ -291,7 +292,7 @@ fabric registers with the fabric.
      - RW1C
      - core
      - 0
-     - 3 to 0
+     - 3 to 0 (revision 3: 4 to 0)
      - sticky causes of dropped symbols, below
    * - 0x014
      - ``DROP_COUNT``
@@ -299,7 +300,8 @@ fabric registers with the fabric.
      - core
      - 0
      - 15 to 0
-     - dropped symbols, stops at 65,535, cleared by a write
+     - dropped symbols, stops at 65,535 (revision 3: wraps), cleared by a
+       write
    * - 0x018
      - ``SYMBOL_COUNT``
      - R/WC

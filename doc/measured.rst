@@ -175,3 +175,48 @@ Leakage, measured by ``make spare-views`` beside each timing model, is
 1.353 mW at SS and 0.940 mW at FF. The standard cells, spare cells included,
 leak 0.451 mW at SS and 0.038 mW at FF (release 1.1: 0.384 and 0.031 mW), and
 the macros' estimate is 0.902 mW at both corners.
+
+Revision 3
+----------
+
+Revision 3 (ECO 2) was measured the same way on its layout of run 028, with
+the windows of release 1.0. The workload has no dropped symbol, so the new
+gates hardly switch in it, and the figures equal the base's to the last
+digit given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Run
+     - Latency
+   * - Revision 3's RTL
+     - Sign-off's testbench run of the workload (``bench``)
+     - 32 cycles, every symbol
+   * - RTL, resynthesized netlist and final netlist
+     - Workload runs of ``check-latency``
+     - 32 cycles each
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Standard cells
+     - Of which spare cells
+     - SRAM macros
+     - Total
+   * - Full load
+     - 15.942 mW
+     - 0.116 mW
+     - 2.895 mW
+     - 18.837 mW
+   * - Idle
+     - 2.076 mW
+     - 0.022 mW
+     - 0.902 mW
+     - 2.978 mW
+
+Idle standard-cell power is 13.03% of full load, 12.98% without the spare
+cells, as on the base. The 15 spare cells in use are counted with the spare
+cells. Sign-off's own average over the workload is 36.91 mW, and its static
+IR drop at SS 1.30%.

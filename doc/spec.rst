@@ -1090,3 +1090,46 @@ Every meeting of a drop, a write, a read and a reset:
 Revision 3 is made as a change of the spare-cell base's wiring alone
 (ECO 2, ``sawatch_pnc_eco2``). Its RTL, model and bench change is
 ``eco/revision3.patch``, applied after revision 2's to a copy of the sources.
+
+ECO 2 on the spare-cell base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is ``eco/eco2.tcl`` on the base's routed database. It finds each
+net of revision 2 that the change reads by its function (the OR tree over
+the counter's inverted bits, the increment, the clear-or-reset term, the
+write and read decodes, the ``ahb_hrdata[0]`` read multiplexer) and checks
+each against the registers it comes from, so a database that differs stops
+the script. It takes 14 spare gates and one spare flip-flop of groups 090,
+091, 096, 110, 132 and 189, each within 10 um of the register or port that
+it serves, and changes input pins of three existing cells:
+
+* The increment loses its saturation term. The NAND2 and the AND3 that read
+  it read the drop and bit 0 in its place, and the OR tree is left driving
+  only the wrap gate.
+* Bit 15, which synthesis had let only rise because revision 2's counter
+  never passed 65,535, toggles with its carry through an AND2, a NOR2 and an
+  AOI21.
+* ``COUNT_WRAP`` is ``spare_091_flop``, clocked behind the core side's own
+  root clock gate, which opens for every close, every executed register
+  access and the core reset. Its next state is the wrap, or the flag held
+  while no write clears it and the core reset is off (NOR3, NOR2, NOR2,
+  AND2, OR2).
+* Bit 4 of the core-side response word takes the flag on a register read of
+  word 0 (NAND2, NOR2, OR2 into the load multiplexer), so it crosses to the
+  fabric with bits 0 to 3 under the channel's handshake.
+* ``ID`` bit 0 is set on a fabric register read of word 0 (AND3, AND2, OR2
+  in front of the output buffer of ``ahb_hrdata[0]``).
+
+The changed nets are routed on M1 to M4. The 40 nets whose pins or wires
+changed are the 14 new ones, the tie nets of the six groups and 20 nets
+that gained or lost a pin. The change draws on M1, V1, M2, V2, M3, V3 and
+M4 of the top cell, so it needs seven masks. The script also writes the
+list of spare cells in use, which the spare-cell check takes.
+
+After the change, 191 of the 197 groups still have every cell free. The
+reach items stand on the groups' places, which the change keeps, but in
+use the register file and counters have fewer free groups than the base:
+the two ``DROP_FLAGS`` registers nearest the used groups have one group with
+every cell free within 15 um, and 36 of the 405 registers of the register
+file, counters and AHB slave have fewer than four. ECO 1's 20 gates still
+map onto 22 distinct free spare cells within 15 um of what they drive.

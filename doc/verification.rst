@@ -448,3 +448,103 @@ beyond sign-off's default one, and any change wired on the spare cells. The
 ``ECO 1 mapping`` item shows that ECO 1's gates find spare cells within
 reach, not that the change routes. No MTBF and no current density is
 checked, as on the other layouts.
+
+Revision 3
+----------
+
+The revision 3 patch in ``eco/revision3.patch`` changes the counter and flag
+rules of the model with their tests (a 65,535, 65,536 and 65,537 drop case,
+a clear swept across the wrap, a write of 1 to bit 4 swept across it and the
+flag rules after a wrap) and adds the bench run ``wrap``. ``make test-eco2``
+applies it after revision 2's patch, runs the model tests and runs sign-off's
+bench, coverage and mutant checks on revision 3's RTL, and ``make ci`` runs
+it.
+
+The ``wrap`` run was written from the specification's section "Revision 3".
+It runs 65,535, 65,536 and 65,537 one-beat drops at the ports and reads
+``DROP_COUNT`` and all five bits of ``DROP_FLAGS`` after each, wraps the
+counter a second time while ``COUNT_WRAP`` is set, writes 0 to bit 4 and
+all ones to bits 31 to 5, and clears both counters while the flag is set. It
+finds the ``clk`` offset at which a write meets a drop by inexpensive sweeps
+against a plain drop, then sweeps three offsets across the wrap's cycle for
+a write to ``DROP_COUNT`` (0 and 0x11 before, 1 and 0x01 at the meeting and
+after), a write of 0x1F to ``DROP_FLAGS`` (0x00 before, 0x11 at the meeting
+and after) and reads of ``DROP_FLAGS`` (0x19 before, then 0x08 at the
+meeting, the old bits) and ``DROP_COUNT`` (0, then 65,535). Six writes of 1
+to bit 4 in idle slots are each followed by a read of ``DROP_FLAGS`` and
+``SYMBOL_COUNT``, which must not change (design review E1 and E2). Core and
+fabric resets are applied with the flag set, and each meets a write of 1 to
+bit 4 waiting in the crossing. The run takes 6.4 s of the bench's 11.7 s,
+with 12 runs in all.
+
+``make eco2-tests-on-rev2`` runs revision 3's bench on revision 2's RTL and
+requires ``ahb``, ``counters`` and ``wrap`` to fail with the named ID, wrap
+and flag failures (seven in all) and the nine other runs to pass. While the
+run was written, a wrapper around the real top that injected port faults
+(lost or extra resets, a lost bit 4 write, a write sent to the counters, an
+extra drop, a stalled bus, flipped or unknown output) was seen to fail each
+case. The wrapper was a scratch file and is not kept.
+
+Sign-off of the ECO configuration (run 028) runs the whole bench on the
+resynthesized and the final netlist from three random starts and from all
+ones (``gatesim``), proves the final netlist equal to the resynthesized one
+(``equiv``, 10,718 registers and 102 outputs) and matches it with the RTL
+(``rtl``). ``make eco2-equivalence`` proves the resynthesized and the final
+netlist equal to revision 3's RTL, in the final one with the flag's spare
+flip-flop named after its RTL register (design review G1). The reset X
+check reads ``DROP_FLAGS`` after the core reset on every layout, and ``make
+eco2-reset-x-selftest`` shows it fail on a copy of the ECO netlist whose flag
+has no reset.
+
+Revision 2's open review cases are run at the ports by a bench of their own,
+``tb/pnc_tb_counter_resets.sv``, on revision 2's RTL (``make
+test-eco-counter-resets``, in CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Row
+     - Result on revision 2
+   * - ``clear_at_limit``
+     - C3
+     - ``DROP_COUNT`` at 65,535 steps from 0 to 1 at the offset where
+       ``DROP_FLAGS`` keeps the new cause
+   * - ``core_reset_clear``
+     - C11
+     - a core reset swept across a waiting clear: ERROR at offsets 0 to 7,
+       OKAY at 8 to 23, every counter 0 afterwards
+   * - ``fabric_reset_clear``
+     - C12
+     - a fabric reset swept across a waiting clear: not done at offset 0,
+       done from offset 1, never half done
+   * - ``fabric_release``
+     - C13
+     - core accesses at the third and fourth ``hclk`` edge after
+       ``hresetn`` rises end with ERROR, at the fifth they are served; a
+       ``CORE_STATUS`` read at the fourth edge returns bit 0 as 1
+
+``make test-eco-counter-resets-on-release`` runs the clear cases on release
+1.0's RTL, where a write to a counter has no effect, and requires the named
+failures of C3 and C12 and no other kind. The first statement of C13 in the
+interface description was wrong at the fourth edge, and the case failed on
+it until the statement was corrected (design review F5).
+
+C4, the wrap of ``SYMBOL_COUNT`` in the cycle of a clear, needs about 208
+million ``clk`` cycles of full-rate symbols. The RTL simulator runs the real
+bench at about 1.3 million ``clk`` cycles a second, so ``make
+test-eco-symbol-wrap`` takes about 160 s. It is run outside CI: it passed
+on revision 2 (207,723,209 cycles in 160.2 s) and failed as expected on
+release 1.0's RTL.
+
+On the ECO's layout the spare-cell check takes the list of spares in use
+(15 cells: 14 gates and the flag flip-flop), judges them by it and every
+other cell as before, and maps ECO 1 onto free cells only. ``make
+eco2-spare-check`` runs its self-test there, and CI runs the same self-test
+on a copy of the placed base in which three spares of one group are taken
+into use. Each fails with a used spare left out of the list and with a
+listed pin put back on its tie net.
+
+Not run: a bench run on the ECO netlist apart from sign-off's ``gatesim``,
+gate-level runs of the revision 2 cases, and DRC draws on the ECO layout
+beyond sign-off's default one.
