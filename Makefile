@@ -179,7 +179,7 @@ check-layout-selftest:
 # Continuous integration tests
 
 SIGNOFF_CONFIG := signoff/sawatch_pnc.toml
-CI_THREADS ?= 8
+CI_THREADS ?= 12
 
 .PHONY: ci test-model test-bench early
 

@@ -56,6 +56,25 @@ sawatch_pnc_eco1,setup_slack_ns,0.02316
 sawatch_pnc_eco1,synth_cells,52061
 sawatch_pnc_eco1,timed_endpoints,44242
 sawatch_pnc_eco1,wire_length_um,331248
+sawatch_pnc_eco2,bench_idle_end_ns,33333.6
+sawatch_pnc_eco2,bench_idle_start_ns,28628.6
+sawatch_pnc_eco2,bench_latency_cycles,32
+sawatch_pnc_eco2,bench_load_end_ns,28474.2
+sawatch_pnc_eco2,bench_load_start_ns,7578.37
+sawatch_pnc_eco2,bench_throughput_res_per_cycle,2
+sawatch_pnc_eco2,cell_area_um2,9368.71
+sawatch_pnc_eco2,core_area_um2,34011.2
+sawatch_pnc_eco2,die_area_um2,35669.6
+sawatch_pnc_eco2,excepted_endpoints,712
+sawatch_pnc_eco2,exceptions,16
+sawatch_pnc_eco2,hold_slack_ns,0.005179
+sawatch_pnc_eco2,max_delays_ns,0.941
+sawatch_pnc_eco2,period_ns,0.941
+sawatch_pnc_eco2,power_mw,36.9122
+sawatch_pnc_eco2,setup_slack_ns,0.045106
+sawatch_pnc_eco2,synth_cells,51774
+sawatch_pnc_eco2,timed_endpoints,44638
+sawatch_pnc_eco2,wire_length_um,370649
 sawatch_pnc_spare,bench_idle_end_ns,33333.6
 sawatch_pnc_spare,bench_idle_start_ns,28628.6
 sawatch_pnc_spare,bench_latency_cycles,32
