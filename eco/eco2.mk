@@ -32,6 +32,7 @@ ECO2_MAKE = $(SUBMAKE) BUILD=$(ECO2_BUILD) DESIGN_JSON=$(ECO2_DESIGN) LAYOUT_SET
 
 # Copy revision 2's sources and apply revision 3
 eco2-source: eco-source
+	mkdir -p $(ECO2_BUILD)
 	rm -rf $(ECO2_SOURCE).new
 	cp -a $(ECO_SOURCE) $(ECO2_SOURCE).new
 	patch -p1 -s -d $(ECO2_SOURCE).new < $(ECO2_PATCH)
