@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds revision 3 of ``sawatch_pnc``, signed off as
+``sawatch_pnc_eco2``. ``DROP_COUNT`` wraps from 65,535 to 0,
+``DROP_FLAGS`` bit 4 (``COUNT_WRAP``) records each wrap, and ``ID`` reads
+0x504E4303. It is made by ECO 2 on release 1.3's routed database in the
+metal layers alone: 14 spare gates and one spare flip-flop are taken into
+use, three input pins of existing cells move, and only the top cell's
+wiring on M1 to M4 and the vias V1 to V3 change. A mask set of release 1.3
+needs seven masks again (M1, V1, M2, V2, M3, V3 and M4). The outline, pins,
+abstract, placement, clock tree and scan chains are release 1.3's, so the
+chip keeps its floorplan, wiring and clock balance, and takes the new GDS,
+netlist, SPEF and Liberty views, generates its scan patterns from the new
+netlist and reruns its LVS and timing. The plan of the change is run 026,
+its trials run 027 and its sign-off run 028. Its release run is run 029
+(``runs/029-release-1.4.rst``).
+
+Revision 3's sources are ``build/eco2/source/``, revision 2's copy with
+``eco/revision3.patch`` applied by ``make eco2-source``. ``rtl/``, the base's
+scripts and its final DEF stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable of revision 3
+     - Files
+     - Rebuild with
+   * - Layout
+     - ``build/eco2/views/sawatch_pnc.gds``
+     - ``make eco2-views`` (or ``make views`` for all five)
+   * - Abstract (equal to release 1.3's), timing models at SS and FF,
+       scan-inserted ECO netlist, parasitics at SS and FF, constraints of
+       both modes
+     - ``build/eco2/views/``, under the names of release 1.0's views
+     - ``make eco2-views``
+   * - List of every spare cell, marked used or free
+     - ``build/eco2/views/sawatch_pnc_spare_cells.txt``
+     - ``make eco2-views``
+   * - All of the above, checked against the layout, the list against one
+       written anew, and the abstract against release 1.3's
+     -
+     - ``make eco2-check-views`` (or ``make check-views`` for all five)
+   * - Final layout, the plan and the list of spares in use
+     - ``build/eco2/final/sawatch_pnc.odb``, ``.def``, ``.gds``;
+       ``build/eco2/layout/used_spares.txt``;
+       ``build/eco2/plan/reports/eco2_plan.txt``
+     - ``make eco2-final``, ``make eco2-plan``
+   * - Sign-off with its own checks
+     - ``build/signoff/sawatch_pnc_eco2/report.json``,
+       ``build/eco2/reports/own_checks.txt``
+     - ``make signoff`` (all five) or ``make signoff-eco2``
+   * - Proofs, worst paths, changed layers and nets, picture
+     - ``build/eco2/equivalence*/``, ``build/eco2/reports/``,
+       ``build/eco2/final/eco2_nets.png``
+     - ``make eco2-equivalence``, ``make eco2-path-report``, ``make
+       eco2-layer-report``, ``make eco2-image``
+   * - Revision 3's tests
+     -
+     - ``make test-eco2``, ``make eco2-tests-on-rev2``, ``make
+       eco2-spare-check``, ``make eco2-reset-x-selftest``
+
+Known limits of release 1.4, besides those of release 1.3:
+
+* After the change 191 of the 197 groups have every cell free. Near the
+  flags one such group lies within 15 um, and 36 of the 405 registers of
+  the register file, counters and AHB slave have fewer than four.
+* The project's own proof pairs the flag's spare flip-flop with its RTL
+  register by name, which the proof's copy of the netlist gives it.
+* DRC of the changed layout is judged on sign-off's default draw and on
+  which changed windows it reached (``make eco2-drc-windows``).
+
 Release 1.3
 -----------
 
@@ -91,8 +163,8 @@ Known limits of release 1.3, besides those of releases 1.0 and 1.1:
 * The dense regions come from release 1.1's placement, and a later layout
   that moves the register file, counters, AHB slave or estimator chain must
   pass the spare-cell check again.
-* No change has been made on the spare cells yet. ECO 1's gates map onto
-  them by the spare-cell check's measure, but no such change was wired.
+* When release 1.3 was cut no change had been made on the spare cells.
+  Release 1.4 is the first (ECO 2).
 * DRC of the base's layout is judged on one draw of sign-off's sampled
   windows, 72 of 360 (run 024), which was clean.
 * The chip must rebalance its clock tree, time the block with its new views
