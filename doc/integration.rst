@@ -593,8 +593,11 @@ Revision 3 is the spare-cell base changed in its wiring alone. ``make
 eco2-views`` writes its views under the same names to ``build/eco2/views/``,
 and ``sawatch_pnc_spare_cells.txt`` there marks each spare cell ``used`` or
 ``free``. ``make eco2-check-views`` compares the views with the layout, the
-list with one written anew, and the abstract with release 1.3's, which it
-must equal byte for byte.
+list with one written anew, and the abstract with release 1.3's both ways as
+a drop-in: the same header, size, pins and straps, M1 to M7 closed over the
+whole core, and the die margin's obstructions each within the other's. The
+two files differ only in the merged wiring rectangles that they also list
+inside the core, under its full obstruction, where the change drew wires.
 
 What the chip keeps from release 1.3: the outline, every pin, the M8 and M9
 straps, the die margin's wiring, the abstract, every cell and its place, the

@@ -99,16 +99,21 @@ eco2-views: eco2-final eco2-synth
 
 # The views against the layout, the spare-cell list against one written anew, and the abstract, which must be
 # release 1.3's
+# The abstract closes M1 to M7 over the whole core, and the merged wiring rectangles that it also lists inside the
+# core differ where the change drew wires, so it is compared with release 1.3's as a drop-in both ways: header,
+# size, pins, the core's obstructions, the straps and the margin's obstructions each contained in the other's.
 eco2-check-views: eco2-views spare-views
 	$(ECO2_MAKE) build-check-views
 	rm -f $(ECO2_CELL_LIST_CHECK)
 	$(SUBMAKE) spare-cells-check SPARE_CHECK_DEF=$(ECO2_FINAL_DEF) SPARE_LIST=$(ECO2_CELL_LIST_CHECK) \
 	  SPARE_USED=$(ECO2_USED)
 	cmp $(ECO2_CELL_LIST_CHECK) $(ECO2_CELL_LIST)
-	echo "PASS  spare-cell list: $$(grep -c -P '\tused$$' $(ECO2_CELL_LIST)) used and \
-	  $$(grep -c -P '\tfree$$' $(ECO2_CELL_LIST)) free cells, equal to the final layout's"
-	cmp $(ECO2_BUILD)/views/$(DESIGN).lef $(SPARE_BUILD)/views/$(DESIGN).lef
-	echo "PASS  abstract: equal to release 1.3's, byte for byte"
+	echo "PASS  spare-cell list: $$(grep -c -P '\tused$$' $(ECO2_CELL_LIST)) used and" \
+	  "$$(grep -c -P '\tfree$$' $(ECO2_CELL_LIST)) free cells, equal to the final layout's"
+	$(SUBMAKE) check-lef-dropin LEF_DROPIN_REFERENCE=$(SPARE_BUILD)/views/$(DESIGN).lef \
+	  LEF_DROPIN_CANDIDATE=$(ECO2_BUILD)/views/$(DESIGN).lef LEF_DROPIN_WORK=$(ECO2_BUILD)/lef_dropin
+	$(SUBMAKE) check-lef-dropin LEF_DROPIN_REFERENCE=$(ECO2_BUILD)/views/$(DESIGN).lef \
+	  LEF_DROPIN_CANDIDATE=$(SPARE_BUILD)/views/$(DESIGN).lef LEF_DROPIN_WORK=$(ECO2_BUILD)/lef_dropin_back
 
 # Sign-off of the ECO and its own checks, the spare-cell check with the list of spare cells in use among them
 signoff-eco2: eco2-synth eco2-final
