@@ -121,9 +121,30 @@ The workload has no dropped symbol, so the new gates barely switch in it,
 and the power figures equal the base's to the digits given. The worst paths
 of the whole block are the base's, which the change does not touch.
 
-Not run in this run
+Views and DRC draws
 -------------------
 
-DRC draws beyond sign-off's default one, ``make eco2-views`` and ``make
-eco2-check-views``, which the release run does, and the long ``SYMBOL_COUNT``
-wrap (``make test-eco-symbol-wrap``).
+``make eco2-check-views`` on the same layout first stopped at its
+comparison of the abstract with release 1.3's, which was a byte comparison:
+the two files differ in 91 lines on M3 and M4, in the merged wiring
+rectangles that the abstract lists inside the core, where the change drew
+wires, under the obstruction that closes M1 to M7 over the whole core.
+Commit 3764b1e compares the two abstracts as drop-ins both ways, and the
+run then passed:
+
+::
+
+    check-views: all 45 comparisons passed
+    check-spare-cells: all 9 comparisons passed
+    PASS  spare-cell list: 15 used and 3334 free cells, equal to the final layout's
+    check-lef-dropin: all 54 comparisons passed      (release 1.4 in release 1.3's place)
+    check-lef-dropin: all 54 comparisons passed      (release 1.3 in release 1.4's place)
+
+Sign-off's DRC draws with seeds 2 and 3 (``--only drc --seed N``) were clean
+as well. With the default draw they reached 5 of the 6 windows of about 10
+um that the change altered (``make eco2-drc-windows``). Window (22, 11),
+around (219, 109) um, was in no draw. The seed 4 draw was stopped
+unfinished.
+
+Not run here: the long ``SYMBOL_COUNT`` wrap (``make
+test-eco-symbol-wrap``), which the release run does.
