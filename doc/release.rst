@@ -70,8 +70,9 @@ Known limits of release 1.4, besides those of release 1.3:
   the register file, counters and AHB slave have fewer than four.
 * The project's own proof pairs the flag's spare flip-flop with its RTL
   register by name, which the proof's copy of the netlist gives it.
-* DRC of the changed layout is judged on sign-off's default draw and on
-  which changed windows it reached (``make eco2-drc-windows``).
+* DRC of the changed layout is judged on sign-off's sampled windows: the
+  default draw and seeds 2 to 5 were clean and reached all 6 windows that
+  the change altered, and 179 of the die's 360 (run 028).
 
 Release 1.3
 -----------

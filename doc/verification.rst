@@ -545,6 +545,8 @@ on a copy of the placed base in which three spares of one group are taken
 into use. Each fails with a used spare left out of the list and with a
 listed pin put back on its tie net.
 
+Sign-off's default DRC draw and seeds 2 to 5 on the ECO layout were clean
+and together reached all 6 windows that the change altered (run 028).
+
 Not run: a bench run on the ECO netlist apart from sign-off's ``gatesim``,
-gate-level runs of the revision 2 cases, and DRC draws on the ECO layout
-beyond sign-off's default one.
+and gate-level runs of the revision 2 cases.

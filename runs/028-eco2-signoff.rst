@@ -140,11 +140,14 @@ run then passed:
     check-lef-dropin: all 54 comparisons passed      (release 1.4 in release 1.3's place)
     check-lef-dropin: all 54 comparisons passed      (release 1.3 in release 1.4's place)
 
-Sign-off's DRC draws with seeds 2 and 3 (``--only drc --seed N``) were clean
-as well. With the default draw they reached 5 of the 6 windows of about 10
-um that the change altered (``make eco2-drc-windows``). Window (22, 11),
-around (219, 109) um, was in no draw. The seed 4 draw was stopped
-unfinished.
+Sign-off's DRC draws with seeds 2 to 5 (``--only drc --seed N``) were clean
+as well. With the default draw they reached all 6 windows of about 10 um
+that the change altered, and 179 of the die's 360 windows
+(``make eco2-drc-windows``):
+
+::
+
+    All draws: 179 windows, 6 of 6 changed, 0 of 0 with an added cell
 
 Not run here: the long ``SYMBOL_COUNT`` wrap (``make
 test-eco-symbol-wrap``), which the release run does.
