@@ -643,7 +643,9 @@ Known limits
   every window that ECO 1 changed among them (run 016). Most of the 116 that
   no draw reached lie over the SRAM row.
   On the spare-cell base, sign-off's default draw and seeds 2, 3 and 4 were
-  clean (runs 024 and 025).
+  clean (runs 024 and 025). On ECO 2's layout the default draw and seeds 2
+  to 5 were clean and reached all 6 windows that the change altered (run
+  028).
 * Some mutants of the RTL survive the testbench because no port can show
   them. The verification notes list them.
 * The timing models give ``rst_n`` and ``hresetn`` plain setup and hold
