@@ -16,8 +16,12 @@ abstract, placement, clock tree and scan chains are release 1.3's, so the
 chip keeps its floorplan, wiring and clock balance, and takes the new GDS,
 netlist, SPEF and Liberty views, generates its scan patterns from the new
 netlist and reruns its LVS and timing. The plan of the change is run 026,
-its trials run 027 and its sign-off run 028. Its release run is run 029
-(``runs/029-release-1.4.rst``).
+its trials run 027 and its sign-off run 028. Release 1.4 is commit b165bda.
+Its release run (run 029, ``runs/029-release-1.4.rst``) built commit 4d737f6
+from a clean clone: CI, ``make signoff`` with ``--release`` for all five
+configurations, ``make views`` and ``make check-views`` passed, but for
+ECO 2's abstract, which the first recipe compared byte for byte, and ``make
+eco2-check-views`` passed on the same build at b165bda.
 
 Revision 3's sources are ``build/eco2/source/``, revision 2's copy with
 ``eco/revision3.patch`` applied by ``make eco2-source``. ``rtl/``, the base's

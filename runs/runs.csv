@@ -53,3 +53,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 025,2026-12-26,403efda,signoff,0.045,0.000,0.005,1,0,19200
 027,2026-12-26,5022327,eco,0.032,0.000,0.006,,0,19200
 028,2026-12-26,ef459b5,signoff,0.045,0.000,0.005,,0,19200
+029,2026-12-26,4d737f6,signoff,0.045,0.000,0.005,,0,19200
