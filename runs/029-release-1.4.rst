@@ -93,7 +93,22 @@ Final DEFs and GDS of the run (SHA-256, first 16 digits):
     build/eco2/final/sawatch_pnc.gds     18e274b159abd276
 
 Every figure of ECO 2 equals run 028's, whose final DEF this run rebuilt
-byte for byte. The run took 3 hours and 8 minutes.
+byte for byte, so run 028's picture of the changed nets shows this layout:
+
+.. image:: 028-eco2-nets.png
+   :width: 480
+
+From the sign-off log of the run:
+
+::
+
+    SIGNOFF PASS sawatch_pnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sawatch_pnc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sawatch_pnc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sawatch_pnc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sawatch_pnc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The run took 3 hours and 8 minutes.
 
 Not run: DRC draws beyond sign-off's default one on the release build (run
 028 ran seeds 2 to 5 on the same DEF), and a second CI run after commit
