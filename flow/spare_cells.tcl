@@ -529,6 +529,32 @@ proc spare_group_centres {} {
   }
 }
 
+# Give the sinks of a clock net as their clock pins, through buffers, inverters and further clock gates
+proc spare_branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]]} continue
+    if {![regexp {^(ICG|BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[spare_branch_sinks [$output getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Match an instance name with a pattern in which only * and ? are wild
+# The database keeps the netlist's escaped brackets, as in u_lane\[0\], and a pattern spells them plainly.
+proc spare_name_match {pattern name} {
+  string match [string map {[ \\[ ] \\]} $pattern] [string map {\\ ""} $name]
+}
+
 # Clock each spare flip-flop from a root clock gate's branch near its group
 # The domain around a group is that of most registers within reach of the group's centre, or that of the
 # nearest register where none is in reach. The flip-flop joins the clock net of the register of that domain
@@ -597,4 +623,127 @@ proc spare_flops_clock {} {
     incr clocked
   }
   puts "clocked $clocked spare flip-flops from branches of root clock gates"
+
+  # Spare flip-flops behind every root gate
+  # With spare_flops_per_root_gate set to N, a root gate of clk or hclk left with fewer than N spare flip-flops
+  # takes those of the groups nearest to its sinks. A gate that spare_gate_anchors names (gate pattern, then
+  # register pattern) takes its N from the groups nearest to those registers, even when it has enough already.
+  # Only flip-flops of the gate's own domain are taken, because the check wants each one in the domain of most
+  # registers around its group, and never from a gate that would then keep fewer than N.
+  global spare_flops_per_root_gate spare_gate_anchors
+  if {![info exists spare_flops_per_root_gate] || $spare_flops_per_root_gate in {"" 0}} return
+  set wanted $spare_flops_per_root_gate
+  set anchors [expr {[info exists spare_gate_anchors] ? $spare_gate_anchors : {}}]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Find the root gates of clk and hclk
+  set gate_domain {}
+  set gate_net {}
+  set count {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set source [spare_clock_source [[$inst findITerm CLK] getNet]]
+    if {[lindex $source 0] eq "port" && [lindex $source 1] in {clk hclk}} {
+      dict set gate_domain [$inst getName] [lindex $source 1]
+      dict set gate_net [$inst getName] [[$inst findITerm GCLK] getNet]
+      dict set count [$inst getName] 0
+    }
+  }
+
+  # Count the spare flip-flops of each gate
+  set owner {}
+  foreach spare $spares {
+    set gate [[lindex [spare_clock_source [[$spare findITerm CLK] getNet]] 1] getName]
+    dict set owner $spare $gate
+    dict incr count $gate
+  }
+
+  # Anchor each gate on the registers named for it, or else on its sinks
+  set points {}
+  set anchored {}
+  dict for {gate net} $gate_net {
+    set found {}
+    dict for {gate_pattern register_pattern} $anchors {
+      if {![spare_name_match $gate_pattern $gate]} continue
+      foreach inst [$block getInsts] {
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [spare_name_match $register_pattern [$inst getName]]} {
+          lappend found [spare_centre $inst]
+        }
+      }
+      if {![llength $found]} {
+        error "no register matches $register_pattern for root clock gate $gate"
+      }
+      lappend anchored $gate
+    }
+    if {![llength $found]} {
+      foreach iterm [spare_branch_sinks $net] {
+        set box [$iterm getBBox]
+        lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {![llength $found]} {
+      lappend found [spare_centre [$block findInst $gate]]
+    }
+    dict set points $gate $found
+  }
+
+  # Serve the anchored gates first, then the others by name
+  set kept {}
+  set served {}
+  foreach gate [concat $anchored [lsort [dict keys $gate_domain]]] {
+    if {$gate in $served || ($gate ni $anchored && [dict get $count $gate] >= $wanted)} continue
+    lappend served $gate
+    set domain [dict get $gate_domain $gate]
+
+    # Sort the spare flip-flops of the domain by their group's distance
+    set candidates {}
+    foreach spare $spares {
+      if {[dict get $gate_domain [dict get $owner $spare]] ne $domain} continue
+      lassign [dict get $centres [regsub {_flop$} [$spare getName] ""]] x y
+      set nearest 1e18
+      foreach point [dict get $points $gate] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lappend candidates [list $nearest [$spare getName] $spare]
+    }
+    set candidates [lsort -real -index 0 [lsort -index 1 $candidates]]
+
+    # Take the nearest from gates that keep enough
+    set have [expr {$gate in $anchored ? 0 : [dict get $count $gate]}]
+    set report {}
+    foreach candidate $candidates {
+      if {$have >= $wanted} break
+      lassign $candidate distance name spare
+      set from [dict get $owner $spare]
+      set text "$name [format %.2f [expr {double($distance) / $dbu}]] um"
+      if {$from eq $gate} {
+        if {$gate in $anchored} {
+          dict set kept $spare 1
+          lappend report "$text kept"
+          incr have
+        }
+        continue
+      }
+      if {[dict exists $kept $spare] || [dict get $count $from] <= $wanted} continue
+      [$spare findITerm CLK] disconnect
+      [$spare findITerm CLK] connect [dict get $gate_net $gate]
+      dict incr count $from -1
+      dict incr count $gate
+      dict set owner $spare $gate
+      dict set kept $spare 1
+      lappend report "$text from $from"
+      incr have
+    }
+    if {$have < $wanted} {
+      error "root clock gate $gate ($domain) found $have of $wanted spare flip-flops that another gate could spare"
+    }
+    puts "spare flip-flops for $gate ($domain): [join $report {, }]"
+  }
+
+  # Report the least count
+  lassign [lsort -integer -stride 2 -index 1 [lsort -stride 2 $count]] gate least
+  puts "root clock gates of clk and hclk: [dict size $count], least $least spare flip-flops at $gate"
 }

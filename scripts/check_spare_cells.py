@@ -881,6 +881,40 @@ def check_flops(layout, groups, tracer, check):
         print(f"      {fault}")
 
 
+def root_gate_flops(layout, groups, tracer):
+    """Domain of each root clock gate of clk and hclk, and the spare flops on its own branch."""
+    gates = {}
+    for name, component in layout.components.items():
+        if CLOCK_GATE.match(component[0]):
+            kind, port = tracer.source(layout.net(name, "CLK"))
+            if kind == "port" and port in CLOCK_PORTS:
+                gates[name] = port
+    flops = {gate: [] for gate in gates}
+    for group in sorted(groups.values(), key=lambda group: group.number):
+        if ("flop", 0) not in group.cells:
+            continue
+        flop = group.cells[("flop", 0)]
+        kind, name = tracer.source(layout.net(flop, "CLK"))
+        if kind == "gate" and name in flops:
+            flops[name].append(flop)
+    return gates, flops
+
+
+def check_root_gates(layout, groups, tracer, check, wanted):
+    gates, flops = root_gate_flops(layout, groups, tracer)
+    counts = sorted((len(flops[gate]), gate) for gate in gates)
+    short = [(count, gate) for count, gate in counts if count < wanted]
+    least = f"least {counts[0][0]} at {counts[0][1]}" if counts else "none found"
+    check.verdict(counts and not short,
+                  f"spare flops per root gate: {len(counts) - len(short)} of {len(counts)} root clock gates of clk and "
+                  f"hclk with at least {wanted} spare flops on their own branch, {least}")
+    for domain in CLOCK_PORTS:
+        text = ", ".join(f"{gate} {len(flops[gate])}" for gate in sorted(gates) if gates[gate] == domain)
+        print(f"      {domain}: {text or 'no root clock gate'}")
+    for count, gate in short:
+        print(f"      {gate} ({gates[gate]}): {count} spare flop{'' if count == 1 else 's'}")
+
+
 def check_reach(layout, complete, check, free=None):
     reach = REACH_UM * layout.units
     centres = [group.centre + (group.prefix,) for group in complete]
@@ -1064,7 +1098,11 @@ def main():
     parser.add_argument("--eco1", required=True, help="ECO 1 gates and what each drives")
     parser.add_argument("--list", help="spare-cell list to write")
     parser.add_argument("--used", help="spares in use after a metal-only change: instance, pin and net")
+    parser.add_argument("--flops-per-root-gate", type=int, metavar="N",
+                        help="least spare flops on the own branch of every root clock gate of clk and hclk")
     options = parser.parse_args()
+    if options.flops_per_root_gate is not None and options.flops_per_root_gate < 1:
+        parser.error("--flops-per-root-gate must be at least 1")
     check = check_views.Comparison()
 
     # Read the list of spares in use
@@ -1110,7 +1148,10 @@ def main():
         print(f"wrote {options.list}")
 
     # Spare flops
-    check_flops(layout, groups, Tracer(layout), check)
+    tracer = Tracer(layout)
+    check_flops(layout, groups, tracer, check)
+    if options.flops_per_root_gate is not None:
+        check_root_gates(layout, groups, tracer, check, options.flops_per_root_gate)
 
     # Reach of the groups
     check_reach(layout, complete, check, free)

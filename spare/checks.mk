@@ -7,12 +7,15 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 SPARE_SELFTEST_DIR = $(SPARE_BUILD)/selftest
 SPARE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+# A layout built with a least count of spare flops behind each root clock gate is judged on it too
+SPARE_FLOPS_PER_GATE ?=
 SPARE_CHECK = python3 scripts/check_spare_cells.py $(addprefix --lef ,$(SPARE_LEFS)) --mix spare/mix.txt \
-  --eco1 spare/eco1_map.txt
+  --eco1 spare/eco1_map.txt$(if $(SPARE_FLOPS_PER_GATE), --flops-per-root-gate $(SPARE_FLOPS_PER_GATE))
 SPARE_REMOVE = python3 tests/cases/spare_cells/remove_groups.py $(addprefix --lef ,$(SPARE_LEFS)) \
   --mix spare/mix.txt --def $(SPARE_CHECK_DEF)
 
-.PHONY: spare-cells-check spare-cells-selftest spare-cells-used-selftest spare-cells-taken-selftest
+.PHONY: spare-cells-check spare-cells-selftest spare-cells-used-selftest spare-cells-taken-selftest \
+  spare-cells-gate-selftest
 
 # Check the groups and write the spare-cell list, with the spares in use after a metal-only change if given
 SPARE_LIST ?= $(SPARE_BUILD)/spare_cells.txt
@@ -82,3 +85,43 @@ spare-cells-taken-selftest:
 	python3 tests/cases/spare_cells/used_spares.py --case taken --def $(SPARE_CHECK_DEF) $(addprefix --lef ,$(SPARE_LEFS)) \
 	  --mix spare/mix.txt --used $(SPARE_TAKEN_LIST) --out $(SPARE_TAKEN_DEF)
 	$(MAKE) --no-print-directory spare-cells-used-selftest SPARE_USED=$(SPARE_TAKEN_LIST) SPARE_USED_DEF=$(SPARE_TAKEN_DEF)
+
+# Move the spare flops of one root clock gate onto another gate of its domain
+# The copy must fail on the count at that gate, which the good layout passes, at no other gate that the good
+# layout passes, and on no other item that the good layout passes. The released base is built without a least
+# count, so its good layout may already fall short at other gates.
+SPARE_GATE_DEF ?= $(SPARE_CHECK_DEF)
+SPARE_GATE_LOG = $(SPARE_SELFTEST_DIR)/gate_moved.txt
+
+spare-cells-gate-selftest: SPARE_FLOPS_PER_GATE := $(or $(SPARE_FLOPS_PER_GATE),2)
+spare-cells-gate-selftest:
+	@echo "spare-cells-gate-selftest: moving the spare flops of one root clock gate of $(SPARE_GATE_DEF)" \
+	  "into $(SPARE_SELFTEST_DIR)"
+	mkdir -p $(SPARE_SELFTEST_DIR)
+	$(SPARE_CHECK) --def $(SPARE_GATE_DEF) > $(SPARE_SELFTEST_DIR)/gate_good.log 2>&1 || true
+	grep "^[A-Z]*  spare flops per root gate:" $(SPARE_SELFTEST_DIR)/gate_good.log
+	python3 tests/cases/spare_cells/gate_flops.py --def $(SPARE_GATE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) \
+	  --mix spare/mix.txt --flops-per-root-gate $(SPARE_FLOPS_PER_GATE) --out $(SPARE_SELFTEST_DIR)/gate_moved.def \
+	  > $(SPARE_GATE_LOG)
+	cat $(SPARE_GATE_LOG)
+	$(call spare_expect_failure,gate_moved,"spare flops per root gate")
+	@gate=$$(sed -n 's/^emptied //p' $(SPARE_GATE_LOG)); \
+	if grep -qF "      $$gate (" $(SPARE_SELFTEST_DIR)/gate_good.log; then \
+	  echo "$@: $$gate is short in the good layout already"; exit 1; \
+	fi; \
+	if ! grep -qF "      $$gate (" $(SPARE_SELFTEST_DIR)/gate_moved.log; then \
+	  echo "$@: the check names no shortage at $$gate (log $(SPARE_SELFTEST_DIR)/gate_moved.log)"; exit 1; \
+	fi; \
+	short='s/^      \([^ ]*\) ([a-z]*): [0-9]* spare flops*$$/\1/p'; \
+	if [ "$$(sed -n "$$short" $(SPARE_SELFTEST_DIR)/gate_good.log | sort)" != \
+	     "$$(sed -n "$$short" $(SPARE_SELFTEST_DIR)/gate_moved.log | grep -vxF "$$gate" | sort)" ]; then \
+	  echo "$@: the copy is short at other gates than the good layout"; exit 1; \
+	fi; \
+	grep "^FAIL  " $(SPARE_SELFTEST_DIR)/gate_moved.log | sed -e 's/^FAIL  //' -e 's/:.*//' | while read -r item; do \
+	  if [ "$$item" != "spare flops per root gate" ] && \
+	     ! grep -q "^FAIL  $$item:" $(SPARE_SELFTEST_DIR)/gate_good.log; then \
+	    echo "$@: the copy also fails on $$item, which the good layout passes"; exit 1; \
+	  fi; \
+	done || exit 1; \
+	grep -F "      $$gate (" $(SPARE_SELFTEST_DIR)/gate_moved.log
+	@echo "spare-cells-gate-selftest: the copy failed at the emptied gate only"
