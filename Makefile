@@ -152,12 +152,17 @@ equivalence-final: views-netlist
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
+# A second implementation's own settings are read after flow/settings.tcl. One laid out anew names its own
+# targets in LAYOUT_CHECK_OPTIONS, such as its outline, utilization, free macro row and largest empty region.
+# The released layouts name none and are judged by the check's defaults.
+LAYOUT_CHECK_OPTIONS ?=
 
 check-layout: place
 	python3 scripts/check_layout_targets.py --def $(LAYOUT_DIR)/8_detail_place.def \
-	  --floorplan-def $(LAYOUT_DIR)/5_scan_swap.def --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl
+	  --floorplan-def $(LAYOUT_DIR)/5_scan_swap.def --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl \
+	  $(if $(LAYOUT_SETTINGS),--settings $(LAYOUT_SETTINGS)) $(LAYOUT_CHECK_OPTIONS)
 
-# Bad layouts, on which the check must fail
+# Bad layouts, on which the check must fail, and a compact layout on which it must pass
 check-layout-selftest:
 	@if python3 scripts/check_layout_targets.py --def tests/cases/layout_bad/placed.def \
 	    --floorplan-def tests/cases/layout_bad/placed.def --chains tests/cases/layout_bad/scan_chains.txt \
@@ -173,6 +178,34 @@ check-layout-selftest:
 	  echo "check-layout-selftest: the outline of the frozen area but another shape failed as expected"; \
 	else \
 	  echo "check-layout-selftest: the outline of another shape was not caught"; exit 1; \
+	fi
+	python3 scripts/check_layout_targets.py --outline 212.112 132.57 --def tests/cases/outline_compact_bad/placed.def \
+	  --floorplan-def tests/cases/outline_compact_bad/placed.def --chains tests/cases/outline_compact_bad/scan_chains.txt \
+	  --settings tests/cases/outline_compact_bad/settings.tcl > $(BUILD)/outline_compact_bad.log || true
+	@if grep -q "^FAIL  die outline" $(BUILD)/outline_compact_bad.log \
+	    && grep -q "^PASS  settings: frozen die 212.112" $(BUILD)/outline_compact_bad.log; then \
+	  echo "check-layout-selftest: the released outline failed against the compact one as expected"; \
+	else \
+	  echo "check-layout-selftest: the released outline was not caught against the compact one"; exit 1; \
+	fi
+	python3 tests/cases/layout_compact/make_layout.py --out $(BUILD)/layout_compact
+	for layout in good empty; do \
+	  python3 scripts/check_layout_targets.py --outline 212.112 132.57 --utilization 0.69 --macro-row free \
+	    --empty-region 14 --def $(BUILD)/layout_compact/$$layout.def --floorplan-def $(BUILD)/layout_compact/$$layout.def \
+	    --chains tests/cases/layout_compact/scan_chains.txt --settings flow/settings.tcl \
+	    --settings tests/cases/layout_compact/settings.tcl > $(BUILD)/layout_compact/$$layout.log || true; \
+	done
+	@if grep -q "^PASS  largest empty square" $(BUILD)/layout_compact/good.log \
+	    && grep -q "^all layout targets met" $(BUILD)/layout_compact/good.log; then \
+	  echo "check-layout-selftest: the compact layout passed as expected"; \
+	else \
+	  echo "check-layout-selftest: the compact layout failed"; exit 1; \
+	fi
+	@if grep -q "^FAIL  largest empty square" $(BUILD)/layout_compact/empty.log \
+	    && [ "$$(grep -c '^FAIL' $(BUILD)/layout_compact/empty.log)" = 1 ]; then \
+	  echo "check-layout-selftest: the compact layout with an empty square of 20 um failed on it alone as expected"; \
+	else \
+	  echo "check-layout-selftest: the empty square of the compact layout was not caught alone"; exit 1; \
 	fi
 
 # ---------------------------------------------------------------------------

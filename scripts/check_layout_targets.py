@@ -23,6 +23,15 @@ PIN_SIDES = [
     (re.compile(r"^(ahb_|clk$|hclk$|rst_n$|hresetn$|scan_|test_mode$)"), "north"),
 ]
 SYNCHRONIZER_STAGE = re.compile(r"(sync|reset)[^.]*\.stage\[")
+WIDE_CHANNEL = 1.5
+NO_LOGIC_MASTERS = ("TAPCELL", "FILLER", "DECAP", "TIEHI", "TIELO")
+
+# Density map of the empty-region item
+# Bins of 1 um keep the measured side within about 1 um of the true one, which matters against a limit of 14 um.
+# A bin is empty below 20% logic area, so one buffer or small gate that repair left in an open area does not
+# split it. Placed areas mostly fill their bins to 40 to 70%.
+EMPTY_BIN_UM = 1.0
+EMPTY_OCCUPANCY = 0.20
 
 
 class Report:
@@ -111,9 +120,9 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(\S+|\{[^{}]*\})\s*$", line)
         if match:
             value = match.group(2)
@@ -121,8 +130,12 @@ def read_settings(path):
     return settings
 
 
-def same_outline(width, height):
-    return abs(width - FROZEN_DIE_UM[0]) < 0.0005 and abs(height - FROZEN_DIE_UM[1]) < 0.0005
+def same_outline(width, height, outline):
+    return abs(width - outline[0]) < 0.0005 and abs(height - outline[1]) < 0.0005
+
+
+def percent(value):
+    return f"{round(100 * value, 3):g}"
 
 
 def box_of(component, sizes):
@@ -149,14 +162,101 @@ def buses_out_of_order(pins, names, axis):
     return broken
 
 
+def pin_channels(macros, sizes, core):
+    """Gap between each upright macro's pin edge and the next macro or the core edge, west to east."""
+    boxes = [(macro, box_of(macro, sizes)) for macro in macros]
+    channels = []
+    for macro, box in sorted(boxes, key=lambda item: item[1][0]):
+        if macro.get("orient") == "N":
+            west = [(other, b) for other, b in boxes if other is not macro and b[2] <= box[0] + 0.01]
+            neighbour = max(west, key=lambda item: item[1][2]) if west else None
+            left, right = (neighbour[1][2] if neighbour else core[0]), box[0]
+            side = "west"
+        elif macro.get("orient") == "FN":
+            east = [(other, b) for other, b in boxes if other is not macro and b[0] >= box[2] - 0.01]
+            neighbour = min(east, key=lambda item: item[1][0]) if east else None
+            left, right = box[2], (neighbour[1][0] if neighbour else core[2])
+            side = "east"
+        else:
+            continue
+        top = max(box[3], neighbour[1][3]) if neighbour else box[3]
+        channels.append({"macro": macro, "side": side, "neighbour": neighbour and neighbour[0],
+                         "box": [left, box[1], right, top]})
+    return channels
+
+
+def carries_logic(component):
+    return (re.search(r"_ASAP7_75t_(R|L|SL)$", component["master"]) is not None
+            and not component["master"].startswith(NO_LOGIC_MASTERS)
+            and not component["name"].startswith("spare_") and "x" in component)
+
+
+def largest_empty_square(placed, sizes, macros, exclusions):
+    """Side in um and box of the largest square of empty bins outside the exclusions."""
+    core = placed["core"]
+    columns = int((core[2] - core[0]) / EMPTY_BIN_UM - 1e-6) + 1
+    rows = int((core[3] - core[1]) / EMPTY_BIN_UM - 1e-6) + 1
+    macro_boxes = [box_of(macro, sizes) for macro in macros]
+
+    # Spread the logic cells over the bins
+    area = [[0.0] * columns for _ in range(rows)]
+    counted = 0
+    for component in placed["components"]:
+        if not carries_logic(component) or component["master"] not in sizes:
+            continue
+        width, height = sizes[component["master"]]
+        x0, y0 = component["x"] - core[0], component["y"] - core[1]
+        centre = (component["x"] + width / 2, component["y"] + height / 2)
+        if any(b[0] <= centre[0] <= b[2] and b[1] <= centre[1] <= b[3] for b in macro_boxes):
+            continue
+        counted += 1
+        for row in range(max(0, int(y0 // EMPTY_BIN_UM)), min(rows, int((y0 + height) // EMPTY_BIN_UM) + 1)):
+            overlap_y = min(y0 + height, (row + 1) * EMPTY_BIN_UM) - max(y0, row * EMPTY_BIN_UM)
+            for column in range(max(0, int(x0 // EMPTY_BIN_UM)), min(columns, int((x0 + width) // EMPTY_BIN_UM) + 1)):
+                overlap_x = min(x0 + width, (column + 1) * EMPTY_BIN_UM) - max(x0, column * EMPTY_BIN_UM)
+                if overlap_x > 0 and overlap_y > 0:
+                    area[row][column] += overlap_x * overlap_y
+
+    # Grow squares of empty bins whose centres lie in the core and outside the exclusions
+    limit = EMPTY_OCCUPANCY * EMPTY_BIN_UM * EMPTY_BIN_UM
+    side = [[0] * (columns + 1) for _ in range(rows + 1)]
+    best = (0, 0, 0)
+    for row in range(rows):
+        y = core[1] + (row + 0.5) * EMPTY_BIN_UM
+        for column in range(columns):
+            x = core[0] + (column + 0.5) * EMPTY_BIN_UM
+            if area[row][column] >= limit or x > core[2] or y > core[3]:
+                continue
+            if any(b[0] < x < b[2] and b[1] < y < b[3] for b in exclusions):
+                continue
+            side[row + 1][column + 1] = 1 + min(side[row][column + 1], side[row + 1][column], side[row][column])
+            if side[row + 1][column + 1] > best[0]:
+                best = (side[row + 1][column + 1], row, column)
+    bins, row, column = best
+    box = [core[0] + (column + 1 - bins) * EMPTY_BIN_UM, core[1] + (row + 1 - bins) * EMPTY_BIN_UM,
+           core[0] + (column + 1) * EMPTY_BIN_UM, core[1] + (row + 1) * EMPTY_BIN_UM]
+    return bins * EMPTY_BIN_UM, box, counted
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--chains", required=True, help="scan chain table of the stitching stage")
-    parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings, given again for each file that overrides the ones before")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--outline", nargs=2, type=float, default=FROZEN_DIE_UM, metavar=("WIDTH", "HEIGHT"),
+                        help="locked die in um")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION[0], help="floorplan utilization target")
+    parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION[1])
+    parser.add_argument("--macro-row", choices=("pairs", "free"), default="pairs",
+                        help="pairs: the released bank pairs and table; free: any order with pin channels")
+    parser.add_argument("--empty-region", type=float, metavar="UM",
+                        help="largest side in um of a square without logic cells")
     options = parser.parse_args()
+    outline = tuple(options.outline)
+    utilization_target = (options.utilization, options.utilization_tolerance)
     report = Report()
 
     lefs = [os.path.join(options.platform, "lef", name) for name in (
@@ -176,8 +276,8 @@ def main():
     values = settings.get("frozen_die", [])
     numeric = len(values) == 2 and all(re.fullmatch(r"[\d.]+", value) for value in values)
     frozen = tuple(float(value) for value in values) if numeric else (0.0, 0.0)
-    report.check(same_outline(*frozen), f"settings: frozen die {frozen[0]:.3f} x {frozen[1]:.3f} um "
-                 f"(want {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f})")
+    report.check(same_outline(*frozen, outline), f"settings: frozen die {frozen[0]:.3f} x {frozen[1]:.3f} um "
+                 f"(want {outline[0]:.3f} x {outline[1]:.3f})")
     top_layer = settings.get("signal_layers", "-").split("-")[-1]
     report.check(top_layer == TOP_SIGNAL_LAYER, f"settings: top signal layer {top_layer} (want {TOP_SIGNAL_LAYER})")
     pin_layers = {settings.get("pin_layer_horizontal"), settings.get("pin_layer_vertical")}
@@ -191,9 +291,9 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"] if c["master"] in sizes)
     utilization = used / core_area
-    report.check(abs(utilization - UTILIZATION[0]) <= UTILIZATION[1],
-                 f"floorplan utilization {100 * utilization:.1f}% (want {100 * UTILIZATION[0]:.0f} +- "
-                 f"{100 * UTILIZATION[1]:.0f}%)")
+    report.check(abs(utilization - utilization_target[0]) <= utilization_target[1],
+                 f"floorplan utilization {100 * utilization:.1f}% (want {percent(utilization_target[0])} +- "
+                 f"{percent(utilization_target[1])}%)")
     plain_flops = [c["name"] for c in floorplan["components"] if c["master"].startswith("DFF")]
     report.check(not plain_flops, f"scan replacement: {len(plain_flops)} plain flip-flops left")
 
@@ -202,8 +302,8 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     report.check(abs(width / height - ASPECT_RATIO[0]) <= ASPECT_RATIO[1] * ASPECT_RATIO[0],
                  f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f} (want {ASPECT_RATIO[0]})")
-    report.check(same_outline(width, height), f"die outline {width:.3f} x {height:.3f} um, {width * height:.1f} um2 "
-                 f"(want the frozen {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f})")
+    report.check(same_outline(width, height, outline), f"die outline {width:.3f} x {height:.3f} um, "
+                 f"{width * height:.1f} um2 (want the frozen {outline[0]:.3f} x {outline[1]:.3f})")
     core = placed["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed["components"] if c["master"] in sizes)
@@ -223,7 +323,7 @@ def main():
         report.check(macro.get("status") in ("FIXED", "FIRM"), f"{macro['name']} is {macro.get('status')}")
         report.check(abs(macro["y"] - core[1]) < 0.01, f"{macro['name']} at y {macro['y']:.3f} on the south core edge")
 
-    # Bank pairs face to face, table east of them
+    # Banks and table
     banks = []
     for macro in macros:
         match = re.match(r"^u_symbuf\D*(\d+)", macro["name"])
@@ -232,7 +332,11 @@ def main():
     banks.sort(key=lambda item: item[0])
     tables = [m for m in macros if m["name"].startswith("u_tapgen")]
     report.check(len(banks) == 6 and len(tables) == 1, f"{len(banks)} banks and {len(tables)} table")
-    if len(banks) == 6:
+    channel_width = float(settings.get("bank_channel", BANK_CHANNEL_UM))
+    channels = pin_channels(macros, sizes, core)
+
+    # Bank pairs face to face, table east of them
+    if options.macro_row == "pairs" and len(banks) == 6:
         xs = [macro["x"] for _, macro in banks]
         report.check(xs == sorted(xs), "banks 0 to 5 stand west to east")
         for pair in range(3):
@@ -242,7 +346,7 @@ def main():
                          f"pair {pair}: {west.get('orient')} and {east.get('orient')} face each other (want FN and N)")
             report.check(BANK_CHANNEL_UM <= channel < BANK_CHANNEL_UM + 0.5,
                          f"pair {pair}: channel {channel:.3f} um (want {BANK_CHANNEL_UM})")
-    if len(banks) == 6 and tables:
+    if options.macro_row == "pairs" and len(banks) == 6 and tables:
         table = tables[0]
         last_bank = box_of(banks[5][1], sizes)
         table_box = box_of(table, sizes)
@@ -251,12 +355,41 @@ def main():
         report.check(pin_side_gap >= BANK_CHANNEL_UM - 0.01, f"table channel {pin_side_gap:.3f} um on its pin side")
 
     # Soft blockages over the pin channels
-    if len(banks) == 6:
+    if options.macro_row == "pairs" and len(banks) == 6:
         for pair in range(3):
             west, east = box_of(banks[2 * pair][1], sizes), box_of(banks[2 * pair + 1][1], sizes)
             covered = any(b["soft"] and b["box"][0] <= west[2] + 0.01 and b["box"][2] >= east[0] - 0.01
                           for b in placed["blockages"])
             report.check(covered, f"pair {pair}: channel under a soft placement blockage")
+
+    # Pin edges of a free row facing channels to other macros
+    if options.macro_row == "free":
+        for channel in channels:
+            box, neighbour = channel["box"], channel["neighbour"]
+            gap = box[2] - box[0]
+            report.check(neighbour is not None and gap >= channel_width - 0.001,
+                         f"{channel['macro']['name']} pins face {channel['side']}: {gap:.3f} um to "
+                         + (neighbour["name"] if neighbour else "the core edge")
+                         + f" (want a macro at least {channel_width:g} um away)")
+
+    # Soft blockages over the narrow pin channels of a free row
+    # Two macros whose pin edges face each other share one channel, which is judged once.
+    if options.macro_row == "free":
+        seen = set()
+        for channel in channels:
+            box = channel["box"]
+            span = (round(box[0], 3), round(box[2], 3))
+            if span in seen:
+                continue
+            seen.add(span)
+            if box[2] - box[0] > WIDE_CHANNEL * channel_width:
+                print(f"info  channel {box[0]:.3f} to {box[2]:.3f} um is wider than "
+                      f"{WIDE_CHANNEL * channel_width:g} um and stays open")
+                continue
+            covered = any(b["soft"] and b["box"][0] <= box[0] + 0.01 and b["box"][2] >= box[2] - 0.01
+                          and b["box"][1] <= box[1] + 0.01 and b["box"][3] >= box[3] - 0.01
+                          for b in placed["blockages"])
+            report.check(covered, f"channel {box[0]:.3f} to {box[2]:.3f} um under a soft placement blockage")
 
     # No row within 1 um of a macro
     overlapping = 0
@@ -266,6 +399,25 @@ def main():
             if x0 < box[2] + 1.0 and x1 > box[0] - 1.0 and y0 < box[3] + 1.0 and y0 + ROW_HEIGHT_UM > box[1] - 1.0:
                 overlapping += 1
     report.check(overlapping == 0, f"{overlapping} rows within 1 um of a macro")
+
+    # Largest region without logic cells
+    # The die margin, each macro with its halo and the narrow pin channels up to the halo above the macros are
+    # left out, because no logic is meant to be placed there.
+    if options.empty_region is not None:
+        halo_x, halo_y = float(settings.get("macro_halo_x", 0)), float(settings.get("macro_halo_y", 0))
+        exclusions = []
+        for macro in macros:
+            box = box_of(macro, sizes)
+            exclusions.append([box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y])
+        narrow = {(c["box"][0], c["box"][2]): c["box"] for c in channels
+                  if c["box"][2] - c["box"][0] <= WIDE_CHANNEL * channel_width}.values()
+        exclusions += [[box[0], box[1] - halo_y, box[2], box[3] + halo_y] for box in narrow]
+        side, box, counted = largest_empty_square(placed, sizes, macros, exclusions)
+        print(f"info  {counted} logic cells on {EMPTY_BIN_UM:g} um bins, empty below {percent(EMPTY_OCCUPANCY)}%, "
+              f"halo {halo_x:g} x {halo_y:g} um, {len(narrow)} pin channels left out")
+        report.check(side <= options.empty_region + 1e-6,
+                     f"largest empty square {side:g} um at x {box[0]:.1f} to {box[2]:.1f}, y {box[1]:.1f} to "
+                     f"{box[3]:.1f} um (want at most {options.empty_region:g} um)")
 
     # Pin sides, layers and bit order
     pins = placed["pins"]
