@@ -52,9 +52,10 @@ proc grid_ceil {value} {
 
 # Spread the three bank pairs over the row
 # The pins of a fakeram lie on its west edge, so the west macro of each pair is mirrored and both pin edges
-# face the channel between them. The table stands at the east edge, its pins facing a channel of its own.
+# face the channel between them. The table stands at the east edge, or the east strip's width in from it, its pins
+# facing a channel of its own.
 # Positions are rounded onto the placement grid away from the channels, so no channel is narrower than set.
-set table_x [grid_floor [expr {$core_right - $macro_width}]]
+set table_x [grid_floor [expr {$core_right - $east_strip - $macro_width}]]
 set row_start [expr {$core_left + $west_strip}]
 set row_end [expr {$table_x - $bank_channel}]
 set pair_offset [grid_ceil [expr {$macro_width + $bank_channel}]]

@@ -25,17 +25,24 @@ proc compare_bits {a b} {
 
 # Find the top of the macro row, so that east pins stay beside the logic above it
 set macro_top 0.0
+set macro_left [expr {double([$die xMax]) / $dbu}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set macro_top [expr {max($macro_top, double([[$inst getBBox] yMax]) / $dbu)}]
+    set macro_left [expr {min($macro_left, double([[$inst getBBox] xMin]) / $dbu)}]
   }
 }
 set east_floor [expr {$macro_top + $macro_halo_y}]
 
-# Detector stream on the west edge
+# Detector stream on the west edge, above the macro row where a macro stands at that edge
+set west_region left:*
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+if {$macro_left - $core_left < $bank_channel} {
+  set west_region [format "left:%.3f-%.3f" $east_floor $die_height]
+}
 set west_groups {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser* s_axis_tdata*}
 foreach pattern $west_groups {
-  set_io_pin_constraint -pin_names [port_names $pattern] -region left:* -group -order
+  set_io_pin_constraint -pin_names [port_names $pattern] -region $west_region -group -order
 }
 
 # Demapper stream on the east edge

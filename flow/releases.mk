@@ -1,15 +1,16 @@
 # Released layouts, rebuilt by later commits
 
-# SHA-256 of the final DEFs of releases 1.0 to 1.3, as their release runs recorded them (runs 016, 022 and 025)
-RELEASE_DEF_HASHES := runs/release-1.3-defs.sha256
+# SHA-256 of the final DEFs of releases 1.0 to 1.4, as their release runs recorded them (runs 016, 022, 025 and 029)
+RELEASE_DEF_HASHES := runs/release-1.4-defs.sha256
 
 # A build of the commit that release 1.1 was cut from, whose GDS files the rebuilt ones must equal
 RELEASE_GDS_REFERENCE ?=
 GDS_COMPARE_WORK := $(BUILD)/gds_compare
 
-.PHONY: check-release-defs check-release-gds check-release-12-gds check-release-13-gds check-release-gds-selftest
+.PHONY: check-release-defs check-release-gds check-release-12-gds check-release-13-gds check-release-14-gds \
+  check-release-gds-selftest
 
-check-release-defs: final-layout eco-final grade-final spare-final
+check-release-defs: final-layout eco-final grade-final spare-final eco2-final
 	sha256sum -c $(RELEASE_DEF_HASHES)
 
 # GDS files equal apart from the write time that the GDS writer stamps
@@ -31,6 +32,13 @@ RELEASE_13_GDS_REFERENCE ?=
 check-release-13-gds: spare-final
 	test -n "$(RELEASE_13_GDS_REFERENCE)" || { echo "check-release-13-gds: RELEASE_13_GDS_REFERENCE names no build"; exit 1; }
 	python3 scripts/gds_compare.py $(RELEASE_13_GDS_REFERENCE)/spare/final/$(DESIGN).gds $(SPARE_FINAL_DIR)/$(DESIGN).gds
+
+# ECO 2's GDS against a build of the commit that release 1.4 was cut from
+RELEASE_14_GDS_REFERENCE ?=
+
+check-release-14-gds: eco2-final
+	test -n "$(RELEASE_14_GDS_REFERENCE)" || { echo "check-release-14-gds: RELEASE_14_GDS_REFERENCE names no build"; exit 1; }
+	python3 scripts/gds_compare.py $(RELEASE_14_GDS_REFERENCE)/eco2/final/$(DESIGN).gds $(ECO2_FINAL_GDS)
 
 # Two files a second apart must compare equal, and a box moved by one unit must not
 check-release-gds-selftest:

@@ -51,6 +51,14 @@ set macro_halo_x 1.08
 set macro_halo_y 2.16
 set bank_channel 12.0
 set west_strip 24.0
+set east_strip 0.0
+
+# Power grid
+set rail_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 12.0
+set mesh_offset 3.0
 
 # Layers
 set signal_layers M2-M7
