@@ -91,10 +91,12 @@ check-cell-mix: | $(OWN_FIGURES)
 # Utilization as specified, at the floorplan and on the checked layout
 # The netlist is the one that the floorplan was made from, which an ECO build names.
 UTILIZATION_SYNTH ?= $(SYNTH_NETLIST)
+# A layout with its own target names it, such as --target 0.70 --count-spares
+UTILIZATION_OPTIONS ?=
 
 check-utilization: | $(OWN_FIGURES)
 	python3 scripts/utilization.py --synth $(UTILIZATION_SYNTH) --floorplan $(LAYOUT_DIR)/5_scan_swap.def \
-	  --final $(CHECK_LAYOUT) --figures $(OWN_FIGURES)/$@.txt
+	  --final $(CHECK_LAYOUT) --figures $(OWN_FIGURES)/$@.txt $(UTILIZATION_OPTIONS)
 
 # The workload run and the functional constraints of the checked design
 # Empty, the scripts take release 1.0's: the workload at 941 ps, timed with constraints/func.sdc.

@@ -115,6 +115,10 @@ def main():
     parser.add_argument("--final", help="DEF of the final database")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--figures", help="file to write the figures into")
+    parser.add_argument("--target", type=float, default=TARGET, help="utilization that the floorplan was sized for")
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE)
+    parser.add_argument("--count-spares", action="store_true",
+                        help="judge the floorplan's utilization with the final layout's spare cells added")
     options = parser.parse_args()
 
     # Read the cells, the synthesized netlist and both layouts
@@ -141,10 +145,21 @@ def main():
 
     # Floorplan utilization against the target
     describe("floorplan", floorplan)
-    passed = abs(floorplan["specified"] - TARGET) <= TOLERANCE
-    print(f"{'PASS' if passed else 'FAIL'}  floorplan utilization {100 * floorplan['specified']:.2f}% "
-          f"(synthesized cells after scan replacement, taps and macros over the core; target "
-          f"{100 * TARGET:.0f} +- {100 * TOLERANCE:.0f}%)", flush=True)
+    if options.count_spares:
+        if not final:
+            print("FAIL  spare cells counted, but no final layout given", flush=True)
+            return 1
+        judged = floorplan["specified"] + final["spare_area"] / floorplan["core_area"]
+        passed = abs(judged - options.target) <= options.tolerance
+        print(f"{'PASS' if passed else 'FAIL'}  floorplan utilization {100 * judged:.2f}% with the spare cells "
+              f"({100 * floorplan['specified']:.2f}% without; synthesized cells after scan replacement, taps, macros "
+              f"and spare cells over the core; target {100 * options.target:.0f} +- {100 * options.tolerance:.0f}%)",
+              flush=True)
+    else:
+        passed = abs(floorplan["specified"] - options.target) <= options.tolerance
+        print(f"{'PASS' if passed else 'FAIL'}  floorplan utilization {100 * floorplan['specified']:.2f}% "
+              f"(synthesized cells after scan replacement, taps and macros over the core; target "
+              f"{100 * options.target:.0f} +- {100 * options.tolerance:.0f}%)", flush=True)
     failures += not passed
 
     # Final utilization and outline
