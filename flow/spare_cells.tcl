@@ -628,8 +628,10 @@ proc spare_flops_clock {} {
   # With spare_flops_per_root_gate set to N, a root gate of clk or hclk left with fewer than N spare flip-flops
   # takes those of the groups nearest to its sinks. A gate that spare_gate_anchors names (gate pattern, then
   # register pattern) takes its N from the groups nearest to those registers, even when it has enough already.
-  # Only flip-flops of the gate's own domain are taken, because the check wants each one in the domain of most
-  # registers around its group, and never from a gate that would then keep fewer than N.
+  # Flip-flops of the gate's own domain are taken first, because the check wants each one in the domain of most
+  # registers around its group. A domain with too few spare groups near a small gate, such as hclk beside the
+  # channel's core side, gives its gate the nearest of the other domain, which the check allows to a gate at its
+  # least count. No flip-flop is taken from a gate that would then keep fewer than N.
   global spare_flops_per_root_gate spare_gate_anchors
   if {![info exists spare_flops_per_root_gate] || $spare_flops_per_root_gate in {"" 0}} return
   set wanted $spare_flops_per_root_gate
@@ -695,10 +697,10 @@ proc spare_flops_clock {} {
     lappend served $gate
     set domain [dict get $gate_domain $gate]
 
-    # Sort the spare flip-flops of the domain by their group's distance
+    # Sort the spare flip-flops by their group's distance, those of the gate's own domain first
     set candidates {}
     foreach spare $spares {
-      if {[dict get $gate_domain [dict get $owner $spare]] ne $domain} continue
+      set foreign [expr {[dict get $gate_domain [dict get $owner $spare]] ne $domain}]
       lassign [dict get $centres [regsub {_flop$} [$spare getName] ""]] x y
       set nearest 1e18
       foreach point [dict get $points $gate] {
@@ -707,16 +709,16 @@ proc spare_flops_clock {} {
           set nearest $distance
         }
       }
-      lappend candidates [list $nearest [$spare getName] $spare]
+      lappend candidates [list $nearest [$spare getName] $spare $foreign]
     }
-    set candidates [lsort -real -index 0 [lsort -index 1 $candidates]]
+    set candidates [lsort -integer -index 3 [lsort -real -index 0 [lsort -index 1 $candidates]]]
 
     # Take the nearest from gates that keep enough
     set have [expr {$gate in $anchored ? 0 : [dict get $count $gate]}]
     set report {}
     foreach candidate $candidates {
       if {$have >= $wanted} break
-      lassign $candidate distance name spare
+      lassign $candidate distance name spare foreign
       set from [dict get $owner $spare]
       set text "$name [format %.2f [expr {double($distance) / $dbu}]] um"
       if {$from eq $gate} {

@@ -804,9 +804,15 @@ def surrounding_domain(layout, grid, tracer, x, y):
     return (tracer.domain(layout.net(found[0][2], "CLK")) if found else None), {}
 
 
-def check_flops(layout, groups, tracer, check):
+def check_flops(layout, groups, tracer, check, least=None):
     flops = [(group, group.cells[("flop", 0)]) for group in sorted(groups.values(), key=lambda group: group.number)
              if ("flop", 0) in group.cells]
+
+    # With a least count a root gate, a gate at that count may hold flops from another domain's neighbourhood
+    gate_counts = {}
+    if least:
+        gate_counts = {gate: len(members) for gate, members in root_gate_flops(layout, groups, tracer)[1].items()}
+    borrowed = 0
 
     # Clock of each spare flop
     functional = [layout.centre(name) + (name,) for name, component in layout.components.items()
@@ -832,17 +838,19 @@ def check_flops(layout, groups, tracer, check):
         wanted, counts = surrounding_domain(layout, grid, tracer, *group.centre)
         if domain is None:
             faults.append(f"{flop}: clock gate {name} is not reached from clk or hclk")
-        elif domain != wanted:
+        elif domain != wanted and not (least and gate_counts.get(name, 0) <= least):
             around = ", ".join(f"{count} on {found}" for found, count in sorted(counts.items(), key=str))
             faults.append(f"{flop}: gated from {domain} by {name}, the flops around its group are on {wanted} "
                           f"({around or 'none in reach'})")
         else:
+            borrowed += domain != wanted
             domains[flop] = domain
             leaves.add(name)
     counts = ", ".join(f"{domain} {list(domains.values()).count(domain)}" for domain in CLOCK_PORTS)
+    exception = (f", but {borrowed} on a root gate that holds no more than {least}" if least else "")
     check.verdict(flops and not faults,
                   f"spare flop clocks: {len(domains)} of {len(flops)} on leaves of root clock gates ({counts}, "
-                  f"{len(leaves)} gates), each in the domain of most functional flops around its group")
+                  f"{len(leaves)} gates), each in the domain of most functional flops around its group{exception}")
     for fault in faults[:SHOWN]:
         print(f"      {fault}")
 
@@ -1149,7 +1157,7 @@ def main():
 
     # Spare flops
     tracer = Tracer(layout)
-    check_flops(layout, groups, tracer, check)
+    check_flops(layout, groups, tracer, check, options.flops_per_root_gate)
     if options.flops_per_root_gate is not None:
         check_root_gates(layout, groups, tracer, check, options.flops_per_root_gate)
 
