@@ -251,4 +251,5 @@ include eco/revision2_tests.mk
 include grade/grade.mk
 include spare/spare.mk
 include eco/eco2.mk
+include compact/compact.mk
 include flow/releases.mk

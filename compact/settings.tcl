@@ -1,0 +1,116 @@
+# Layout settings of the compact derivative
+# Read after flow/settings.tcl. Each value that differs from the spare-cell base's is set here, by stage.
+
+set compact_dir [file dirname [file normalize [info script]]]
+source [file join $compact_dir .. flow spare_cells.tcl]
+
+proc compact_file {variable} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    error "$variable names no file"
+  }
+  return $::env($variable)
+}
+
+# Floorplan
+set frozen_die {212.112 132.57}
+
+# Macros
+# The row of six banks and the table is 165 um with its channels, so a strip of about 37 um is left beside it.
+# MACRO_ROW picks where: west of bank 0, east of the table, or shared out between the bank pairs. Shared out,
+# the row gave the shortest wire and the least congestion at global routing (run 030).
+set macro_row spread
+if {[info exists ::env(MACRO_ROW)] && $::env(MACRO_ROW) ne ""} {
+  set macro_row $::env(MACRO_ROW)
+}
+switch -- $macro_row {
+  west {
+    set west_strip 36.72
+    set east_strip 0.0
+  }
+  east {
+    set west_strip 0.0
+    set east_strip 36.72
+  }
+  spread {
+    set west_strip 0.0
+    set east_strip 0.0
+  }
+  default {
+    error "MACRO_ROW is west, east or spread, not $macro_row"
+  }
+}
+
+# Power grid
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 12.0
+set mesh_offset 3.0
+
+# Placement
+# Buffers that the tree, repair and hold fixing add, as a share of the cell area; the spare-cell base grew by
+# less than this from its floorplan to its final layout.
+set expected_buffer_share 0.03
+set density_margin 0.03
+
+# Sum the area of standard cells and the free area that the placer may fill, in um2
+# Free area is the core less each macro with its halo and less the pin channels under soft blockages, whose
+# edges lie in the halos.
+proc compact_place_density {} {
+  global macro_halo_x macro_halo_y expected_buffer_share density_margin
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cells 0.0
+  set spares 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      set x0 [expr {max([$core xMin], [$box xMin] - $macro_halo_x * $dbu)}]
+      set x1 [expr {min([$core xMax], [$box xMax] + $macro_halo_x * $dbu)}]
+      set y0 [expr {max([$core yMin], [$box yMin] - $macro_halo_y * $dbu)}]
+      set y1 [expr {min([$core yMax], [$box yMax] + $macro_halo_y * $dbu)}]
+      set free [expr {$free - ($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      set spares [expr {$spares + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      set free [expr {$free - ([$box dx] / double($dbu) - 2 * $macro_halo_x) * [$box dy] / $dbu}]
+    }
+  }
+  set needed [expr {$cells * (1 + $expected_buffer_share) + $spares}]
+  set density [expr {$needed / $free + $density_margin}]
+  puts [format "placement density %.3f: cells %.0f um2, spares %.0f um2, buffers %.0f um2 over %.0f um2 free" \
+    $density $cells $spares [expr {$cells * $expected_buffer_share}] $free]
+  return [format %.3f $density]
+}
+
+# Global placement: spare-cell groups first, fixed, then the logic around them at the derived density
+# An empty file of dense regions places no groups, as for the arrangements' first placements, from which the
+# regions are taken.
+proc stage_step_before_global_place {} {
+  set regions [compact_file SPARE_REGIONS]
+  if {[file size $regions]} {
+    spare_groups_place [file join $::compact_dir .. spare mix.txt] $regions
+  } else {
+    puts "no spare-cell groups: $regions is empty"
+  }
+  set ::place_density [compact_place_density]
+}
+
+# Scan stitching: at least two spare flip-flops behind every root clock gate, those of the core side's gate
+# from the groups nearest the drop-flag registers
+set spare_flops_per_root_gate 2
+set spare_gate_anchors {u_cdc.u_core.u_cg.* u_cdc.u_core.drop_flags[*]*}
+
+# Scan stitching: each spare flip-flop is clocked from a gated branch of its domain, and so joins its chains
+proc stage_step_before_scan_stitch {} {
+  spare_flops_clock
+}
