@@ -87,15 +87,19 @@ compact-early: compact-synth
 compact-placed-check: compact-synth
 	$(COMPACT_MAKE) check-layout check-layout-selftest
 	$(COMPACT_MAKE) spare-cells-check spare-cells-selftest spare-cells-gate-selftest \
-	  SPARE_CHECK_DEF=$(COMPACT_LAYOUT_DIR)/8_detail_place.def
+	  SPARE_CHECK_DEF=$(COMPACT_LAYOUT_DIR)/8_detail_place.def SPARE_GATE_SOURCE=u_cdc.u_core.u_cg.u_icg
 
 # Revision 3's bench and mutants under the derivative's configuration
 test-compact: eco2-source
 	signoff run signoff/$(COMPACT_NAME).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(COMPACT_BUILD)/bench_signoff
 
-# The derivative's chain in continuous integration
-compact-ci: test-compact compact-ci-flow compact-early compact-placed-check
+# The derivative's chain in continuous integration, one step after another in its build folder
+compact-ci:
+	$(SUBMAKE) test-compact
+	$(SUBMAKE) compact-ci-flow
+	$(SUBMAKE) compact-early
+	$(SUBMAKE) compact-placed-check
 
 # Every netlist of the derivative proved equal to revision 3's RTL: synthesized, scan-stitched and final
 compact-equivalence: compact-final

@@ -91,6 +91,8 @@ spare-cells-taken-selftest:
 # layout passes, and on no other item that the good layout passes. The released base is built without a least
 # count, so its good layout may already fall short at other gates.
 SPARE_GATE_DEF ?= $(SPARE_CHECK_DEF)
+# The root gate to empty, or empty for the one with the fewest spare flops that still has enough
+SPARE_GATE_SOURCE ?=
 SPARE_GATE_LOG = $(SPARE_SELFTEST_DIR)/gate_moved.txt
 
 spare-cells-gate-selftest: SPARE_FLOPS_PER_GATE := $(or $(SPARE_FLOPS_PER_GATE),2)
@@ -102,7 +104,7 @@ spare-cells-gate-selftest:
 	grep "^[A-Z]*  spare flops per root gate:" $(SPARE_SELFTEST_DIR)/gate_good.log
 	python3 tests/cases/spare_cells/gate_flops.py --def $(SPARE_GATE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) \
 	  --mix spare/mix.txt --flops-per-root-gate $(SPARE_FLOPS_PER_GATE) --out $(SPARE_SELFTEST_DIR)/gate_moved.def \
-	  > $(SPARE_GATE_LOG)
+	  $(if $(SPARE_GATE_SOURCE),--gate $(SPARE_GATE_SOURCE)) > $(SPARE_GATE_LOG)
 	cat $(SPARE_GATE_LOG)
 	$(call spare_expect_failure,gate_moved,"spare flops per root gate")
 	@gate=$$(sed -n 's/^emptied //p' $(SPARE_GATE_LOG)); \

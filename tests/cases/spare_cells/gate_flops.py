@@ -10,13 +10,16 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import check_spare_cells as spare  # noqa: E402
 
 
-def choose(layout, groups, wanted):
-    """The root gate with the fewest spare flops that still has enough, and the gate of its domain with the most."""
+def choose(layout, groups, wanted, named=None):
+    """The named root gate, or the one with the fewest spare flops that still has enough, and the gate of its domain
+    with the most."""
     gates, flops = spare.root_gate_flops(layout, groups, spare.Tracer(layout))
     sources = sorted((len(flops[gate]), gate) for gate in gates
-                     if len(flops[gate]) >= wanted and sum(1 for other in gates if gates[other] == gates[gate]) > 1)
+                     if len(flops[gate]) >= wanted and sum(1 for other in gates if gates[other] == gates[gate]) > 1
+                     and named in (None, gate))
     if not sources:
-        raise spare.InputError(f"no root clock gate with at least {wanted} spare flops shares its domain with another")
+        raise spare.InputError(f"no root clock gate{' ' + named if named else ''} with at least {wanted} spare flops "
+                               f"shares its domain with another")
     source = sources[0][1]
     target = max(sorted(gate for gate in gates if gates[gate] == gates[source] and gate != source),
                  key=lambda gate: len(flops[gate]))
@@ -78,6 +81,7 @@ def main():
     parser.add_argument("--flops-per-root-gate", type=int, required=True, metavar="N",
                         help="least spare flops a root gate, as the check is given it")
     parser.add_argument("--out", required=True, help="DEF to write")
+    parser.add_argument("--gate", help="root clock gate to empty, by instance name")
     options = parser.parse_args()
 
     # Choose the gates
@@ -85,7 +89,7 @@ def main():
         print(f"reading {options.def_file}", flush=True)
         layout = spare.Layout(options.def_file, spare.read_lefs(options.lef))
         groups, _ = spare.find_groups(layout, spare.read_mix(options.mix))
-        source, target, flops, others = choose(layout, groups, options.flops_per_root_gate)
+        source, target, flops, others = choose(layout, groups, options.flops_per_root_gate, options.gate)
         net = layout.net(others[0], "CLK") if others else layout.net(target, "GCLK")
         print(f"moving {len(flops)} spare flops from {source} to {target} ({len(others)} spare flops, net {net})")
         print(f"emptied {source}")
