@@ -41,10 +41,41 @@ switch -- $macro_row {
 }
 
 # Power grid
+# The same current flows through 21% less area, and the block may take only 1.5% of drop. M8 and M9 straps at
+# half the released pitch cost no signal track. The lanes in the gaps between the bank pairs draw the most
+# current, so M5 straps are doubled over the gaps alone (run 031).
 set mesh_width 1.6
 set mesh_spacing 1.6
-set mesh_pitch 12.0
+set mesh_pitch 6.4
 set mesh_offset 3.0
+
+# Add M5 straps halfway between the core grid's over each gap between bank pairs
+proc stage_step_after_core_straps {} {
+  global rail_strap_pitch bank_channel
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend edges [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+  }
+  set edges [lsort -real -index 0 $edges]
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set left [lindex $edges $i 1]
+    set right [lindex $edges [expr {$i + 1}] 0]
+    if {$right - $left <= 1.5 * $bank_channel} continue
+    set first [expr {int(ceil(($left - $core_left - 2.0 - $rail_strap_pitch / 2) / $rail_strap_pitch))}]
+    set last [expr {int(floor(($right - $core_left - 2.0 - $rail_strap_pitch / 2) / $rail_strap_pitch))}]
+    set offset [expr {2.0 + $rail_strap_pitch / 2 + $first * $rail_strap_pitch}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.36 -pitch $rail_strap_pitch -offset $offset \
+      -number_of_straps [expr {$last - $first + 1}]
+    puts [format "gap %.3f to %.3f um: %d more M5 straps from %.3f um" $left $right [expr {$last - $first + 1}] \
+      [expr {$core_left + $offset}]]
+  }
+}
 
 # Placement
 # Buffers that the tree, repair and hold fixing add, as a share of the cell area; the spare-cell base grew by
