@@ -1133,3 +1133,166 @@ the two ``DROP_FLAGS`` registers nearest the used groups have one group with
 every cell free within 15 um, and 36 of the 405 registers of the register
 file, counters and AHB slave have fewer than four. ECO 1's 20 gates still
 map onto 22 distinct free spare cells within 15 um of what they drive.
+
+Compact derivative
+------------------
+
+The compact derivative, ``sawatch_pnc_compact``, is revision 3 laid out anew
+at 941 ps with spare cells in a smaller outline, for a chip that places eight
+blocks and needs die area back. It is a new macro for a new floorplan, not a
+drop-in for releases 1.0 to 1.4. The top module is still ``sawatch_pnc``
+with the same ports, ``ID`` reads 0x504E4303, and every target of the
+1.0625 GHz block stands. Its layout settings are ``compact/settings.tcl``,
+read after the released ones, and the stage scripts are the released ones,
+which take only the strip beside the macro row, the strap sizes and the pin
+region above the row from these settings.
+
+Outline
+~~~~~~~
+
+The outline is sized for 70% utilization, counted as for the released block
+(the synthesized cells after scan replacement, the taps and the macros over
+the core) with the spare cells counted too. Revision 3's synthesis gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area
+   * - Standard cells after scan replacement
+     - 51,774 (10,546 flip-flops)
+     - 8,383.3 um2
+   * - Macros
+     - 7
+     - 9,831.4 um2
+   * - Taps
+     - 4,778
+     - 139.3 um2
+   * - Spare cells
+     - 2,720 (160 groups)
+     - 305.6 um2
+
+The outline is fixed at 212.112 x 132.57 um (28,120 um2, 491 rows of
+0.27 um), 21% less than the released 35,670 um2, with the released margin of
+2.16 um around a core of 207.792 x 128.25 um (26,649 um2). The cells, taps
+and macros fill 68.87% of it, and 70.02% with the spare cells. The outline
+is locked as goals on the die's width and height, because revision 3's RTL
+is frozen.
+
+Macro row
+~~~~~~~~~
+
+The banks still stand upright on the south edge as three face-to-face pairs
+with 12 um channels, and the table stands at the east edge with its pins
+facing a channel of its own. That row is 165 um wide, so it leaves 42.75 um
+of the core's width and a band of 42.09 um above its halos. At 70% that width
+must hold logic, and three places for it were placed and routed globally
+(run 030): a strip west of bank 0, a strip east of the table, and two gaps of
+21 um between the bank pairs. The gaps gave the shortest wire (418,305 um
+after global routing, against 443,076 and 461,498) and the only global routes
+with no area beyond what detailed routing can fill, at the same setup margin
+after repair within 1.1 ps. Each gap takes one lane beside the three banks
+that it reads. In the band above, the input stage and the correlator take the
+west end beside the detector pins and the writer the part above banks 0 to 3,
+the estimator chain runs along the top from west to east, and the tap
+generator and output stage lie above the table, with the register file,
+counters and AHB slave at the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Place (um)
+   * - Banks 0 and 1
+     - MY, R0
+     - 2.160 and 31.104
+   * - Banks 2 and 3
+     - MY, R0
+     - 68.688 and 97.632
+   * - Banks 4 and 5
+     - MY, R0
+     - 135.216 and 164.160
+   * - Table
+     - R0
+     - 193.104
+
+Bank 0 stands at the west core edge, so the detector pins lie above the row,
+from 88.32 um up, as the demapper pins do on the east edge. Both keep their
+layers (M4) and bit order.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placer's target density is not the 70%, which counts the macros. The
+global placement script derives it from the cells, the spare cells and the
+buffers that the tree and repair will add (3% of the cell area) over the
+free area, which is the core less the macros with their halos and less the
+four pin channels, and adds a margin of 0.03. With 8,523 um2 of cells,
+306 um2 of spare cells and 256 um2 of buffers over 12,056 um2 of free area,
+the target is 0.783. The cells then spread over all of the free area: the
+floorplan check finds no empty square wider than 3 um outside the halos and
+channels, and fails above 14 um, the reach of a spare-cell group.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the released structure: M1 and M2 rails, M5 straps that the
+via stacks to the mesh need, and an M8 and M9 mesh whose M9 straps are the
+supply pins. The same current, about 58 mA at SS, now flows through 21% less
+area, and the block may take at most 1.5% of static drop per rail, half of
+the 3% that it shares with the chip's grid above it. With the released
+straps the first floorplan dropped 2.28% on VDD and 2.05% on VSS (run 031),
+above the estimate of 1.65% because the two lanes in the gaps between the
+bank pairs draw the most current per area. Two changes bring it to 0.56% and
+0.58%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Released
+     - Compact
+   * - M8 and M9 straps
+     - 1.6 um wide, 12.0 um pitch a net
+     - 1.6 um wide, 6.4 um pitch a net, the tightest that the widths and
+       spacing allow
+   * - M5 straps
+     - 0.12 um wide, 10.8 um pitch a net
+     - the same, and one more halfway between each pair over the two gaps
+       between the bank pairs, so 5.4 um there
+
+The M8 and M9 straps cost no signal track, because signals stop at M7, and
+alone they brought the drop to 1.35%. The M5 straps over the gaps, two more a
+net in each gap, serve the lanes where the drop map showed the need, and
+take M5 tracks only under those eight straps. The block has 32 M9 straps a net, which are its supply
+pins, and sign-off feeds each net over all of them.
+
+Spare cells
+~~~~~~~~~~~
+
+The groups follow the spare-cell base's rules with the same mix and group
+size: a complete group within 15 um of every standard cell, four within
+15 um of every register-file, counter, AHB and estimator-chain flip-flop,
+and the groups placed fixed before global placement. The dense boxes are
+those of the derivative's own placement without spare cells (run 030,
+``compact/regions.txt``), because the groups must stand before its
+placement. There are 160 groups (2,720 cells, 305.6 um2, 1.15% of the core):
+about 39 on the band's staggered grid, 41 in the columns of the channels and
+gaps, 36 on the square grid over the register file, counters and AHB slave
+and 44 over the estimator chain, 6 of them added where a point was left out
+of reach.
+
+Each root clock gate of ``clk`` and ``hclk`` has at least two spare
+flip-flops on its own branch, with no inferred gate between. After each
+spare flip-flop has joined the gate nearest its group in the domain around
+it, the scan stage gives every gate with fewer than two the flip-flops of
+the groups nearest its registers, taken from gates that keep at least two.
+The core side's gate ``u_cdc.u_core`` always takes those nearest the
+drop-flag registers. No group stands in an ``hclk`` neighbourhood in this
+floorplan, because the register file, the AHB slave and the channel's
+fabric side are small and sit among ``clk`` registers, so the two ``hclk``
+gates take the nearest flip-flops of the other domain. The spare-cell check
+accepts a flip-flop from another domain's neighbourhood only on a gate that
+holds no more than two, and fails any gate with fewer than two.
