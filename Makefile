@@ -214,7 +214,7 @@ check-layout-selftest:
 SIGNOFF_CONFIG := signoff/sawatch_pnc.toml
 CI_THREADS ?= 12
 
-.PHONY: ci test-model test-bench early
+.PHONY: test-model test-bench early
 
 test-model:
 	python3 -m pytest -q tests/model
@@ -224,12 +224,6 @@ test-bench:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def -j $(CI_THREADS)
-
-ci: test-model test-bench test-eco eco-tests-on-release ci-flow early check-layout check-layout-selftest check-views-selftest \
-  test-grade test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by-one test-grade-phase-sweep grade-ci-flow \
-  grade-early check-release-gds-selftest check-lef-dropin-selftest test-margin-wires \
-  test-spare spare-ci-flow spare-early spare-placed-check test-eco2 eco2-tests-on-rev2 test-eco-counter-resets \
-  test-eco-counter-resets-on-release
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -253,3 +247,6 @@ include spare/spare.mk
 include eco/eco2.mk
 include compact/compact.mk
 include flow/releases.mk
+
+# Continuous integration chains
+include ci.mk
