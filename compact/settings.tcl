@@ -40,6 +40,10 @@ switch -- $macro_row {
   }
 }
 
+# Pins
+# Ten tracks apart, each interface spreads along most of the 42 um of edge above the macro row.
+set pin_spacing_tracks 10
+
 # Power grid
 # The same current flows through 21% less area, and the block may take only 1.5% of drop. M8 and M9 straps at
 # half the released pitch cost no signal track. The lanes in the gaps between the bank pairs draw the most

@@ -78,7 +78,7 @@ foreach port [get_ports *] {
 }
 
 # Place the pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 -min_distance 2 \
-  -min_distance_in_tracks
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0 \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 save_stage 3_pins

@@ -64,6 +64,7 @@ set mesh_offset 3.0
 set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_spacing_tracks 2
 
 # Placement
 set place_density 0.62
