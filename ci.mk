@@ -17,9 +17,8 @@ grade-ci: test-grade test-grade-gap test-grade-gap-on-rev2 test-grade-gap-off-by
 spare-ci: test-spare spare-ci-flow spare-early spare-placed-check
 
 # Chains of make ci
-# A chain is added by its name here, with the stages that it reads and its cores below. The compact derivative's
-# chain, compact-ci, is the next to be added.
-CI_CHAINS := base-ci bench-ci eco2-ci grade-ci spare-ci
+# A chain is added by its name here, with the stages that it reads and its cores below.
+CI_CHAINS := base-ci bench-ci eco2-ci grade-ci spare-ci compact-ci
 
 # Stages that several chains read
 # Each is built once, before the chains that read it start, and the chains do not build it again.

@@ -27,7 +27,8 @@ COMPACT_MAKE = $(SUBMAKE) BUILD=$(COMPACT_BUILD) DESIGN_JSON=$(COMPACT_DESIGN) L
 
 .PHONY: compact-synth compact-place compact-final compact-image compact-options compact-regions compact-picture \
   compact-wiring-check compact-ci-flow compact-early compact-placed-check test-compact compact-equivalence \
-  signoff-compact compact-own-checks compact-path-report compact-views compact-check-views compact-ir-map compact-ci
+  signoff-compact compact-own-checks compact-path-report compact-views compact-check-views compact-ir-map compact-ci \
+  compact-feed-points
 
 compact-synth: eco2-source
 	$(COMPACT_MAKE) synth
@@ -94,12 +95,8 @@ test-compact: eco2-source
 	signoff run signoff/$(COMPACT_NAME).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(COMPACT_BUILD)/bench_signoff
 
-# The derivative's chain in continuous integration, one step after another in its build folder
-compact-ci:
-	$(SUBMAKE) test-compact
-	$(SUBMAKE) compact-ci-flow
-	$(SUBMAKE) compact-early
-	$(SUBMAKE) compact-placed-check
+# The derivative's chain in continuous integration, run without -j as the other chains are
+compact-ci: test-compact compact-ci-flow compact-early compact-placed-check
 
 # Every netlist of the derivative proved equal to revision 3's RTL: synthesized, scan-stitched and final
 compact-equivalence: compact-final
@@ -126,6 +123,14 @@ compact-path-report:
 	  SPARE_LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) SPARE_FINAL_DIR=$(COMPACT_FINAL_DIR) SPARE_SETTINGS=$(COMPACT_SETTINGS) \
 	  SPARE_SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR)
 
+# Feed points of the drop analysis, at most 25.6 um apart along each M9 supply strap of the final layout
+COMPACT_FEED := signoff/$(COMPACT_NAME).feed.toml
+COMPACT_FEED_PITCH := 25.6
+
+compact-feed-points: compact-final
+	python3 scripts/feed_points.py --def $(COMPACT_FINAL_DIR)/$(DESIGN).def --pitch $(COMPACT_FEED_PITCH) \
+	  --out $(COMPACT_FEED)
+
 # Map of the static drop on each rail from the sign-off command's voltages
 compact-ir-map:
 	for net in VDD VSS; do \
@@ -151,3 +156,7 @@ compact-check-views: compact-views
 	$(COMPACT_MAKE) spare-cells-check SPARE_LIST=$(abspath $(COMPACT_CELL_LIST_CHECK))
 	cmp $(COMPACT_CELL_LIST_CHECK) $(COMPACT_CELL_LIST)
 	echo "PASS  spare-cell list: $$(($$(wc -l < $(COMPACT_CELL_LIST)) - 1)) cells, equal to the final layout's"
+	python3 scripts/feed_points.py --def $(COMPACT_FINAL_DIR)/$(DESIGN).def --pitch $(COMPACT_FEED_PITCH) \
+	  --out $(COMPACT_BUILD)/views_work/feed_check.toml
+	cmp $(COMPACT_BUILD)/views_work/feed_check.toml $(COMPACT_FEED)
+	echo "PASS  feed points: $(COMPACT_FEED) equal to those of the final layout's supply pins"
