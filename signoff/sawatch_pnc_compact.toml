@@ -1,5 +1,6 @@
 # Sawatch-PNC compact derivative: revision 3 laid out anew at 941 ps with spare cells in a smaller outline
-include = ["signoff/sawatch_pnc_compact.limits.toml", "signoff/sawatch_pnc_common.toml"]
+include = ["signoff/sawatch_pnc_compact.limits.toml", "signoff/sawatch_pnc_common.toml",
+  "signoff/sawatch_pnc_compact.feed.toml"]
 design = "$design_json"
 patience = 3
 
@@ -16,6 +17,9 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The chip feeds each M9 supply strap at most 25.6 um apart along its length, so the drop is taken from points
+# at that pitch on the straps (signoff/sawatch_pnc_compact.feed.toml, written by make compact-feed-points)
 
 [files]
 synth = "$build/synth/sawatch_pnc.v"
