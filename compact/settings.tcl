@@ -82,9 +82,9 @@ proc stage_step_after_core_straps {} {
 }
 
 # Placement
-# Buffers that the tree, repair and hold fixing add, as a share of the cell area; the spare-cell base grew by
-# less than this from its floorplan to its final layout.
-set expected_buffer_share 0.03
+# Buffers and upsizing that placement, the tree and repair add, as a share of the cell area, as the first routed
+# layout grew (run 031)
+set expected_buffer_share 0.06
 set density_margin 0.03
 
 # Sum the area of standard cells and the free area that the placer may fill, in um2
