@@ -864,3 +864,163 @@ ports are ``make test-eco-counter-resets``.
      - low
      - The table gives revision 3's values beside revision 2's.
      - Read against the bench's constants.
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative was reviewed once, by reading,
+against the requirements and the rest of the plan (rows K1 to K4). Rows L1
+to L6 are the project's own detailed plan and what its first layouts and
+checks showed. The detailed plan (the specification's section "Compact
+derivative" and runs 030 and 031) was then given to a reviewer who had no
+part in it, with the requirements and the plan alone, to work concrete
+cases through (rows from M1). That review started after the trial layouts
+of runs 030 and 031 and ran beside the first sign-off of the derivative, so
+its fixes went into the layout of run 032.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The released grid in 21% less area gives the block about 1.65% of
+       drop and leaves the chip's grid 1.35%, and a 212 um die has only 17
+       or 18 M9 straps a rail.
+     - high
+     - The block's own drop is held to 1.5% per rail by a locked goal.
+       Finer M8 and M9 straps first, and intermediate straps where the drop
+       map needs them.
+     - Run 031: the released grid dropped 2.28% and 2.05%; M8 and M9 at
+       6.4 um and M5 doubled over the lanes' gaps bring it to 0.56% and
+       0.58%. Sign-off ``ir`` and ``goals`` on every whole run.
+   * - K2
+     - A placer density of 0.70, the utilization with the macros, packs
+       the cells and leaves much of the free area empty.
+     - medium
+     - The target is derived in the global placement script from the
+       cells, spare cells and expected buffers over the free area, and the
+       floorplan check fails on an empty square wider than 14 um outside
+       halos and channels.
+     - Run 030 (largest empty square 3 um in each arrangement); the
+       floorplan check on the placed layout in CI and its self-test with an
+       empty square of 20 um. The derived target is 0.78 to 0.81, not
+       about 0.60, because the pin channels are left out of the free area
+       and the placer's own utilization of that area is already 0.72 (row
+       M3).
+   * - K3
+     - Two spare flip-flops behind ``u_cdc.u_core`` are not guaranteed, so
+       a change like revision 3 could not be made in metal alone.
+     - medium
+     - The scan stage gives every root clock gate with fewer than two the
+       flip-flops of the groups nearest its registers, those of
+       ``u_cdc.u_core`` nearest the drop-flag registers, and the spare-cell
+       check fails a gate with fewer than two.
+     - The spare-cell check on the final layout (14 of 14 gates, least 2);
+       ``make spare-cells-gate-selftest`` empties ``u_cdc.u_core``'s gate
+       onto ``u_writer``'s and fails there only (in CI).
+   * - K4
+     - The outline left to a later floorplan, or rounded to 492 rows.
+     - low
+     - Fixed at 212.112 x 132.57 um (491 rows) and locked as goals.
+     - Sign-off ``goals`` on every whole run; the floorplan check
+       (``--outline``) and its self-test with the released outline.
+   * - L1
+     - With the macros in one row, 42.75 um of the core's width is left
+       beside it, and a single strip at either end leaves the lanes far
+       from two of their banks and congests the mouth of the channel next
+       to the strip.
+     - medium
+     - Three arrangements were placed and routed globally. The width goes
+       into two gaps of 21 um between the bank pairs, each holding one
+       lane beside its banks.
+     - Run 030: 418,305 um of wire against 443,076 and 461,498, and no
+       gcell above what detailed routing can fill.
+   * - L2
+     - Bank 0 stands at the west core edge, so detector pins placed over
+       the whole west edge would face the macro.
+     - low
+     - The pin script keeps a side's pins above the macro row when a macro
+       stands within a channel's width of that edge.
+     - The floorplan check's pin items; the released layouts keep their
+       pins (``make check-release-defs``).
+   * - L3
+     - The derivative's floorplan places no spare-cell group in an
+       ``hclk`` neighbourhood, so the two ``hclk`` root gates had none,
+       and the root-gate rule stopped the scan stage.
+     - medium
+     - A gate short of two takes its own domain's flip-flops first and then
+       the nearest of the other domain's. The spare-cell check accepts such
+       a flip-flop only on a gate that holds no more than two.
+     - The spare-cell check on the final layout: 4 such flip-flops, on
+       ``u_regs`` and ``u_cdc``'s fabric side.
+   * - L4
+     - The root-gate self-test moved the flip-flops of the smallest gate, an
+       ``hclk`` gate at two, onto the other, where they were no longer at
+       the least count and so also failed the clock item.
+     - low
+     - The derivative's self-test empties the core side's gate, whose
+       flip-flops stay in their own domain.
+     - ``make compact-placed-check``.
+   * - L5
+     - The released grid's drop sits in the lanes' gaps, above the
+       estimate from area alone, and the released layouts' M5 straps
+       cannot change without changing their DEFs.
+     - high
+     - The power stage's strap sizes and a named step after the core
+       straps are settings; only the derivative sets them.
+     - Run 031; ``make check-release-defs`` holds releases 1.0 to 1.4.
+   * - L6
+     - Two CI chains that each run the patch step of revision 2's or
+       revision 3's sources at once remove each other's working copy.
+     - medium
+     - CI builds the patched sources once before the chains that read them.
+     - ``make ci`` from a clean clone.
+   * - M1
+     - Sign-off fed each rail over the whole length of its 32 M9 straps,
+       which the chip cannot do from M9's ends alone. A strap fed only
+       from its ends adds about 1.3% at mid-height, and from one edge 4 to
+       5%.
+     - high
+     - The chip must feed every M9 supply strap at most 25.6 um apart along
+       its length (from straps of the layer above). Sign-off takes the
+       drop from feed points at that pitch, written from the final layout
+       (``signoff/sawatch_pnc_compact.feed.toml``), and the integration
+       notes state the feed, the current and the share left to the chip.
+     - Sign-off ``ir`` with those sources (run 032); ``make
+       compact-check-views`` compares the points with the layout.
+   * - M2
+     - Registers on the free clocks (the AHB slave's 17, the input
+       stage's 240 and the synchronizers' 12) have no spare flip-flop on
+       their branch, so a new state bit there cannot be made in metal
+       alone.
+     - medium
+     - Declined. The base's rule puts every spare flip-flop behind a root
+       clock gate, and the specification states the limit: a new register
+       on a free clock can take a spare flip-flop only where its load
+       falls inside a root gate's enable, and otherwise needs a change of
+       the base layers.
+     - The specification's section on the derivative's spare cells.
+   * - M3
+     - The density target counted 3% for buffers where the layout grew by
+       6.2%, so its margin was about 0.01 and not 0.03.
+     - low
+     - The share is 6%, as measured, and the target is 0.805.
+     - Run 032's global placement log against its final cell area.
+   * - M4
+     - The detector and demapper pins were packed into 10 um of the 42 um
+       of edge above the macro row, where the plan spreads them.
+     - low
+     - The derivative's pins stand ten tracks apart and span 34 and 33 um.
+     - Run 032's pin places. No check item measures spreading.
+   * - M5
+     - The empty-region check finds squares only, so an empty column 13 um
+       wide down a gap would pass.
+     - low
+     - Accepted as a limit. The derivative's largest empty square is 3 um,
+       and the total of empty bins is not judged.
+     - Not covered.

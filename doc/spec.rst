@@ -1296,3 +1296,9 @@ fabric side are small and sit among ``clk`` registers, so the two ``hclk``
 gates take the nearest flip-flops of the other domain. The spare-cell check
 accepts a flip-flop from another domain's neighbourhood only on a gate that
 holds no more than two, and fails any gate with fewer than two.
+
+Every spare flip-flop stands behind a root clock gate, so the registers on
+the free clocks (the AHB slave's 17, the input stage's 240 and the
+synchronizers' 12) have none on their branch. A new register there can take a spare flip-flop only where its
+load falls inside a root gate's enable, and otherwise needs a change of the
+base layers.
