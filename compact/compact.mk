@@ -87,7 +87,7 @@ compact-early: compact-synth
 # its self-tests
 compact-placed-check: compact-synth
 	$(COMPACT_MAKE) check-layout check-layout-selftest
-	$(COMPACT_MAKE) spare-cells-check spare-cells-selftest spare-cells-gate-selftest \
+	$(COMPACT_MAKE) spare-cells-check spare-cells-selftest spare-cells-gate-selftest spare-cells-shift-selftest \
 	  SPARE_CHECK_DEF=$(COMPACT_LAYOUT_DIR)/8_detail_place.def SPARE_GATE_SOURCE=u_cdc.u_core.u_cg.u_icg
 
 # Revision 3's bench and mutants under the derivative's configuration

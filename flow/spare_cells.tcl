@@ -555,6 +555,35 @@ proc spare_name_match {pattern name} {
   string match [string map {[ \\[ ] \\]} $pattern] [string map {\\ ""} $name]
 }
 
+# Tell whether a net comes from port scan_en through buffers and an even count of inverters
+proc spare_scan_enabled {net} {
+  set inverted 0
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return [expr {!$inverted}]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match INV* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Clock each spare flip-flop from a root clock gate's branch near its group
 # The domain around a group is that of most registers within reach of the group's centre, or that of the
 # nearest register where none is in reach. The flip-flop joins the clock net of the register of that domain
@@ -638,18 +667,23 @@ proc spare_flops_clock {} {
   set anchors [expr {[info exists spare_gate_anchors] ? $spare_gate_anchors : {}}]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Find the root gates of clk and hclk
+  # Find the root gates of clk and hclk that pass the clock in scan shift
+  # The table's SRAM gate holds its test enable low, because the SRAM must not be clocked in shift, so a spare
+  # flip-flop behind it could not shift its chain.
   set gate_domain {}
   set gate_net {}
   set count {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set source [spare_clock_source [[$inst findITerm CLK] getNet]]
-    if {[lindex $source 0] eq "port" && [lindex $source 1] in {clk hclk}} {
-      dict set gate_domain [$inst getName] [lindex $source 1]
-      dict set gate_net [$inst getName] [[$inst findITerm GCLK] getNet]
-      dict set count [$inst getName] 0
+    if {[lindex $source 0] ne "port" || [lindex $source 1] ni {clk hclk}} continue
+    if {![spare_scan_enabled [[$inst findITerm SE] getNet]]} {
+      puts "root clock gate [$inst getName] is closed in scan shift and takes no spare flip-flop"
+      continue
     }
+    dict set gate_domain [$inst getName] [lindex $source 1]
+    dict set gate_net [$inst getName] [[$inst findITerm GCLK] getNet]
+    dict set count [$inst getName] 0
   }
 
   # Count the spare flip-flops of each gate

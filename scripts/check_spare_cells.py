@@ -834,6 +834,9 @@ def check_flops(layout, groups, tracer, check, least=None):
         if root[0] != "port":
             faults.append(f"{flop}: gated by {name}, whose clock comes from {root[1]}, not from a clock port")
             continue
+        if not tracer.scan_enable(layout.net(name, "SE")):
+            faults.append(f"{flop}: gated by {name}, whose test enable is not {SCAN_ENABLE}, so it cannot shift")
+            continue
         domain = tracer.domain(layout.net(name, "CLK"))
         wanted, counts = surrounding_domain(layout, grid, tracer, *group.centre)
         if domain is None:
@@ -890,10 +893,11 @@ def check_flops(layout, groups, tracer, check, least=None):
 
 
 def root_gate_flops(layout, groups, tracer):
-    """Domain of each root clock gate of clk and hclk, and the spare flops on its own branch."""
+    """Domain of each root clock gate of clk and hclk that passes the clock in scan shift, and the spare flops on
+    its own branch."""
     gates = {}
     for name, component in layout.components.items():
-        if CLOCK_GATE.match(component[0]):
+        if CLOCK_GATE.match(component[0]) and tracer.scan_enable(layout.net(name, "SE")):
             kind, port = tracer.source(layout.net(name, "CLK"))
             if kind == "port" and port in CLOCK_PORTS:
                 gates[name] = port

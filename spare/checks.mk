@@ -15,6 +15,7 @@ SPARE_REMOVE = python3 tests/cases/spare_cells/remove_groups.py $(addprefix --le
   --mix spare/mix.txt --def $(SPARE_CHECK_DEF)
 
 .PHONY: spare-cells-check spare-cells-selftest spare-cells-used-selftest spare-cells-taken-selftest \
+  spare-cells-shift-selftest \
   spare-cells-gate-selftest
 
 # Check the groups and write the spare-cell list, with the spares in use after a metal-only change if given
@@ -127,3 +128,16 @@ spare-cells-gate-selftest:
 	done || exit 1; \
 	grep -F "      $$gate (" $(SPARE_SELFTEST_DIR)/gate_moved.log
 	@echo "spare-cells-gate-selftest: the copy failed at the emptied gate only"
+
+# Move the spare flops of a root gate behind a gate that is closed in scan shift, such as the table's SRAM gate;
+# the copy must fail on the flops' clocks, because they could not shift
+SPARE_SHIFT_TARGET ?= u_tapgen.u_table.u_cg.u_icg
+
+spare-cells-shift-selftest: SPARE_FLOPS_PER_GATE := $(or $(SPARE_FLOPS_PER_GATE),2)
+spare-cells-shift-selftest:
+	mkdir -p $(SPARE_SELFTEST_DIR)
+	python3 tests/cases/spare_cells/gate_flops.py --def $(SPARE_GATE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) \
+	  --mix spare/mix.txt --flops-per-root-gate $(SPARE_FLOPS_PER_GATE) --out $(SPARE_SELFTEST_DIR)/gate_closed.def \
+	  $(if $(SPARE_GATE_SOURCE),--gate $(SPARE_GATE_SOURCE)) --target $(SPARE_SHIFT_TARGET)
+	$(call spare_expect_failure,gate_closed,"spare flop clocks")
+	@echo "spare-cells-shift-selftest: the copy failed on the spare flops behind $(SPARE_SHIFT_TARGET)"

@@ -10,9 +10,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import check_spare_cells as spare  # noqa: E402
 
 
-def choose(layout, groups, wanted, named=None):
-    """The named root gate, or the one with the fewest spare flops that still has enough, and the gate of its domain
-    with the most."""
+def choose(layout, groups, wanted, named=None, target=None):
+    """The named root gate, or the one with the fewest spare flops that still has enough, and the named target or
+    the gate of its domain with the most."""
     gates, flops = spare.root_gate_flops(layout, groups, spare.Tracer(layout))
     sources = sorted((len(flops[gate]), gate) for gate in gates
                      if len(flops[gate]) >= wanted and sum(1 for other in gates if gates[other] == gates[gate]) > 1
@@ -21,6 +21,10 @@ def choose(layout, groups, wanted, named=None):
         raise spare.InputError(f"no root clock gate{' ' + named if named else ''} with at least {wanted} spare flops "
                                f"shares its domain with another")
     source = sources[0][1]
+    if target:
+        if target not in layout.components:
+            raise spare.InputError(f"no instance {target}")
+        return source, target, flops[source], flops.get(target, [])
     target = max(sorted(gate for gate in gates if gates[gate] == gates[source] and gate != source),
                  key=lambda gate: len(flops[gate]))
     return source, target, flops[source], flops[target]
@@ -82,6 +86,7 @@ def main():
                         help="least spare flops a root gate, as the check is given it")
     parser.add_argument("--out", required=True, help="DEF to write")
     parser.add_argument("--gate", help="root clock gate to empty, by instance name")
+    parser.add_argument("--target", help="clock gate to take the spare flops, by instance name")
     options = parser.parse_args()
 
     # Choose the gates
@@ -89,7 +94,8 @@ def main():
         print(f"reading {options.def_file}", flush=True)
         layout = spare.Layout(options.def_file, spare.read_lefs(options.lef))
         groups, _ = spare.find_groups(layout, spare.read_mix(options.mix))
-        source, target, flops, others = choose(layout, groups, options.flops_per_root_gate, options.gate)
+        source, target, flops, others = choose(layout, groups, options.flops_per_root_gate, options.gate,
+                                               options.target)
         net = layout.net(others[0], "CLK") if others else layout.net(target, "GCLK")
         print(f"moving {len(flops)} spare flops from {source} to {target} ({len(others)} spare flops, net {net})")
         print(f"emptied {source}")
