@@ -140,6 +140,9 @@ proc stage_step_before_global_place {} {
   set ::place_density [compact_place_density]
 }
 
+# Global placement: a dense grid that reaches into the macro row's halo starts just above it
+set spare_dense_lift 1
+
 # Scan stitching: at least two spare flip-flops behind every root clock gate, those of the core side's gate
 # from the groups nearest the drop-flag registers
 set spare_flops_per_root_gate 2

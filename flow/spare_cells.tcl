@@ -154,6 +154,12 @@ proc spare_grid {regions} {
   set keepouts [lsort -real -index 0 [spare_keepouts]]
 
   # Dense regions, widened by their margin and clipped to the core
+  # With spare_dense_lift set, a region that reaches down into the macro row's halo starts just above it, so its
+  # lowest grid row is not lost to the halo and the registers along the row's top keep four groups in reach.
+  set floor $cy0
+  if {[info exists ::spare_dense_lift] && $::spare_dense_lift} {
+    set floor [expr {[tcl::mathfunc::max {*}[lmap box $keepouts {lindex $box 3}]] + 0.61}]
+  }
   set dense {}
   foreach region $regions {
     lassign $region name x0 y0 x1 y1
@@ -161,7 +167,7 @@ proc spare_grid {regions} {
       error "no grid for dense region $name"
     }
     lassign [dict get $spare_dense $name] grid pitch margin
-    lappend dense [list $name [expr {max($cx0, $x0 - $margin)}] [expr {max($cy0, $y0 - $margin)}] \
+    lappend dense [list $name [expr {max($cx0, $x0 - $margin)}] [expr {max($cy0, $y0 - $margin, $floor)}] \
       [expr {min($cx1, $x1 + $margin)}] [expr {min($cy1, $y1 + $margin)}] $grid $pitch]
   }
 

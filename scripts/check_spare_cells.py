@@ -808,7 +808,9 @@ def check_flops(layout, groups, tracer, check, least=None):
     flops = [(group, group.cells[("flop", 0)]) for group in sorted(groups.values(), key=lambda group: group.number)
              if ("flop", 0) in group.cells]
 
-    # With a least count a root gate, a gate at that count may hold flops from another domain's neighbourhood
+    # With a least count a root gate, a gate at that count may hold flops from another domain's neighbourhood, and
+    # a group with no functional flop in reach may take either domain, because the nearest of each can lie within
+    # a fraction of a um of each other and legalization decides between them
     gate_counts = {}
     if least:
         gate_counts = {gate: len(members) for gate, members in root_gate_flops(layout, groups, tracer)[1].items()}
@@ -841,12 +843,12 @@ def check_flops(layout, groups, tracer, check, least=None):
         wanted, counts = surrounding_domain(layout, grid, tracer, *group.centre)
         if domain is None:
             faults.append(f"{flop}: clock gate {name} is not reached from clk or hclk")
-        elif domain != wanted and not (least and gate_counts.get(name, 0) <= least):
+        elif domain != wanted and not (least and (gate_counts.get(name, 0) <= least or not counts)):
             around = ", ".join(f"{count} on {found}" for found, count in sorted(counts.items(), key=str))
             faults.append(f"{flop}: gated from {domain} by {name}, the flops around its group are on {wanted} "
                           f"({around or 'none in reach'})")
         else:
-            borrowed += domain != wanted
+            borrowed += domain != wanted and bool(counts)
             domains[flop] = domain
             leaves.add(name)
     counts = ", ".join(f"{domain} {list(domains.values()).count(domain)}" for domain in CLOCK_PORTS)
