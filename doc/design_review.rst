@@ -870,7 +870,7 @@ Compact derivative
 
 The plan's section on the compact derivative was reviewed once, by reading,
 against the requirements and the rest of the plan (rows K1 to K4). Rows L1
-to L6 are the project's own detailed plan and what its first layouts and
+to L9 are the project's own detailed plan and what its first layouts and
 checks showed. The detailed plan (the specification's section "Compact
 derivative" and runs 030 and 031) was then given to a reviewer who had no
 part in it, with the requirements and the plan alone, to work concrete
@@ -980,6 +980,34 @@ its fixes went into the layout of run 032.
      - medium
      - CI builds the patched sources once before the chains that read them.
      - ``make ci`` from a clean clone.
+   * - L7
+     - The root-gate rule gave the table's SRAM gate two spare flip-flops,
+       but that gate holds its test enable low so that the SRAM is not
+       clocked in shift. Chain 6 then never shifted, and sign-off's
+       equivalence left one of the two next states undecided.
+     - high
+     - The rule takes only root gates whose test enable comes from
+       ``scan_en`` (13 of 14), and the spare-cell check fails a spare
+       flip-flop behind any other gate.
+     - Found by ``check-scan`` and sign-off ``equiv`` on the first sign-off
+       run (run 032); ``make spare-cells-shift-selftest`` moves spare
+       flip-flops behind the table's gate and sees the check fail (in CI).
+   * - L8
+     - The register file's box reaches down to the macro row, and its
+       grid row on the table's halo was dropped, so a counter flip-flop at
+       the row's top had three groups in reach after a new placement.
+     - medium
+     - The dense grid starts just above the macro row's halo.
+     - The spare-cell check on run 032's layout (406 of 406 with four).
+   * - L9
+     - A group with no functional flip-flop within 15 um takes the domain
+       of the nearest one, and for two groups in the table's channel the
+       nearest ``clk`` and ``hclk`` flip-flops lay 0.16 um apart, so
+       legalization swapped the check's answer.
+     - low
+     - Where no functional flip-flop is in reach, the check accepts either
+       domain (with a least count a root gate set, as for the derivative).
+     - The spare-cell check on run 032's layout.
    * - M1
      - Sign-off fed each rail over the whole length of its 32 M9 straps,
        which the chip cannot do from M9's ends alone. A strap fed only

@@ -1220,20 +1220,24 @@ counters and AHB slave at the east end.
 
 Bank 0 stands at the west core edge, so the detector pins lie above the row,
 from 88.32 um up, as the demapper pins do on the east edge. Both keep their
-layers (M4) and bit order.
+layer (M4) and bit order, and stand ten tracks (0.48 um) apart, so that they
+spread over 34 um (detector) and 33 um (demapper) of the 42 um of edge.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
 
 The placer's target density is not the 70%, which counts the macros. The
 global placement script derives it from the cells, the spare cells and the
-buffers that the tree and repair will add (3% of the cell area) over the
+buffers and upsizing that placement, the tree and repair will add over the
 free area, which is the core less the macros with their halos and less the
-four pin channels, and adds a margin of 0.03. With 8,523 um2 of cells,
-306 um2 of spare cells and 256 um2 of buffers over 12,056 um2 of free area,
-the target is 0.783. The cells then spread over all of the free area: the
-floorplan check finds no empty square wider than 3 um outside the halos and
-channels, and fails above 14 um, the reach of a spare-cell group.
+four pin channels, and adds a margin of 0.03. The first routed layout grew
+by 6.2% of its cell area, so 6% is taken. With 8,523 um2 of cells, 306 um2
+of spare cells and 511 um2 of growth over 12,056 um2 of free area, the
+target is 0.805. The pin channels are left out because their soft blockages
+keep global placement out, and the bank registers and hold buffers fill
+them later. The cells then spread over all of the free area: the floorplan
+check finds no empty square wider than 3 um outside the halos and channels,
+and fails above 14 um, the reach of a spare-cell group.
 
 Power grid
 ~~~~~~~~~~
@@ -1267,7 +1271,12 @@ The M8 and M9 straps cost no signal track, because signals stop at M7, and
 alone they brought the drop to 1.35%. The M5 straps over the gaps, two more a
 net in each gap, serve the lanes where the drop map showed the need, and
 take M5 tracks only under those eight straps. The block has 32 M9 straps a net, which are its supply
-pins, and sign-off feeds each net over all of them.
+pins. The chip must feed every one at most 25.6 um apart along its length,
+from straps of the layer above, because a strap 128.6 um long fed only at
+its ends would add about 1.3% of drop at its middle. Sign-off takes the drop
+from feed points at that pitch on every strap, which
+``scripts/feed_points.py`` writes from the final layout, and this raised the
+figure by 0.04% or less against a feed along the whole straps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1278,14 +1287,19 @@ size: a complete group within 15 um of every standard cell, four within
 and the groups placed fixed before global placement. The dense boxes are
 those of the derivative's own placement without spare cells (run 030,
 ``compact/regions.txt``), because the groups must stand before its
-placement. There are 160 groups (2,720 cells, 305.6 um2, 1.15% of the core):
-about 39 on the band's staggered grid, 41 in the columns of the channels and
-gaps, 36 on the square grid over the register file, counters and AHB slave
-and 44 over the estimator chain, 6 of them added where a point was left out
-of reach.
+placement. The register file's box reaches down to the macro row, so its
+square grid starts just above the row's halo, where its lowest row would
+otherwise fall on the table's halo and leave the registers along the row's
+top with three groups in reach. There are 161 groups (2,737 cells, 1.16% of
+the core), 6 of them added where a point was left out of reach.
 
-Each root clock gate of ``clk`` and ``hclk`` has at least two spare
-flip-flops on its own branch, with no inferred gate between. After each
+Each root clock gate of ``clk`` and ``hclk`` that passes the clock in scan
+shift has at least two spare flip-flops on its own branch, with no inferred
+gate between. That is 13 of the 14 root gates. The table's SRAM gate holds
+its test enable low, because the SRAM must not be clocked in shift, so a
+spare flip-flop behind it could not shift its chain: the first layout put two
+there, and the scan shift check and sign-off's equivalence both failed on
+them. After each
 spare flip-flop has joined the gate nearest its group in the domain around
 it, the scan stage gives every gate with fewer than two the flip-flops of
 the groups nearest its registers, taken from gates that keep at least two.
@@ -1295,7 +1309,10 @@ floorplan, because the register file, the AHB slave and the channel's
 fabric side are small and sit among ``clk`` registers, so the two ``hclk``
 gates take the nearest flip-flops of the other domain. The spare-cell check
 accepts a flip-flop from another domain's neighbourhood only on a gate that
-holds no more than two, and fails any gate with fewer than two.
+holds no more than two, or in a group with no functional flip-flop within
+15 um, where the nearest of each domain can lie a fraction of a um apart and
+legalization decides between them. It fails any gate with fewer than two,
+and any spare flip-flop behind a gate that is closed in scan shift.
 
 Every spare flip-flop stands behind a root clock gate, so the registers on
 the free clocks (the AHB slave's 17, the input stage's 240 and the
