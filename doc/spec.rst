@@ -1188,11 +1188,36 @@ with 12 um channels, and the table stands at the east edge with its pins
 facing a channel of its own. That row is 165 um wide, so it leaves 42.75 um
 of the core's width and a band of 42.09 um above its halos. At 70% that width
 must hold logic, and three places for it were placed and routed globally
-(run 030): a strip west of bank 0, a strip east of the table, and two gaps of
-21 um between the bank pairs. The gaps gave the shortest wire (418,305 um
-after global routing, against 443,076 and 461,498) and the only global routes
-with no area beyond what detailed routing can fill, at the same setup margin
-after repair within 1.1 ps. Each gap takes one lane beside the three banks
+(run 030), each without spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic beside the row
+     - Wire after global routing
+     - Setup at SS, placed and after repair
+     - Largest empty square
+     - Tightest gcell
+   * - Strip of 36.7 um west of bank 0
+     - 443,076 um
+     - +17.5 ps, +21.7 ps
+     - 3 um
+     - 109%
+   * - Strip of 36.8 um east of the table
+     - 461,498 um
+     - +8.2 ps, +17.4 ps
+     - 3 um
+     - 118%
+   * - Two gaps of 21.0 um between the bank pairs (kept)
+     - 418,305 um
+     - +9.6 ps, +20.6 ps
+     - 3 um
+     - 87%
+
+The gaps gave the shortest wire and the only global routes with no area
+beyond what detailed routing can fill, at the same setup margin after repair
+within 1.1 ps. At the derived density none of the three leaves empty area,
+where release 1.3's floorplan left a strip of 23 um west of bank 0. Each gap takes one lane beside the three banks
 that it reads. In the band above, the input stage and the correlator take the
 west end beside the detector pins and the writer the part above banks 0 to 3,
 the estimator chain runs along the top from west to east, and the tap
