@@ -31,8 +31,8 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
 # Extra options of the sign-off command, such as --record or -j
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, its ECO, the 1.2 GHz grade and the spare-cell base, each with the sign-off command and the own
-# checks
+# Release 1.0, its ECO, the 1.2 GHz grade, the spare-cell base, ECO 2 and the compact derivative, each with the
+# sign-off command and the own checks
 signoff:
 	status=0; \
 	$(SUBMAKE) signoff-release || status=1; \
@@ -40,6 +40,7 @@ signoff:
 	$(SUBMAKE) signoff-grade || status=1; \
 	$(SUBMAKE) signoff-spare || status=1; \
 	$(SUBMAKE) signoff-eco2 || status=1; \
+	$(SUBMAKE) signoff-compact || status=1; \
 	exit $$status
 
 # Run every check even when one fails, and fail when any did

@@ -29,10 +29,11 @@ export VIEWS_DIR VIEWS_WORK
 .PHONY: views build-views build-check-views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc check-views check-views-selftest \
   $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 
-# Views of release 1.0, of revision 2, of the 1.2 GHz grade, of the spare-cell base and of revision 3
-views: build-views eco-views grade-views spare-views eco2-views
+# Views of release 1.0, of revision 2, of the 1.2 GHz grade, of the spare-cell base, of revision 3 and of the
+# compact derivative
+views: build-views eco-views grade-views spare-views eco2-views compact-views
 
-check-views: build-check-views eco-check-views grade-check-views spare-check-views eco2-check-views
+check-views: build-check-views eco-check-views grade-check-views spare-check-views eco2-check-views compact-check-views
 
 # Views of the layout in this build folder
 build-views: views-gds views-lef $(VIEW_CORNERS:%=views-lib-%) views-netlist views-spef views-sdc
