@@ -37,6 +37,25 @@ sawatch_pnc_1200,setup_slack_ns,0.02548
 sawatch_pnc_1200,synth_cells,53888
 sawatch_pnc_1200,timed_endpoints,44242
 sawatch_pnc_1200,wire_length_um,337907
+sawatch_pnc_compact,bench_idle_end_ns,33333.6
+sawatch_pnc_compact,bench_idle_start_ns,28628.6
+sawatch_pnc_compact,bench_latency_cycles,32
+sawatch_pnc_compact,bench_load_end_ns,28474.2
+sawatch_pnc_compact,bench_load_start_ns,7578.37
+sawatch_pnc_compact,bench_throughput_res_per_cycle,2
+sawatch_pnc_compact,cell_area_um2,9225.76
+sawatch_pnc_compact,core_area_um2,26649.3
+sawatch_pnc_compact,die_area_um2,28119.7
+sawatch_pnc_compact,excepted_endpoints,712
+sawatch_pnc_compact,exceptions,16
+sawatch_pnc_compact,hold_slack_ns,0.004986
+sawatch_pnc_compact,max_delays_ns,0.941
+sawatch_pnc_compact,period_ns,0.941
+sawatch_pnc_compact,power_mw,36.3987
+sawatch_pnc_compact,setup_slack_ns,0.025376
+sawatch_pnc_compact,synth_cells,51774
+sawatch_pnc_compact,timed_endpoints,44568
+sawatch_pnc_compact,wire_length_um,316521
 sawatch_pnc_eco1,bench_idle_end_ns,33333.6
 sawatch_pnc_eco1,bench_idle_start_ns,28628.6
 sawatch_pnc_eco1,bench_latency_cycles,32
