@@ -54,3 +54,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027,2026-12-26,5022327,eco,0.032,0.000,0.006,,0,19200
 028,2026-12-26,ef459b5,signoff,0.045,0.000,0.005,,0,19200
 029,2026-12-26,4d737f6,signoff,0.045,0.000,0.005,,0,19200
+030,2026-12-26,f1c801c,global-route,0.021,0.000,0.010,3,,18914
+031,2026-12-26,a874715,route,0.023,0.000,0.007,,0,19180
+032,2026-12-26,2a7ea22,signoff,0.025,0.000,0.005,4,0,19057
