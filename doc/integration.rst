@@ -631,6 +631,208 @@ synthesis had specialized it to a counter that never wraps, and the spare
 flip-flop takes its RTL register's name in the project's own proof, which
 pairs registers by name.
 
+Compact derivative
+------------------
+
+``sawatch_pnc_compact`` is revision 3 (``ID`` 0x504E4303) laid out anew at
+941 ps with 161 groups of spare cells in a smaller outline, for a chip
+floorplan that needs die area back. It is a new macro, not a drop-in for
+releases 1.0 to 1.4. Its top module is still ``sawatch_pnc`` with the same
+ports, register map and budgets, but its outline, pins, straps, clock tree
+and scan chains are its own. Figures come from its sign-off, run 032
+(``runs/032-compact-signoff.rst``).
+
+Placing the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 212.112 x 132.570 um (28,119.7 um2), 21% less than the
+released 35,669.6 um2, with the released margin of 2.16 um around the core.
+Its LEF abstract is the exact source for every pin and obstruction. The pins
+keep the released sides and layers, and every bus keeps bit 0 first. Within
+a group they stand 0.48 um apart, ten tracks. The macro row reaches both
+side edges of the core, so the detector and demapper pins lie above it.
+Positions are pin centres along the edge, from the origin.
+
+.. list-table:: Pins of the derivative
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - Order and position
+   * - ``s_axis_*`` (71 pins)
+     - West
+     - M4
+     - ``tdata`` bit 0 lowest, then ``tlast``, ``tready``, ``tvalid`` and
+       ``tuser``, from 90.348 to 123.948 um
+   * - ``m_axis_*`` (67 pins)
+     - East
+     - M4
+     - ``tdata`` bit 0 lowest, then ``tlast``, ``tvalid`` and ``tuser``,
+       from 88.428 to 121.068 um
+   * - ``clk``
+     - North
+     - M5
+     - 102.348 um
+   * - ``scan_out[7:0]``, ``scan_en``
+     - North
+     - M5
+     - ``scan_out`` from 105.708 to 109.068 um, ``scan_en`` at 118.188 um
+   * - ``scan_in[7:0]``
+     - North
+     - M5
+     - 158.988 to 162.348 um
+   * - AHB-Lite (``ahb_*``), ``hclk``, ``rst_n``, ``test_mode``,
+       ``hresetn``
+     - North
+     - M5
+     - ``htrans``, ``hwrite``, ``hclk``, ``rst_n``, ``hready``, ``hrdata``,
+       ``haddr``, ``test_mode``, ``hresetn``, ``hsize``, ``hwdata``,
+       ``hsel``, ``hreadyout``, ``hresp``, from 166.668 to 209.868 um
+   * - ``VDD``, ``VSS``
+     - Over the block
+     - M9
+     - 32 straps a net, 1.6 um wide at a pitch of 6.4 um, ``VSS`` at
+       5.16 um and ``VDD`` at 8.36 um plus multiples of 6.4 um, from
+       2.151 um up to 130.419 um (``VSS``) and 130.760 um (``VDD``)
+
+Note that the order of the detector's and demapper's control pins differs
+from the released blocks', so take it from the derivative's LEF. The
+orientation rules and the closed layers M1 to M7 are those of the released
+block. The M8 straps run at the same 6.4 um pitch. As for the released
+block, the open area on M8 and M9 is meant for the chip's supply grid. No
+chip-level placement was tried.
+
+Feeding the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must feed every M9 strap from straps of the layer above at points
+at most 25.6 um apart along its length. ``signoff/sawatch_pnc_compact.feed.toml``
+lists the points that sign-off fed, seven on every strap (224 a net), from
+2.251 um up in steps of about 21.4 um. A strap fed only at its ends would add
+about 1.3% of drop at its middle, and the block's figures below would not
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, 0.63 V, with the workload (run 032)
+     - Value
+   * - Sign-off's power, with 3 mW a macro
+     - 36.40 mW
+   * - Current of one block
+     - 57.8 mA
+   * - Static drop of the block on ``VDD``
+     - 0.55% (3.45 mV)
+   * - Static drop of the block on ``VSS``
+     - 0.56% (3.55 mV)
+   * - Left to the chip's grid of the 3% a rail
+     - 2.44% (on ``VSS``, the worse rail)
+
+The block's own drop is held to at most 1.5% a rail by a locked goal, so a
+chip grid planned for the other 1.5% has margin on this layout.
+
+Leakage of the derivative's final layout, measured beside each timing model
+(run 032):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Total
+   * - SS, 0.63 V, 100 C
+     - 0.394 mW
+     - 0.902 mW
+     - 1.296 mW
+   * - FF
+     - 0.032 mW
+     - 0.902 mW
+     - 0.934 mW
+
+Clocking, timing and test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip places the derivative anew and must redo what depends on it:
+
+* Balance ``clk`` and ``hclk`` to the derivative's insertion delays, the
+  mean arrival at the registers that sign-off measured:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+     * - ``clk``
+       - 230.4 ps
+       - 169.3 ps
+       - 135.7 ps
+     * - ``hclk``
+       - 116.6 ps
+       - 84.5 ps
+       - 66.9 ps
+
+  Sign-off measured 15.2 ps of clock skew and found the port registers
+  within 7.9 ps of the mean arrival.
+* Time the chip with the derivative's own models, netlist and SPEF. The
+  port budgets, drivers and loads are those under timing budgets. The hold
+  slack inside the block is 5.0 ps at FF, at the write data of bank 4.
+* Generate the scan patterns from the derivative's netlist. Its chains
+  hold the 161 spare flip-flops, each clocked from a root clock gate of its
+  domain:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Chain
+       - Clock
+       - Flip-flops
+       - Of which spare
+     * - 0, 1, 2
+       - ``clk``
+       - 1,482 each
+       - 18, 15, 15
+     * - 3
+       - ``clk``
+       - 1,483
+       - 24
+     * - 4, 5
+       - ``clk``
+       - 1,482 each
+       - 11, 20
+     * - 6
+       - ``clk``
+       - 1,483
+       - 54
+     * - 7
+       - ``hclk``
+       - 331
+       - 4
+
+  The stitching stage writes the order of every chain to
+  ``build/compact/layout/scan_chains.txt``.
+* Run the chip's LVS, antenna check and timing with the derivative's GDS
+  and views.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-views`` writes the derivative's views under the names of
+release 1.0's to ``build/compact/views/``, with
+``sawatch_pnc_spare_cells.txt``, which lists each of the 2,737 spare cells
+with its group, kind, cell, place and tie net. The leakage files go to
+``build/compact/views_work/``. ``make compact-check-views`` compares the
+views with the layout (45 comparisons), the spare-cell list with one written
+anew from the final layout, and the feed points with those written anew
+from the final layout's supply pins. It compares the abstract with no
+other release's, because the derivative replaces none. A metal-only change
+on its spare cells can follow the procedure given for the spare-cell base,
+with the derivative's own final layout, limits and views. None has been
+made.
+
 Known limits
 ------------
 
@@ -654,3 +856,12 @@ Known limits
   needs new cells on the base layers. ECO 1 changed 25 drawn layers, from the
   wells up to M7 (``runs/015-eco1.rst``). The spare-cell base is the layout
   for changes in metal alone.
+* The compact derivative's registers on the free clocks (the AHB slave's
+  17, the input stage's 240 and the synchronizers' 12) have no spare
+  flip-flop on their branch. A new register there can take a spare
+  flip-flop only where its load falls inside a root gate's enable, and
+  otherwise needs a change of the base layers. The table's SRAM gate, which
+  is closed in scan shift, has no spare flip-flop either.
+* The compact derivative's drop of 0.55% and 0.56% holds only when the chip
+  feeds every M9 strap at most 25.6 um apart along its length. Fed from the
+  strap ends alone it rises by about 1.3% at mid-height.
