@@ -220,3 +220,58 @@ Idle standard-cell power is 13.03% of full load, 12.98% without the spare
 cells, as on the base. The 15 spare cells in use are counted with the spare
 cells. Sign-off's own average over the workload is 36.91 mW, and its static
 IR drop at SS 1.30%.
+
+Compact derivative
+------------------
+
+The compact derivative (release 1.5) was measured the same way by its own
+checks in run 032, on the layout that commit 2a7ea22 builds, with the
+windows of release 1.0 (full load 7,578 to 28,474 ns, idle 28,629 to
+33,334 ns) and sign-off's parasitics at SS. Its RTL is revision 3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Run
+     - Latency
+   * - Revision 3's RTL
+     - Sign-off's testbench run of the workload (``bench``)
+     - 32 cycles, every symbol
+   * - RTL, synthesized netlist and final netlist
+     - Workload runs of ``check-latency``
+     - 32 cycles each
+
+The workload run sustains 2.0 REs a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Standard cells
+     - Of which spare cells
+     - SRAM macros
+     - Total
+   * - Full load
+     - 15.309 mW
+     - 0.106 mW
+     - 2.895 mW
+     - 18.205 mW
+   * - Idle
+     - 2.071 mW
+     - 0.019 mW
+     - 0.902 mW
+     - 2.973 mW
+
+Idle standard-cell power is 13.52% of full load, and 13.49% without the
+spare cells (2.052 of 15.204 mW), against the limit of 15%. Full-load
+standard-cell power is 4.0% below release 1.4's 15.942 mW, with 14.6% less
+wire (316,521 um against 370,649 um) and 4.71% SLVT cells against 6.81%.
+Idle power is about the same as release 1.4's 2.076 mW, so the idle share
+rose from 13.03%. Sign-off's own average over the workload is 36.40 mW
+(release 1.4: 36.91 mW).
+
+Leakage, measured by ``make compact-views`` beside each timing model, is
+1.296 mW at SS and 0.934 mW at FF. The standard cells, spare cells included,
+leak 0.394 mW at SS and 0.032 mW at FF (release 1.4: 0.451 and 0.038 mW),
+and the macros' estimate is 0.902 mW at both corners.
