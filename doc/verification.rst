@@ -550,3 +550,209 @@ and together reached all 6 windows that the change altered (run 028).
 
 Not run: a bench run on the ECO netlist apart from sign-off's ``gatesim``,
 and gate-level runs of the revision 2 cases.
+
+Compact derivative
+------------------
+
+The compact derivative runs revision 3's RTL unchanged, so revision 3's
+bench and tests hold for it as they are. Its sign-off configuration,
+``signoff/sawatch_pnc_compact.toml``, reads revision 3's patched sources,
+the derivative's build folder, its locked limits and the feed points of
+``signoff/sawatch_pnc_compact.feed.toml``. ``make test-compact`` runs the
+locked bench and the mutants under it, and CI runs it. Sign-off of the
+derivative (run 032) passed the bench on the RTL and the gate simulation of
+every bench run on the synthesized and the final netlist, and measured
+99.8% of lines, 98.6% of branches and 96.7% of mutants caught (90% in
+control logic), with survivors of the kinds listed above.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+A layout laid out anew is judged by its own targets, which
+``LAYOUT_CHECK_OPTIONS`` passes to ``check-layout``. The released layouts
+pass none and keep their output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - What it requires
+     - Run 032, placed layout
+   * - ``--outline 212.112 132.57``
+     - The die and the settings' locked die equal to this outline, not only
+       its area
+     - 212.112 x 132.570 um
+   * - ``--utilization 0.69``
+     - Floorplan utilization within 2% of 69%, by the specification's
+       measure
+     - 68.9%
+   * - ``--macro-row free``
+     - Seven macros on the south core edge in any order, each with its pins
+       facing a macro at least 12 um away across a channel under a soft
+       placement blockage
+     - 4 channels of 12.224 um
+   * - ``--empty-region 14``
+     - No square wider than 14 um without logic cells on a 1 um density
+       map, outside the halos and the pin channels
+     - largest 3 um
+
+``make check-layout-selftest`` shows each option failing. Besides the
+released cases it runs the check with ``--outline 212.112 132.57`` on a
+placed DEF of the released outline (``tests/cases/outline_compact_bad``),
+which must fail the outline line and pass the settings' frozen die, and
+with all four options on two layouts of the compact outline that
+``tests/cases/layout_compact/make_layout.py`` generates. The good one must
+pass every line. The other, with no logic cells in a square of 20 um, must
+fail the empty-region line alone. CI runs the self-test and the check on the
+derivative's placed layout (``make compact-placed-check``).
+
+The utilization check takes ``--target 0.70 --count-spares`` for the
+derivative, so the floorplan's utilization is judged with the final
+layout's spare cells added (70.03% in run 032, 68.87% without them) against
+70 +- 1%, and the final utilization is given with and without them (69.94%
+and 68.79%).
+
+Spare-cell check
+~~~~~~~~~~~~~~~~
+
+The derivative's layout is built with at least two spare flip-flops behind
+every root clock gate, so the spare-cell check runs with
+``--flops-per-root-gate 2`` (``SPARE_FLOPS_PER_GATE``) and judges 9 items,
+all of which passed on the final layout of run 032:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What it requires
+     - Run 032
+   * - ``groups``, ``ties``
+     - As for the spare-cell base
+     - 161 of 161
+   * - ``spare flop clocks``
+     - Every spare flip-flop on a leaf of a root clock gate of its domain,
+       and none behind a gate whose test enable does not come from
+       ``scan_en``. The other domain is accepted on a gate that holds no
+       more than the least count, and for a group with no functional
+       flip-flop within 15 um.
+     - 161 of 161 (clk 157, hclk 4, 13 gates)
+   * - ``spare flop scan``
+     - As for the base
+     - 161 of 161
+   * - ``spare flops per root gate``
+     - At least two spare flip-flops on the own branch of every root clock
+       gate of ``clk`` and ``hclk`` that passes the clock in scan shift
+     - 13 of 13, least 2
+   * - ``reach``, ``dense reach``, ``dense reach estimator``
+     - As for the base
+     - 57,101 of 57,101 (worst 14.36 um), 406 of 406 and 1,289 of 1,289
+       with at least four groups
+   * - ``ECO 1 mapping``
+     - As for the base
+     - 20 of 20, on 22 spare cells
+
+Three self-tests run on copies of the placed layout in CI, and each passed
+in the CI run of commit 12fa429:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Copy
+     - Items that must fail
+   * - ``spare-cells-selftest``
+     - Without the groups of a bank channel, and without the counters'
+       groups
+     - ``reach``, and ``dense reach`` with ``ECO 1 mapping``
+   * - ``spare-cells-gate-selftest``
+     - The spare flip-flops of the core side's root gate
+       (``SPARE_GATE_SOURCE``) clocked from another gate of its domain
+     - ``spare flops per root gate``, at that gate alone
+   * - ``spare-cells-shift-selftest``
+     - The same flip-flops moved behind the table's SRAM gate, which is
+       closed in scan shift
+     - ``spare flop clocks``
+
+``check-scan`` shifted a pattern through every chain of the final netlist,
+161 spare flip-flops among them, and each emerged after its chain's length
+(run 032). The chain lengths are in the integration notes.
+
+Views and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-check-views`` passed all 45 comparisons of the views with
+the layout in run 032, and the spare-cell list (2,737 cells) was equal to
+one written anew from the final layout. It also writes the feed points of
+the drop analysis anew from the final layout's supply pins with
+``scripts/feed_points.py`` and compares them with
+``signoff/sawatch_pnc_compact.feed.toml``, which sign-off reads. They were
+equal (224 points a net).
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's ``equiv`` check proved the final netlist equal to the synthesized
+one in run 032, the next state of every register (10,697 of 10,697), 102
+outputs and 973 macro inputs. Sign-off's ``rtl`` check matched the final
+netlist with revision 3's RTL but left 1,104 of 32,864 compare points to
+20,000 random cycles. CI proves the scan-stitched netlist of the placed
+layout equal to revision 3's RTL (``make compact-ci-flow``). ``make
+compact-equivalence`` proves the synthesized, scan-stitched and final
+netlists against the RTL, and runs in the release run. It has not run yet.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` runs six chains side by side, each in build folders of its own,
+with the cores of its sign-off runs set in ``ci.mk`` (15 in all). The
+patched sources and pins that several chains read are built once before
+them. From a clean clone of commit 12fa429 with an empty home folder,
+``.ci/run`` ended with exit status 0 in 999 s, while a sign-off and a views
+check ran on the same machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Cores
+     - Time
+   * - ``base-ci``
+     - Release 1.0's flow with equivalence, early sign-off, floorplan check
+       and the layout, views and GDS self-tests
+     - 2
+     - 462 s
+   * - ``bench-ci``
+     - Model tests and the benches of releases 1.0 and 1.1, and revision
+       2's cases on both RTLs
+     - 3
+     - 697 s
+   * - ``eco2-ci``
+     - Revision 3's tests and bench, and the bench on revision 2's RTL
+     - 3
+     - 753 s
+   * - ``grade-ci``
+     - The 1.2 GHz grade's tests, flow, early sign-off, margin wiring and
+       the abstract check's self-test
+     - 2
+     - 587 s
+   * - ``spare-ci``
+     - The spare-cell base's bench, flow, early sign-off and placed checks
+     - 2
+     - 590 s
+   * - ``compact-ci``
+     - The derivative's bench and mutants, flow through scan stitching with
+       equivalence, early sign-off, and floorplan and spare-cell checks with
+       their self-tests
+     - 3
+     - 996 s
+
+Not covered
+~~~~~~~~~~~
+
+The floorplan check finds empty squares only, so an empty column 13 um wide
+down a gap would pass, and the total of empty bins is not judged (design
+review M5). No check measures how the pins spread along an edge (M4), which
+run 032's pin places show. No self-test shows the comparison of the feed
+points failing. DRC was judged on one draw of 62 of the die's 308 windows. No change has been made on the derivative's spare cells, and
+no MTBF or current density is checked, as on the other layouts.
