@@ -1,6 +1,111 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative of ``sawatch_pnc``, signed off as
+``sawatch_pnc_compact``. It is revision 3, the function of release 1.4 with
+``ID`` 0x504E4303, laid out anew with ``clk`` at 941 ps and 161 groups of
+17 spare cells in a locked outline of 212.112 x 132.57 um, 21% less area
+than releases 1.0 to 1.4. It is a new macro for a new chip floorplan, not a
+drop-in. The seven macros stand in one row on the south edge with the two
+lanes in the gaps between the bank pairs, the detector and demapper pins lie
+above that row, and the M8 and M9 straps run at half the released pitch.
+Its sign-off (run 032, ``runs/032-compact-signoff.rst``) gave SIGNOFF PASS
+with every own check passing, after the first sign-off had found spare
+flip-flops behind the table's SRAM gate.
+
+Release 1.5's release run is to follow.
+
+The derivative reads revision 3's patched sources in ``build/eco2/source/``,
+which ``make eco2-source`` writes, and release 1.0's constraints. Its layout
+settings are ``compact/settings.tcl``, read after the released ones. They
+define the macro row, the pins' spacing, the strap sizes with the M5 straps
+over the gaps, the derived placement density, the lifted dense grid and the
+least count of spare flip-flops a root gate, so releases 1.0 to 1.4 are
+built as before. The dense regions of its spare grid, taken from its own
+placement without spare cells, are in ``compact/regions.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable of the compact derivative
+     - Files
+     - Rebuild with
+   * - Layout
+     - ``build/compact/views/sawatch_pnc.gds``
+     - ``make compact-views`` (or ``make views`` for all six)
+   * - Abstract, timing models at SS and FF, scan-inserted netlist with the
+       spare cells, parasitics at SS and FF, constraints of both modes
+     - ``build/compact/views/``, under the names of release 1.0's views
+     - ``make compact-views``
+   * - List of every spare cell with its group, kind, cell, place and tie
+       net, and the leakage at each corner
+     - ``build/compact/views/sawatch_pnc_spare_cells.txt``,
+       ``build/compact/views_work/leakage_SS.txt``, ``leakage_FF.txt``
+     - ``make compact-views``
+   * - Feed points of the M9 straps that the chip must feed
+     - ``signoff/sawatch_pnc_compact.feed.toml`` (committed)
+     - ``make compact-feed-points``
+   * - All of the above, checked against the layout, the spare-cell list and
+       the feed points against those written anew from the final layout
+     -
+     - ``make compact-check-views`` (or ``make check-views`` for all six)
+   * - Final layout
+     - ``build/compact/final/sawatch_pnc.odb``, ``.def``, ``.gds``
+     - ``make compact-final``
+   * - Synthesis of revision 3
+     - ``build/compact/synth/sawatch_pnc.v``
+     - ``make compact-synth``
+   * - Sign-off, with the spare-cell check, the router's wiring check and
+       the floorplan check among the own checks
+     - ``build/signoff/sawatch_pnc_compact/report.json``,
+       ``build/compact/reports/own_checks.txt``
+     - ``make signoff`` (all six) or ``make signoff-compact``
+   * - Equivalence of every netlist with revision 3's RTL, and the worst
+       paths
+     - ``build/compact/equivalence*/``, ``build/compact/reports/paths/``
+     - ``make compact-equivalence``, ``make compact-path-report``
+   * - Picture of the spare-cell groups, and the drop maps
+     - ``build/compact/final/spare_groups.png``,
+       ``build/compact/reports/ir_VDD.png``, ``ir_VSS.png``
+     - ``make compact-picture``, ``make compact-ir-map``
+   * - Arrangements of the macro row, and the dense regions of the grid
+     - ``build/compact/options/``, ``compact/regions.txt`` (committed)
+     - ``make compact-options``, ``make compact-regions``
+   * - The derivative's tests
+     -
+     - ``make test-compact``, ``make compact-ci-flow``, ``make
+       compact-early``, ``make compact-placed-check``, ``make
+       compact-wiring-check``
+
+What the chip does anew for the derivative, as the integration notes give
+it: place the new outline and its pins, feed every M9 strap at most 25.6 um
+apart along its length from the layer above, balance ``clk`` and ``hclk``
+to the derivative's insertion delays (230.4 ps and 116.6 ps at SS), time
+the chip with the derivative's own views, generate the scan patterns from
+its netlist, and run its LVS and antenna check again.
+
+Known limits of release 1.5, besides the SRAM view's estimates and the
+surviving mutants of release 1.0:
+
+* Registers on the free clocks (the AHB slave's 17, the input stage's 240
+  and the synchronizers' 12) have no spare flip-flop on their branch, and
+  the table's SRAM gate, which is closed in scan shift, has none either.
+* The block's drop of 0.55% on ``VDD`` and 0.56% on ``VSS`` holds with the
+  chip's feed at the stated pitch only. Fed from the strap ends alone it
+  rises by about 1.3% at mid-height.
+* The floorplan check finds empty squares only, not empty columns, and no
+  check measures how the pins spread along an edge.
+* The setup margin at SS is +25.4 ps, 19.7 ps less than release 1.4's, on
+  the tap generator's rotation step.
+* DRC of the derivative's layout is judged on one draw of sign-off's
+  sampled windows, 62 of 308 (run 032), which was clean.
+* No change has been made on the derivative's spare cells.
+* ``make compact-equivalence`` and the release bars (``--release``) have
+  not run on the derivative yet.
+
 Release 1.4
 -----------
 
