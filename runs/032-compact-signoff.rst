@@ -197,14 +197,14 @@ came before commits 4ba8f4b and 39a0c06) and failed:
 The run was stopped during ``check-power`` (exit status 143), so the other
 five own checks did not run on that layout.
 
-Both failures had one cause. The root-gate rule gave every root clock gate
-at least two spare flip-flops, the table's SRAM gate among them. That gate
-holds its test enable low, because the SRAM must not be clocked in shift,
-so the two spare flip-flops behind it were not clocked in shift and chain 6
-stopped there. Commit 861288f lets the rule take only root gates whose test
-enable comes from ``scan_en`` (13 of 14), makes the spare-cell check fail a
-spare flip-flop behind any other gate, and adds ``make
-spare-cells-shift-selftest``, which moves spare flip-flops behind the
+The equivalence and scan failures had one cause. The root-gate rule gave
+every root clock gate at least two spare flip-flops, the table's SRAM gate
+among them. That gate holds its test enable low, because the SRAM must not
+be clocked in shift, so the two spare flip-flops behind it were not clocked
+in shift and chain 6 stopped there. Commit 861288f lets the rule take only
+root gates whose test enable comes from ``scan_en`` (13 of 14), makes the
+spare-cell check fail a spare flip-flop behind any other gate, and adds
+``make spare-cells-shift-selftest``, which moves spare flip-flops behind the
 table's gate and sees the ``spare flop clocks`` item fail (design review
 L7).
 
