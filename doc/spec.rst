@@ -1315,7 +1315,7 @@ those of the derivative's own placement without spare cells (run 030,
 placement. The register file's box reaches down to the macro row, so its
 square grid starts just above the row's halo, where its lowest row would
 otherwise fall on the table's halo and leave the registers along the row's
-top with three groups in reach. There are 161 groups (2,737 cells, 1.16% of
+top with three groups in reach. There are 161 groups (2,737 cells, 1.15% of
 the core), 6 of them added where a point was left out of reach.
 
 Each root clock gate of ``clk`` and ``hclk`` that passes the clock in scan

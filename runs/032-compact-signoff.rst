@@ -223,7 +223,16 @@ No functional flip-flop lies within 15 um of these groups, and the nearest
 the check's answer. With a least count a root gate set, the check now
 accepts either domain for such a group (L9). A counter flip-flop at the top
 of the macro row had three groups in reach after the new placement, because
-the register file's grid row on the table's halo was dropped. Its dense grid
+the register file's grid row on the table's halo was dropped:
+
+::
+
+    FAIL  dense reach: 405 of 406 register-file and counter flops with at least 4 complete groups within 15.0 um, least 3 at u_cdc.u_core.table_write_data[57]$_DFFE_PP_
+
+Lifting that one row's centres above the halo gave the same failure at
+``table_write_data[52]``, because the lifted row fell within a quarter pitch
+of the next and was merged with it, so the grid as a whole now starts just
+above the halo. Its dense grid
 now starts just above the halo, which gives 161 groups (L8). Both are commit
 58179e2. Sign-off's drop is taken from feed points at most 25.6 um apart
 along every M9 strap (M1, commit 183c670), where the first run fed the
