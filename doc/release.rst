@@ -16,7 +16,16 @@ Its sign-off (run 032, ``runs/032-compact-signoff.rst``) gave SIGNOFF PASS
 with every own check passing, after the first sign-off had found spare
 flip-flops behind the table's SRAM gate.
 
-Release 1.5's release run is to follow.
+Release 1.5 is commit cd80d54. Its release run (run 033,
+``runs/033-release-1.5.rst``) built that commit from a clean clone with an
+empty ``build/``: ``make ci`` passed in 13.2 minutes, ``make signoff`` with
+``--release`` gave **SIGNOFF PASS** at the release bars for all six
+configurations with every own check passing on each layout (43 of 43),
+``make views`` and ``make check-views`` passed for all six, ``make
+compact-equivalence`` proved the derivative's three netlists equal to
+revision 3's RTL, and releases 1.0 to 1.4 rebuilt to the final DEFs of runs
+016, 022, 025 and 029 and to GDS files equal to builds of cdd56f9, 1060388,
+run 025 and run 029 apart from the write time.
 
 The derivative reads revision 3's patched sources in ``build/eco2/source/``,
 which ``make eco2-source`` writes, and release 1.0's constraints. Its layout
@@ -100,11 +109,10 @@ surviving mutants of release 1.0:
   check measures how the pins spread along an edge.
 * The setup margin at SS is +25.4 ps, 19.7 ps less than release 1.4's, on
   the tap generator's rotation step.
-* DRC of the derivative's layout is judged on one draw of sign-off's
-  sampled windows, 62 of 308 (run 032), which was clean.
+* DRC of the derivative's layout is judged on sign-off's sampled windows,
+  62 of 308 a draw: the default draw (runs 032 and 033) and seeds 2 and 3
+  (run 033's record) were clean, with an unknown overlap.
 * No change has been made on the derivative's spare cells.
-* ``make compact-equivalence`` and the release bars (``--release``) have
-  not run on the derivative yet.
 
 Release 1.4
 -----------

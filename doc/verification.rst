@@ -698,7 +698,8 @@ netlist with revision 3's RTL but left 1,104 of 32,864 compare points to
 20,000 random cycles. CI proves the scan-stitched netlist of the placed
 layout equal to revision 3's RTL (``make compact-ci-flow``). ``make
 compact-equivalence`` proves the synthesized, scan-stitched and final
-netlists against the RTL, and runs in the release run. It has not run yet.
+netlists against the RTL, and each was EQUIVALENT in the release run
+(run 033).
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -270,10 +270,11 @@ Not run
 -------
 
 ``make compact-equivalence``, the proof of the synthesized, scan-stitched
-and final netlists against revision 3's RTL, did not run. Sign-off's ``rtl``
+and final netlists against revision 3's RTL, did not run here; it ran in the
+release run (run 033), where all three were EQUIVALENT. Sign-off's ``rtl``
 check left 1,104 of 32,864 compare points to 20,000 random cycles. DRC was
 judged on sign-off's default draw of 62 of the die's 308 windows, which was
-clean, and no further seed was drawn. The SRAM figures are estimates from
+clean; seeds 2 and 3 were drawn later (run 033's record). The SRAM figures are estimates from
 the typical-only view. No check measures how the pins spread along an edge
 (design review M4), and the floorplan check finds empty squares only, not
 empty columns (M5). No change has been made on the derivative's spare cells.
