@@ -34,8 +34,10 @@ def read_pins(path):
             match = re.match(r"\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if match and net:
                 pending.append((match.group(1), *(int(value) for value in match.groups()[1:])))
-            match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N", line)
+            match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
             if match and net:
+                if match.group(3) != "N":
+                    raise ValueError(f"{path}: pin of {net} placed {match.group(3)}, which is not read")
                 x, y = int(match.group(1)), int(match.group(2))
                 for layer, x0, y0, x1, y1 in pending:
                     shapes[net].append((layer, (x + x0) / units, (y + y0) / units, (x + x1) / units, (y + y1) / units))
@@ -65,7 +67,11 @@ def main():
 
     # Read the pins and place the points
     print(f"feed_points: reading {options.def_file}", flush=True)
-    shapes = read_pins(options.def_file)
+    try:
+        shapes = read_pins(options.def_file)
+    except ValueError as error:
+        print(f"feed_points: {error}")
+        return 1
     lines = [f"# Feed points on the supply pins, at most {options.pitch:g} um apart along each,",
              f"# written by scripts/feed_points.py from the final layout",
              "[power]"]
