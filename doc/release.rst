@@ -6,15 +6,33 @@ Release 1.5
 
 Release 1.5 adds the compact derivative of ``sawatch_pnc``, signed off as
 ``sawatch_pnc_compact``. It is revision 3, the function of release 1.4 with
-``ID`` 0x504E4303, laid out anew with ``clk`` at 941 ps and 161 groups of
-17 spare cells in a locked outline of 212.112 x 132.57 um, 21% less area
-than releases 1.0 to 1.4. It is a new macro for a new chip floorplan, not a
-drop-in. The seven macros stand in one row on the south edge with the two
-lanes in the gaps between the bank pairs, the detector and demapper pins lie
-above that row, and the M8 and M9 straps run at half the released pitch.
-Its sign-off (run 032, ``runs/032-compact-signoff.rst``) gave SIGNOFF PASS
-with every own check passing, after the first sign-off had found spare
-flip-flops behind the table's SRAM gate.
+``ID`` 0x504E4303, laid out anew with ``clk`` at 941 ps and 161 groups of 17
+spare cells in a locked outline of 212.112 x 132.57 um (28,120 um2), 21%
+less area than the 35,670 um2 of releases 1.0 to 1.4. It is a new macro for
+a new chip floorplan, not a drop-in, with pins, straps, clock tree and scan
+chains of its own. The seven macros stand in one row on the south edge with
+the two lanes in the gaps between the bank pairs, the detector and demapper
+pins lie above that row, and the M8 and M9 straps run at half the released
+pitch. The specification's section "Compact derivative" gives the floorplan.
+The README shows its final layout, ``runs/032-compact-signoff.png``.
+
+The derivative's figures come from its sign-off, run 032
+(``runs/032-compact-signoff.rst``), of the layout that commit 2a7ea22
+builds (``signoff/sawatch_pnc_compact.toml``). It gave SIGNOFF PASS with
+every own check passing (9 of 9), the locked outline and the drop goal of
+1.5% a rail among its goals, and ``make compact-check-views`` passed all 45
+comparisons, with the spare-cell list (2,737 cells) and the feed points
+equal to the final layout's. ``make ci`` with the derivative's chain passed
+from a clean clone of commit 12fa429 in 999 s. The first sign-off had found
+spare flip-flops behind the table's SRAM gate, which broke chain 6 and left
+one next state undecided; the root-gate rule was mended at its cause (design
+review L7 to L9 and M1 to M4). Run 032 closed, besides the sign-off and the
+views: the floorplan check with the derivative's own outline, utilization,
+free macro row and largest empty square (3 um); the spare-cell check's 9
+items, with at least two spare flip-flops behind each of the 13 root gates
+that shift and none behind the table's SRAM gate; the scan chains shifting
+at their lengths; and the self-tests of the floorplan and spare-cell checks
+in CI.
 
 Release 1.5 is commit cd80d54. Its release run (run 033,
 ``runs/033-release-1.5.rst``) built that commit from a clean clone with an
@@ -100,41 +118,73 @@ Known limits of release 1.5, besides the SRAM view's estimates and the
 surviving mutants of release 1.0:
 
 * Registers on the free clocks (the AHB slave's 17, the input stage's 240
-  and the synchronizers' 12) have no spare flip-flop on their branch, and
-  the table's SRAM gate, which is closed in scan shift, has none either.
+  and the synchronizers' 12, 269 in all) have no spare flip-flop on their
+  branch, so a new state bit there needs a change of the base layers unless
+  its load falls inside a root gate's enable (design review M2). The
+  table's SRAM gate, which is closed in scan shift, is left out of the
+  root-gate rule and has none either.
 * The block's drop of 0.55% on ``VDD`` and 0.56% on ``VSS`` holds with the
   chip's feed at the stated pitch only. Fed from the strap ends alone it
   rises by about 1.3% at mid-height.
-* The floorplan check finds empty squares only, not empty columns, and no
-  check measures how the pins spread along an edge.
+* The floorplan check finds empty squares only, not empty columns, so an
+  empty column narrower than 14 um down a gap would pass (design review
+  M5), and no check measures how the pins spread along an edge.
 * The setup margin at SS is +25.4 ps, 19.7 ps less than release 1.4's, on
   the tap generator's rotation step.
 * DRC of the derivative's layout is judged on sign-off's sampled windows,
   62 of 308 a draw: the default draw (runs 032 and 033) and seeds 2 and 3
   (run 033's record) were clean, with an unknown overlap.
+* Sign-off's ``rtl`` check left 1,104 of 32,864 compare points to random
+  cycles. ``make compact-equivalence`` proves all three netlists instead
+  (run 033).
 * No change has been made on the derivative's spare cells.
 
 Release 1.4
 -----------
 
 Release 1.4 adds revision 3 of ``sawatch_pnc``, signed off as
-``sawatch_pnc_eco2``. ``DROP_COUNT`` wraps from 65,535 to 0,
-``DROP_FLAGS`` bit 4 (``COUNT_WRAP``) records each wrap, and ``ID`` reads
-0x504E4303. It is made by ECO 2 on release 1.3's routed database in the
-metal layers alone: 14 spare gates and one spare flip-flop are taken into
-use, three input pins of existing cells move, and only the top cell's
-wiring on M1 to M4 and the vias V1 to V3 change. A mask set of release 1.3
-needs seven masks again (M1, V1, M2, V2, M3, V3 and M4). The outline, pins,
+``sawatch_pnc_eco2``. ``DROP_COUNT`` wraps from 65,535 to 0, so that
+firmware can take the windows of both counters as differences modulo
+65,536, ``DROP_FLAGS`` bit 4 (``COUNT_WRAP``, write 1 to clear) records each
+wrap, and ``ID`` reads 0x504E4303. It is made by ECO 2 (``eco/eco2.tcl``)
+on release 1.3's routed database in the metal layers alone: 14 spare gates
+and one spare flip-flop of six groups are taken into use, three input pins
+of existing cells move, no cell is added, removed, moved or resized, and
+only the top cell's wiring on M1 to M4 and the vias V1 to V3 change. A mask
+set of release 1.3 needs seven masks again (M1, V1, M2, V2, M3, V3 and M4),
+where ECO 1 changed 25 drawn layers. M1 changes only around new V1 cuts,
+because every wire of the change runs on M2 to M4 and the router was kept
+off M5 and above (``runs/027-eco2-trials.rst``). The outline, pins,
 abstract, placement, clock tree and scan chains are release 1.3's, so the
 chip keeps its floorplan, wiring and clock balance, and takes the new GDS,
 netlist, SPEF and Liberty views, generates its scan patterns from the new
-netlist and reruns its LVS and timing. The plan of the change is run 026,
-its trials run 027 and its sign-off run 028. Release 1.4 is commit b165bda.
-Its release run (run 029, ``runs/029-release-1.4.rst``) built commit 4d737f6
-from a clean clone: CI, ``make signoff`` with ``--release`` for all five
-configurations, ``make views`` and ``make check-views`` passed, but for
-ECO 2's abstract, which the first recipe compared byte for byte, and ``make
-eco2-check-views`` passed on the same build at b165bda.
+netlist and reruns its LVS and timing. The layout keeps the spare-cell
+base's cells in place (``runs/024-spare-signoff.png``), and
+``runs/028-eco2-nets.png`` shows the nets that the change altered. The plan
+of the change is run 026, its trials run 027 and its sign-off run 028
+(``runs/028-eco2-signoff.rst``), of ECO 2's layout in the working build
+(``signoff/sawatch_pnc_eco2.toml``), which gives release 1.4's figures.
+
+Release 1.4 is commit b165bda. Its release run (run 029,
+``runs/029-release-1.4.rst``) built commit 4d737f6 from a clean clone:
+``make ci`` passed in 17.4 minutes, and ``make signoff`` with ``--release``
+gave SIGNOFF PASS at the release bars for all five configurations, the
+record check and the goals passing for each and every own check passing on
+each layout (34 of 34). ``make views`` passed, and ``make check-views``
+passed all 45 comparisons for each of the five layouts and ECO 2's
+spare-cell list (15 cells used), but not ECO 2's abstract, which the first
+recipe compared byte for byte; ``make eco2-check-views`` at b165bda, on the
+same build, passed ECO 2's abstract against release 1.3's as a drop-in (54
+comparisons both ways). The run rebuilt releases 1.0 to 1.3 to the final
+DEFs of runs 016, 022 and 025 and to GDS files equal to builds of cdd56f9,
+1060388 and run 025 apart from the write time.
+
+Closed with release 1.4: revision 3 as a change of release 1.3's wiring
+alone, signed off at every target and at the release bars (runs 028 and
+029), with no cell added, removed, resized or moved, no change from V4 up,
+both proofs of its netlist equivalent, the spare-cell check judging the 15
+cells in use by their list, and clean DRC draws over every window that it
+changed.
 
 Revision 3's sources are ``build/eco2/source/``, revision 2's copy with
 ``eco/revision3.patch`` applied by ``make eco2-source``. ``rtl/``, the base's
@@ -170,11 +220,12 @@ scripts and its final DEF stay as released.
      - ``build/signoff/sawatch_pnc_eco2/report.json``,
        ``build/eco2/reports/own_checks.txt``
      - ``make signoff`` (all five) or ``make signoff-eco2``
-   * - Proofs, worst paths, changed layers and nets, picture
+   * - Proofs, worst paths, changed layers and nets, the changed windows
+       that the DRC draws checked, picture
      - ``build/eco2/equivalence*/``, ``build/eco2/reports/``,
        ``build/eco2/final/eco2_nets.png``
      - ``make eco2-equivalence``, ``make eco2-path-report``, ``make
-       eco2-layer-report``, ``make eco2-image``
+       eco2-layer-report``, ``make eco2-drc-windows``, ``make eco2-image``
    * - Revision 3's tests
      -
      - ``make test-eco2``, ``make eco2-tests-on-rev2``, ``make
@@ -184,9 +235,12 @@ Known limits of release 1.4, besides those of release 1.3:
 
 * After the change 191 of the 197 groups have every cell free. Near the
   flags one such group lies within 15 um, and 36 of the 405 registers of
-  the register file, counters and AHB slave have fewer than four.
+  the register file, counters and AHB slave have fewer than four, where the
+  base had four everywhere. ECO 1's 20 gates still map onto free cells
+  (design review G3).
 * The project's own proof pairs the flag's spare flip-flop with its RTL
-  register by name, which the proof's copy of the netlist gives it.
+  register by name, which the proof's copy of the netlist gives it; without
+  that name the proof gives no answer (runs 027 and 028).
 * DRC of the changed layout is judged on sign-off's sampled windows: the
   default draw and seeds 2 to 5 were clean and reached all 6 windows that
   the change altered, and 179 of the die's 360 (run 028).
@@ -196,28 +250,51 @@ Release 1.3
 
 Release 1.3 adds the spare-cell base of ``sawatch_pnc``, signed off as
 ``sawatch_pnc_spare``. It is revision 2, the function of release 1.1 with no
-RTL change of its own, laid out anew with ``clk`` at 941 ps and 197 groups of
-17 spare cells, so that a later logic change can be made on the metal layers
-alone. It keeps release 1.1's outline, pins, pin order, M8 and M9 straps and
-the wiring in the die margin, and its abstract obstructs no more of the
-margin than release 1.1's. The clock tree, the placement and the scan chains
-are new, so the chip must rebalance ``clk``, time the block with its new
-views and generate its scan patterns again. The integration notes give
-the procedure of a metal-only change on the spare cells and the checks that
-it must pass. The base's sign-off (run 024, ``runs/024-spare-signoff.rst``)
-gave SIGNOFF PASS with every own check passing. Release 1.3 is commit
-b0df24c. Its release run (run 025, ``runs/025-release-1.3.rst``) built
-commit 403efda from a clean clone: CI, sign-off of all four configurations
-and the release bars of each passed, and ``make views`` and ``make
-check-views`` ran again on the same build at b0df24c, which mended the make
-recipe of the spare-cell list.
+RTL change of its own, laid out anew with ``clk`` at 941 ps and 197 groups
+of 17 spare cells, so that a later logic change can be made on the metal
+layers alone. Before global placement the groups (inverters, a buffer, two-
+and three-input gates, AND-OR and OR-AND gates, a scan flip-flop and a
+tie-low cell) are placed fixed over the core, so that every standard cell
+has a complete group within 15 um and the register file, counters, AHB slave
+and estimator chain have at least four. Gate inputs are tied low and outputs
+left open, and each spare flip-flop is clocked from a root clock gate of its
+domain and stitched into that domain's chain. The specification's section on
+the spare-cell base gives the mix, the grid and the clocking rule, and
+``runs/024-spare-signoff.png`` shows the layout with its groups. It keeps
+release 1.1's outline, pins, pin order, M8 and M9 straps and the wiring in
+the die margin, and its abstract obstructs no more of the margin than
+release 1.1's. The clock tree, the placement and the scan chains are new, so
+the chip must rebalance ``clk``, time the block with its new views and
+generate its scan patterns again. The integration notes give the procedure
+of a metal-only change on the spare cells and the checks that it must pass.
+The base's sign-off (run 024, ``runs/024-spare-signoff.rst``), of the layout
+that commit af728d4 builds (``signoff/sawatch_pnc_spare.toml``), gave
+SIGNOFF PASS with every own check passing and gives release 1.3's figures.
+Release 1.3 is commit b0df24c. Its release run (run 025,
+``runs/025-release-1.3.rst``) built commit 403efda from a clean clone with
+the same figures and the same final DEF of the base: ``make ci`` passed,
+``make signoff`` gave SIGNOFF PASS for all four configurations with every
+own check passing on each layout (the base's spare-cell and wiring checks
+among them), and ``signoff run ... --release`` gave SIGNOFF PASS at the
+release bars for each. ``make views`` and ``make check-views`` ran again on
+the same build at b0df24c, which mended the make recipe of the spare-cell
+list: all 45 comparisons of the views with the layout passed for each of the
+four, the base's spare-cell list equalled one written anew from the final
+DEF (3,349 cells), and all 54 comparisons of the grade's and the base's
+abstracts with release 1.1's passed. The run rebuilt releases 1.0, 1.1 and
+1.2 to the final DEFs of runs 016 and 022 and to GDS files equal to builds
+of cdd56f9 and 1060388 apart from the write time. Nothing was open in
+``signoff/pending``. On the base's final layout the spare-cell check passes
+all 8 items and the router's wiring check finds no fault (runs 024, 025 and
+029).
 
 The base reads revision 2's patched sources in ``build/eco1/source/``, which
 ``make eco-source`` writes, and release 1.0's constraints. Its layout
 settings are ``spare/settings.tcl``, read after the released ones. They
 define the named steps that place the groups (``flow/spare_cells.tcl``) and
 clock the spare flip-flops, and only they start each copied margin wire at
-the router's via, so releases 1.0 to 1.2 are built as before. A group's
+the router's via, so that the base's wiring check finds none of the
+grade's 8 overlaps, and releases 1.0 to 1.2 are built as before. A group's
 cells are listed in ``spare/mix.txt``, and the dense regions of the grid,
 taken from release 1.1's layout, in ``spare/regions.txt``.
 
@@ -274,19 +351,27 @@ taken from release 1.1's layout, in ``spare/regions.txt``.
 Known limits of release 1.3, besides those of releases 1.0 and 1.1:
 
 * The spare cells take 1.11% of the core area, 376.3 um2 in 197 groups,
-  where the plan estimated about half a percent in 100 to 130 groups.
-* The global route left 1 track of overflow on M6 over bank 1. Detailed
-  routing ended with 0 violations, and sign-off's routing and DRC checks
-  pass (runs 023 and 024).
+  where the plan estimated about half a percent in 100 to 130 groups. Four
+  groups at every register of the estimator chain take 76, and the strips
+  of the bank row 52 for little logic.
+* The global route left 1 track of overflow on M6 over bank 1, where lane
+  0's logic in the gap between bank pairs 1 and 2 is wired across the bank.
+  Detailed routing ended with 0 violations, and sign-off's routing and DRC
+  checks pass (runs 023 and 024).
 * The dense regions come from release 1.1's placement, and a later layout
   that moves the register file, counters, AHB slave or estimator chain must
   pass the spare-cell check again.
 * When release 1.3 was cut no change had been made on the spare cells.
   Release 1.4 is the first (ECO 2).
-* DRC of the base's layout is judged on one draw of sign-off's sampled
-  windows, 72 of 360 (run 024), which was clean.
-* The chip must rebalance its clock tree, time the block with its new views
-  and run its antenna check and scan pattern generation again.
+* DRC of the base's layout is judged on draws of sign-off's sampled
+  windows, 72 of 360 each: the default draw (runs 024 and 025) and seeds 2,
+  3 and 4 on the same layout (run 025's record) were clean.
+* The worst hold path at FF ends at an SRAM's write data, as in releases
+  1.0 and 1.1, and the base's +5.2 ps (at bank 1) is measured against the
+  SRAM view's estimated hold time of 50 ps.
+* The chip must rebalance its clock tree (``clk`` at SS 265 ps against
+  release 1.1's 257 ps), time the block with its new views and run its
+  antenna check and scan pattern generation again.
 * No MTBF of the synchronizers and no current density is checked, as for
   release 1.2.
 
@@ -294,19 +379,28 @@ Release 1.2
 -----------
 
 Release 1.2 adds the 1.2 GHz speed grade of ``sawatch_pnc``, signed off as
-``sawatch_pnc_1200``. It is revision 2, the function of release 1.1, laid out
-anew with ``clk`` at 833 ps in release 1.1's outline, pins and M8 and M9
-straps. Its one RTL change sets the reset value of ``GAP_LIMIT`` to 48,236
-cycles, 4.5 symbol periods at 833 ps. The specification's section on the
-grade lists every constant counted in cycles, and the integration notes say
-what the chip must run again. The grade's die margin holds release 1.1's own
-wiring from each pin to the core edge and no other route, so its abstract
-obstructs no more of the margin than release 1.1's (run 021). The release
-run (run 022, ``runs/022-release-1.2.rst``) built all three layouts from a
-clean clone of commit 1060388 with an empty ``build/``. Releases 1.0 and 1.1
-are unchanged and rebuild to the same final DEFs and GDS. An earlier release
-run (run 020, commit 6724fa1) had built the grade before its margin was
-copied, and its abstract check failed; that build is not release 1.2.
+``sawatch_pnc_1200``. It is revision 2, the function of release 1.1, laid
+out anew with ``clk`` at 833 ps in release 1.1's outline, pins and M8 and M9
+straps. Its one RTL change (``grade/rtl_1200.patch``) sets the reset value
+of ``GAP_LIMIT`` to 48,236 cycles in place of 42,700, 4.5 symbol periods at
+833 ps. The specification's section on the grade lists every constant
+counted in cycles, and the integration notes say what the chip must run
+again. The grade's die margin holds release 1.1's own wiring from each pin
+to the core edge and no other route, so its abstract obstructs no more of
+the margin than release 1.1's (run 021). The grade's figures come from run
+021 (commit fd1e4a1). The release run (run 022,
+``runs/022-release-1.2.rst``) built all three layouts from a clean clone of
+commit 1060388 with an empty ``build/`` and gave the same figures for all
+three: ``make ci`` passed, ``make signoff`` gave SIGNOFF PASS for each
+configuration (``signoff/sawatch_pnc.toml``,
+``signoff/sawatch_pnc_eco1.toml`` and ``signoff/sawatch_pnc_1200.toml``)
+with every one of the project's own checks passing, ``signoff run ...
+--release`` gave SIGNOFF PASS at the release bars for each, and ``make
+check-views`` passed for all three. Releases 1.0 and 1.1 are unchanged and
+rebuild to the final DEFs of run 016 and to GDS files equal to a build of
+cdd56f9 apart from the write time. An earlier release run (run 020, commit
+6724fa1) had built the grade before its margin was copied, and its abstract
+check failed; that build is not release 1.2.
 
 The grade's sources are revision 2 with ``grade/rtl_1200.patch`` applied
 after ``eco/revision2.patch``, in a copy under ``build/g1200/source/``, so the
@@ -358,12 +452,19 @@ Known limits of release 1.2, besides those of releases 1.0 and 1.1:
 
 * At 8 ports the grade's own route overlaps the end of the copied margin
   wire on one track instead of meeting it end to end. The metal is joined and
-  sign-off finds no open; the router's wiring check lists them.
+  sign-off finds no open; the router's wiring check lists the 8 overlaps
+  and 8 dead ends (run 021).
 * The chip must run again its clock tree, timing, grid and drop analysis at
   1.2 GHz, antenna check and scan patterns for the grade, as the integration
-  notes list.
+  notes list: ``clk`` at SS arrives at 231 ps against release 1.1's 257 ps,
+  and at 1.2 GHz the block draws 14.5% more and leaves the chip 1.92% of the
+  drop.
+* Power and drop rest on the SRAM view's Liberty power plus a locked 3.4 mW
+  a macro.
 * No MTBF of the synchronizers and no current density is checked, because
-  the kit gives no data for either.
+  the kit gives no data for either. Firmware's scaling of ``GAP_LIMIT`` is
+  written down but no value above 65,535 is written at the ports (design
+  review rows V6 and V9).
 * DRC of the grade's layout is judged on four draws of sign-off's sampled
   windows (the default and seeds 2 to 4, run 022), all clean, whose overlap
   was not measured.
@@ -376,16 +477,17 @@ revision 2 of the block: a word write to ``DROP_COUNT`` or ``SYMBOL_COUNT``
 clears that counter, an event in the clear's cycle is counted, and ``ID``
 reads 0x504E4302. The interface description gives revision 2's behaviour and
 where revision 1 differs. ECO 1 changes release 1.0's routed database by
-script and adds 20 gates. Pins, outline, clock tree and the place of every
-release 1.0 cell are unchanged (``runs/015-eco1.rst``). The release run (run
-016, ``runs/016-release-1.1.rst``) built both releases from a clean clone of
-commit cdd56f9 with an empty ``build/``. Commit 1c45dfb, after the release
-run, added the DRC window report and made the layer report exit 1 when its
-inputs are missing. On the release build the layer report then gave the same
-lines, and no layout script changed. Commit 253761f added bench checks for
-design review rows C7 and C14 to the revision 2 patch, and the ECO
-configuration then gave SIGNOFF PASS with ``--release`` again on the same
-layout (run 017, ``runs/017-eco1-review-cases.rst``).
+script (``eco/eco1.tcl``) and adds 20 gates. Pins, outline, clock tree and
+the place of every release 1.0 cell are unchanged (``runs/015-eco1.rst``).
+The release run (run 016, ``runs/016-release-1.1.rst``) built both releases
+from a clean clone of commit cdd56f9 with an empty ``build/``, and gives the
+figures of releases 1.0 and 1.1. Commit 1c45dfb, after the release run,
+added the DRC window report and made the layer report exit 1 when its inputs
+are missing. On the release build the layer report then gave the same lines,
+and no layout script changed. Commit 253761f added bench checks for design
+review rows C7 and C14 to the revision 2 patch, and the ECO configuration
+then gave SIGNOFF PASS with ``--release`` again on the same layout (run 017,
+``runs/017-eco1-review-cases.rst``).
 
 Revision 2 is kept as a patch, ``eco/revision2.patch``, of the RTL, the model,
 the testbench and the tests. ``make eco-source`` applies it to a copy in
@@ -440,15 +542,23 @@ Known limits of release 1.1, besides those of release 1.0:
   244 of the die's 360 windows; most of the other 116 lie over the SRAM row.
 * A clear in the cycle of a drop at 65,535, and a clear at the wrap of
   ``SYMBOL_COUNT``, are not run at the ports. Equivalence with the RTL holds
-  them. Rows C11 to C13 of the design review are not run either.
+  them. Rows C11 to C13 of the design review are not run either. Since the
+  release, C3 and C11 to C13 run at the ports in CI (``make
+  test-eco-counter-resets``), and C4, the wrap of ``SYMBOL_COUNT`` in the
+  cycle of a clear, takes about 160 s of simulation and runs outside CI
+  (``make test-eco-symbol-wrap``).
 * The layout has no spare cells, so a further logic change again needs new
-  cells on the base layers, as the integration notes explain.
+  cells on the base layers (ECO 1 changed 25 drawn layers), as the
+  integration notes explain. Releases 1.0 to 1.2 have none.
 
 Release 1.0
 -----------
 
 Release 1.0 of ``sawatch_pnc`` is the hard macro that signs off at its
-targets with the outline frozen at 238.896 x 149.310 um. The release run
+targets with the outline frozen at 238.896 x 149.310 um. The RTL, its
+``LATENCY`` constant and the outline are frozen from commit 432afd9, so the
+RTL in ``rtl/`` and the layout that ``make`` builds first stay release
+1.0's; later revisions are patches applied to copies. The release run
 (run 014, ``runs/014-release.rst``) built it from a clean clone of commit
 94e1486 with an empty ``build/``. Later commits add records and documents,
 and move three pieces of the view checks that were repeated in five scripts
@@ -508,11 +618,46 @@ Known limits
 ~~~~~~~~~~~~
 
 * The SRAM macros' view is typical only. Timing through them, their power and
-  the IR drop are estimates.
-* DRC is judged on sampled windows, 72 of 360 per draw. Seven draws have
-  run clean, with an unknown overlap. The same seeds on the ECO layout, whose
-  windows outside the ECO's 20 are release 1.0's, reached 195 windows.
+  the IR drop are estimates: power and drop rest on its Liberty power plus
+  the locked 3 mW a macro. The worst hold path at FF ends at an SRAM's
+  write data, in releases 1.0 and 1.1.
+* DRC is judged on sampled windows, 72 of 360 per draw. Seven draws (runs
+  010 and 014) have run clean, with an unknown overlap. The same seeds on
+  the ECO layout, whose windows outside the ECO's 20 are release 1.0's,
+  reached 195 windows.
 * Some RTL mutants survive because no port can show them. The verification
   notes list them.
 * The IR drop was measured with every M9 strap as a feed point. The chip's own
   grid adds its drop on top, within the rest of the 3% limit.
+* The strip west of bank 0 holds only filler. Runs 011 and 012 found no
+  floorplan that uses it with a gain, and the specification explains it.
+
+Rebuilding the released layouts
+-------------------------------
+
+Each release run rebuilds the earlier releases and compares them with what
+their own release runs recorded (``flow/releases.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+   * - ``make check-release-defs``
+     - The final DEFs of releases 1.0 to 1.4 against the SHA-256 of runs
+       016, 022, 025 and 029
+   * - ``make check-release-gds``
+     - The GDS of releases 1.0 and 1.1 against a build of cdd56f9 named by
+       ``RELEASE_GDS_REFERENCE``
+   * - ``make check-release-12-gds``
+     - The grade's GDS against a build of 1060388 named by
+       ``RELEASE_12_GDS_REFERENCE``
+   * - ``make check-release-13-gds``
+     - The base's GDS against run 025's build named by
+       ``RELEASE_13_GDS_REFERENCE``
+   * - ``make check-release-14-gds``
+     - ECO 2's GDS against a build of release 1.4 named by
+       ``RELEASE_14_GDS_REFERENCE``
+
+The GDS files must be equal apart from the write time that the GDS writer
+stamps.
