@@ -39,10 +39,9 @@ foreach port {clk hclk} {
 }
 detailed_placement
 
-# Build the tree from LVT buffers
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Build the tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 -max_sink_slew 60 -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 -max_sink_slew 60 -apply_ndr none {*}$clock_tree_options
 report_cts -out_file $report_dir/clock_tree.rpt
 
 # Give the trunks double spacing
@@ -83,10 +82,9 @@ foreach corner {slow fast} {
 }
 
 # Repair slew, setup and hold at both corners
-# Hold is padded to 10 ps above the 8 ps uncertainty, since flat timing after routing reads a few ps worse.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

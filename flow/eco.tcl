@@ -66,9 +66,9 @@ set setup_slack [corner_slack slow max]
 set hold_slack [expr {min([corner_slack slow min], [corner_slack fast min])}]
 puts "before ECO: setup $setup_slack ps, hold $hold_slack ps, $markers router markers, $antennas antenna violations"
 
-# Keep the routed design where nothing fails
+# Keep the routed design where nothing fails and no power is to be recovered
 # Extraction drops the router's patches from this session, so the saved stage is copied rather than written.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $markers == 0 && $antennas == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $markers == 0 && $antennas == 0 && $recover_power_percent == 0} {
   puts "nothing to mend, 11_detail_route is kept as 12_eco"
   foreach extension {odb def} {
     file copy -force $layout_dir/11_detail_route.$extension $layout_dir/12_eco.$extension
@@ -77,10 +77,17 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $markers == 0 && $antennas == 0} {
   # Repair on the extracted wires
   # Repairs aim at the margins of the earlier stages. Only new and resized cells and their neighbours move, and
   # the router redoes the nets that they touch.
-  set hold_margin 10
   remove_fillers
   set before [cell_records]
   global_route -start_incremental
+
+  # Downsize cells and raise their threshold voltage on paths with slack, keeping a setup margin
+  # Hold repair below restores what the slower cells take from hold.
+  if {$recover_power_percent > 0} {
+    repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_setup_margin
+    report_corners "power recovered"
+  }
+
   repair_design
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin $hold_margin

@@ -69,6 +69,19 @@ set pin_spacing_tracks 2
 # Placement
 set place_density 0.62
 
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_options {}
+
+# Timing repair
+# Hold is padded to 10 ps above the 8 ps uncertainty, since flat timing after routing reads a few ps worse.
+set hold_margin 10
+
+# Power recovery after routing
+# Share of the paths with slack that the ECO stage gives to power, and the setup slack it keeps; 0 skips it.
+set recover_power_percent 0
+set recover_power_setup_margin 5
+
 # Scan
 set scan_chains_core 7
 set scan_chains_fabric 1
