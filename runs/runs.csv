@@ -58,3 +58,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 031,2026-12-26,a874715,route,0.023,0.000,0.007,,0,19180
 032,2026-12-26,2a7ea22,signoff,0.025,0.000,0.005,4,0,19057
 033,2026-12-26,cd80d54,signoff,0.025,0.000,0.005,,0,19057
+034,2026-12-26,39a0c06,route,0.047,0.000,0.007,0,0,19239
+034,2026-12-26,cd80d54,route,0.021,0.000,0.008,4,0,19196
