@@ -240,6 +240,7 @@ clean-layout:
 include flow/backend.mk
 include flow/views.mk
 include flow/signoff.mk
+include flow/power_breakdown.mk
 include eco/eco.mk
 include eco/revision2_tests.mk
 include grade/grade.mk
