@@ -1,16 +1,17 @@
 # Released layouts, rebuilt by later commits
 
-# SHA-256 of the final DEFs of releases 1.0 to 1.4, as their release runs recorded them (runs 016, 022, 025 and 029)
-RELEASE_DEF_HASHES := runs/release-1.4-defs.sha256
+# SHA-256 of the final DEFs of releases 1.0 to 1.5, as their release runs recorded them (runs 016, 022, 025, 029
+# and 033)
+RELEASE_DEF_HASHES := runs/release-1.5-defs.sha256
 
 # A build of the commit that release 1.1 was cut from, whose GDS files the rebuilt ones must equal
 RELEASE_GDS_REFERENCE ?=
 GDS_COMPARE_WORK := $(BUILD)/gds_compare
 
 .PHONY: check-release-defs check-release-gds check-release-12-gds check-release-13-gds check-release-14-gds \
-  check-release-gds-selftest
+  check-release-15-gds check-release-gds-selftest
 
-check-release-defs: final-layout eco-final grade-final spare-final eco2-final
+check-release-defs: final-layout eco-final grade-final spare-final eco2-final compact-final
 	sha256sum -c $(RELEASE_DEF_HASHES)
 
 # GDS files equal apart from the write time that the GDS writer stamps
@@ -39,6 +40,13 @@ RELEASE_14_GDS_REFERENCE ?=
 check-release-14-gds: eco2-final
 	test -n "$(RELEASE_14_GDS_REFERENCE)" || { echo "check-release-14-gds: RELEASE_14_GDS_REFERENCE names no build"; exit 1; }
 	python3 scripts/gds_compare.py $(RELEASE_14_GDS_REFERENCE)/eco2/final/$(DESIGN).gds $(ECO2_FINAL_GDS)
+
+# The compact derivative's GDS against a build of the commit that release 1.5 was cut from
+RELEASE_15_GDS_REFERENCE ?=
+
+check-release-15-gds: compact-final
+	test -n "$(RELEASE_15_GDS_REFERENCE)" || { echo "check-release-15-gds: RELEASE_15_GDS_REFERENCE names no build"; exit 1; }
+	python3 scripts/gds_compare.py $(RELEASE_15_GDS_REFERENCE)/compact/final/$(DESIGN).gds $(COMPACT_FINAL_DIR)/$(DESIGN).gds
 
 # Two files a second apart must compare equal, and a box moved by one unit must not
 check-release-gds-selftest:
