@@ -104,13 +104,24 @@ check-utilization: | $(OWN_FIGURES)
 WORKLOAD_PLUSARGS ?=
 POWER_MODE_SDC ?=
 
+# Power targets of a build that sets them, such as --load-max-mw 14.08 --leakage-max-mw 0.394
+# The leakage target is judged on the standard cells' leakage with the default activity, as the timing views give
+# it, because the load window's leakage depends on its states (0.441 mW on release 1.5 against 0.394 mW).
+POWER_TARGET_OPTIONS ?=
+
+# Leakage analysis
+# The leakage is taken with the layout tool, which measures it for the timing views. OpenROAD's power analysis
+# gives the combinational cells of the same layout more leakage (0.408 mW for the standard cells of release 1.5).
+LEAKAGE_ANALYSIS = $(LAYOUT)
+POWER_TARGET_ARGS = $(if $(POWER_TARGET_OPTIONS),$(POWER_TARGET_OPTIONS) --leakage-tool "$(LEAKAGE_ANALYSIS)")
+
 # Idle and full-load power of the workload
 check-power: | $(OWN_FIGURES)
 	python3 scripts/power_windows.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) --design $(DESIGN_JSON) \
 	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(if $(WORKLOAD_PLUSARGS),--plusargs "$(WORKLOAD_PLUSARGS)") \
 	  $(if $(POWER_MODE_SDC),--sdc $(POWER_MODE_SDC)) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
 	  --activity-options="$(SIMULATE_ACTIVITY)" --power-tool "$(POWER_ANALYSIS)" --work $(OWN_DIR)/power \
-	  --figures $(OWN_FIGURES)/$@.txt
+	  --figures $(OWN_FIGURES)/$@.txt $(POWER_TARGET_ARGS)
 
 # Workload latency in the RTL and both netlists
 check-latency: | $(OWN_FIGURES)
@@ -160,6 +171,31 @@ check-selftests:
 	  python3 scripts/power_windows.py --netlist $(SELFTEST_DIR)/gates_open.v --layout $(CHECK_LAYOUT) \
 	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES_SEEDED)" \
 	  --activity-options="$(SIMULATE_ACTIVITY)" --power-tool "$(POWER_ANALYSIS)" --work $(SELFTEST_DIR)/power)
+
+# Each power target of the low-power build must fail on its bad input
+# Release 1.5's final layout draws more than the full-load target. Its copy with the RVT buffers swapped to SLVT
+# leaks more than release 1.5, and its leakage is taken alone, without the workload run.
+SELFTEST_LOAD_MAX_MW := 14.08
+SELFTEST_LEAKAGE_MAX_MW := 0.394
+TARGET_SELFTEST_NETLIST = $(COMPACT_BUILD)/views/$(DESIGN).v
+TARGET_SELFTEST_LAYOUT = $(COMPACT_FINAL_DIR)/$(DESIGN).def
+TARGET_SELFTEST_SPEF = $(COMPACT_SIGNOFF_DIR)/parasitics/SS.spef
+LEAKY_SWAP := tests/cases/power_leakage_slvt/swap_to_slvt.sed
+
+.PHONY: check-power-target-selftest
+
+check-power-target-selftest:
+	$(call expect_failure,power-load-target,FAIL  full-load standard-cell power [0-9],\
+	  python3 scripts/power_windows.py --netlist $(TARGET_SELFTEST_NETLIST) --layout $(TARGET_SELFTEST_LAYOUT) \
+	  --design $(COMPACT_DESIGN) --spef $(TARGET_SELFTEST_SPEF) $(SIMULATOR_ARGS) \
+	  --gate-options="$(SIMULATE_GATES_SEEDED)" --activity-options="$(SIMULATE_ACTIVITY)" \
+	  --power-tool "$(POWER_ANALYSIS)" --work $(SELFTEST_DIR)/power_load --load-max-mw $(SELFTEST_LOAD_MAX_MW))
+	$(call expect_failure,power-leakage-target,FAIL  standard-cell leakage [0-9],\
+	  sed -f $(LEAKY_SWAP) $(TARGET_SELFTEST_NETLIST) > $(SELFTEST_DIR)/leaky.v && \
+	  sed -f $(LEAKY_SWAP) $(TARGET_SELFTEST_LAYOUT) > $(SELFTEST_DIR)/leaky.def && \
+	  python3 scripts/power_windows.py --netlist $(SELFTEST_DIR)/leaky.v --layout $(SELFTEST_DIR)/leaky.def \
+	  --spef $(TARGET_SELFTEST_SPEF) --leakage-tool "$(LEAKAGE_ANALYSIS)" --work $(SELFTEST_DIR)/power_leakage \
+	  --leakage-only --leakage-max-mw $(SELFTEST_LEAKAGE_MAX_MW))
 
 # Worst paths of the sign-off timing reports, and the worst path into and out of each SRAM at SS and FF
 SIGNOFF_TIMING := $(BUILD)/signoff/$(DESIGN)/timing

@@ -43,7 +43,10 @@ if {$spef_file ne ""} {
 }
 
 # Report the window's power
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+# An empty POWER_SAIF leaves the default activity in place, as the timing views' leakage figure is taken.
+if {$::env(POWER_SAIF) ne ""} {
+  read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+}
 report_power -digits 5
 
 # Report the spare cells' power by instance

@@ -2,6 +2,7 @@
 """Idle and full-load power of the workload run at the slow corner"""
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -22,6 +23,7 @@ IDLE_LIMIT = 0.15
 PIN_COVERAGE = 0.95
 SAIF_NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)(?: \(TC (\d+)\))?")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
+LEAKAGE_GROUPS = ("Sequential", "Combinational", "Clock")
 SPARE_PREFIX = "spare_"
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 SPARE_ROW = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({SPARE_PREFIX}\S*)\s*$", re.M)
@@ -106,14 +108,14 @@ def write_pin_activity(design, nets, duration, path):
     return covered, total
 
 
-def report_power(options, window, saif, log_path, spares):
+def report_power(options, window, saif, log_path, spares, tool=None):
     environment = dict(os.environ, PLATFORM_DIR=options.platform, POWER_DEF=options.layout, POWER_SDC=options.sdc,
                        POWER_SAIF=saif, POWER_SCOPE="/".join(SCOPE))
     if options.spef:
         environment["POWER_SPEF"] = options.spef
     if spares:
         environment["POWER_SPARE_PATTERN"] = SPARE_PREFIX + "*"
-    command = simulation.words(options.power_tool) + [REPORT_TCL]
+    command = simulation.words(tool or options.power_tool) + [REPORT_TCL]
     print(f"  {window}: power analysis ... (log {log_path})", flush=True)
     start = time.time()
     try:
@@ -141,6 +143,30 @@ def report_power(options, window, saif, log_path, spares):
     return rows, int(annotated[-1]) if annotated else 0, parasitics[0] if parasitics else "unknown", spare
 
 
+def default_leakage(options):
+    """Standard-cell leakage in mW with the analysis's default activity, the sum that the timing views take."""
+    log_path = os.path.join(options.work, "leakage_power.log")
+    os.makedirs(options.work, exist_ok=True)
+    try:
+        rows, _, _, _ = report_power(options, "leakage", "", log_path, 0, options.leakage_tool)
+    except ValueError as error:
+        raise PowerError(f"leakage: unreadable power report, {error} (log {log_path})")
+    missing = [group for group in LEAKAGE_GROUPS if group not in rows]
+    if missing:
+        raise PowerError(f"leakage: the power report has no {', '.join(missing)} row (log {log_path})")
+    leakage = sum(rows[group][2] for group in LEAKAGE_GROUPS) * 1e3
+    if not math.isfinite(leakage) or leakage <= 0:
+        raise PowerError(f"leakage: the power report gives {leakage} mW (log {log_path})")
+    return leakage
+
+
+def judge_leakage(leakage, limit):
+    within = leakage <= limit
+    print(f"{'PASS' if within else 'FAIL'}  standard-cell leakage {leakage:.4f} mW at SS with the default activity "
+          f"(limit {limit:g} mW)", flush=True)
+    return within
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="final netlist")
@@ -148,10 +174,10 @@ def main():
     parser.add_argument("--spef", help="parasitics; without it they are extracted from the layout")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--sram-model", required=True, help="simulation model of the SRAM macro")
-    parser.add_argument("--simulator", required=True, help="simulator command line")
+    parser.add_argument("--sram-model", help="simulation model of the SRAM macro")
+    parser.add_argument("--simulator", help="simulator command line")
     parser.add_argument("--gate-options", default="", help="simulator options for a gate-level run")
-    parser.add_argument("--activity-options", required=True,
+    parser.add_argument("--activity-options",
                         help="simulator options that write a window's activity, with {file}, {scope} and {start_ps}")
     parser.add_argument("--power-tool", default="openroad -exit -no_init", help="command that runs the Tcl report")
     parser.add_argument("--plusargs", default="+test=workload +period_ns=0.941", help="the workload run")
@@ -159,7 +185,36 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the runs")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a step")
     parser.add_argument("--figures", help="file to write the figures into")
+    parser.add_argument("--load-max-mw", type=float, help="limit of full-load standard-cell power, else not judged")
+    parser.add_argument("--leakage-max-mw", type=float,
+                        help="limit of standard-cell leakage with the default activity, else not judged")
+    parser.add_argument("--leakage-tool", help="command that runs the Tcl report for the leakage, else --power-tool")
+    parser.add_argument("--leakage-only", action="store_true",
+                        help="judge the leakage alone, without the workload run")
     options = parser.parse_args()
+    if options.leakage_only and options.leakage_max_mw is None:
+        parser.error("--leakage-only needs --leakage-max-mw")
+    if not options.leakage_only:
+        for name in ("sram_model", "simulator", "activity_options"):
+            if getattr(options, name) is None:
+                parser.error(f"the argument --{name.replace('_', '-')} is required")
+
+    # Judge the leakage alone
+    if options.leakage_only:
+        print(f"standard-cell leakage of {options.layout} with the default activity", flush=True)
+        try:
+            for path in (options.netlist, options.layout, options.sdc):
+                if not os.path.isfile(path):
+                    raise PowerError(f"leakage: missing input {path}")
+            leakage = default_leakage(options)
+        except (OSError, PowerError) as error:
+            print(f"FAIL  {error}")
+            return 1
+        within = judge_leakage(leakage, options.leakage_max_mw)
+        if options.figures:
+            with open(options.figures, "w") as handle:
+                handle.write(f"power_leakage_cells_mw {leakage:.4f}\n")
+        return 0 if within else 1
 
     # Run the workload once for its window figures
     print(f"power of {options.netlist} in the workload's load and idle windows", flush=True)
@@ -275,6 +330,26 @@ def main():
         print(f"  idle standard-cell power without the spare cells {idle:.3f} mW is {100 * functional_ratio:.1f}% of "
               f"full load {load:.3f} mW", flush=True)
 
+    # Judge full-load power against the build's target
+    if options.load_max_mw is not None:
+        load_within = power["load"][0] <= options.load_max_mw
+        print(f"{'PASS' if load_within else 'FAIL'}  full-load standard-cell power {power['load'][0]:.3f} mW "
+              f"(limit {options.load_max_mw:g} mW)", flush=True)
+        if not load_within:
+            failures.append("full-load standard-cell power")
+
+    # Judge the leakage with the default activity against the build's target
+    leakage = None
+    if options.leakage_max_mw is not None:
+        try:
+            leakage = default_leakage(options)
+        except (OSError, PowerError) as error:
+            failures.append(str(error))
+            print(f"FAIL  {error}", flush=True)
+        else:
+            if not judge_leakage(leakage, options.leakage_max_mw):
+                failures.append("standard-cell leakage")
+
     # Write the figures
     if options.figures:
         with open(options.figures, "w") as handle:
@@ -288,6 +363,8 @@ def main():
                 handle.write(f"power_load_spare_mw {spare_power['load']:.4f}\n")
                 handle.write(f"power_idle_spare_mw {spare_power['idle']:.4f}\n")
                 handle.write(f"power_idle_share_without_spares_pct {100 * functional_ratio:.2f}\n")
+            if leakage is not None:
+                handle.write(f"power_leakage_cells_mw {leakage:.4f}\n")
     return 0 if within and not failures else 1
 
 
