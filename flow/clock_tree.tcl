@@ -39,9 +39,21 @@ foreach port {clk hclk} {
 }
 detailed_placement
 
+# Hold the root gates in place
+if {$root_gates_fixed} {
+  foreach port {clk hclk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
 # Build the tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 -max_sink_slew 60 -apply_ndr none {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 -max_sink_slew $clock_sink_slew -apply_ndr none {*}$clock_tree_options
 report_cts -out_file $report_dir/clock_tree.rpt
 
 # Give the trunks double spacing

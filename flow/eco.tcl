@@ -82,15 +82,18 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $markers == 0 && $antennas == 0 && 
   global_route -start_incremental
 
   # Downsize cells and raise their threshold voltage on paths with slack, keeping a setup margin
-  # Hold repair below restores what the slower cells take from hold.
+  # The repair takes its whole step back where it would end below the margin, so the margins are tried from the
+  # smallest up until one step stands. Hold repair below restores what the slower cells take from hold.
   if {$recover_power_percent > 0} {
-    repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_setup_margin
-    report_corners "power recovered"
+    foreach margin $recover_power_setup_margins {
+      repair_timing -recover_power $recover_power_percent -setup_margin $margin
+      report_corners "power recovered to a margin of $margin ps"
+    }
   }
 
   repair_design
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   check_placement
 

@@ -71,16 +71,21 @@ set place_density 0.62
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_sink_slew 60
 set clock_tree_options {}
+# With 1, the unit root gates are held beside the clock port, where repair would otherwise move them
+set root_gates_fixed 0
 
 # Timing repair
 # Hold is padded to 10 ps above the 8 ps uncertainty, since flat timing after routing reads a few ps worse.
 set hold_margin 10
+set eco_hold_margin 10
 
 # Power recovery after routing
-# Share of the paths with slack that the ECO stage gives to power, and the setup slack it keeps; 0 skips it.
+# Share of the paths with slack that the ECO stage gives to power, and the setup slacks it tries to keep, the
+# smallest first; 0 skips it.
 set recover_power_percent 0
-set recover_power_setup_margin 5
+set recover_power_setup_margins {10}
 
 # Scan
 set scan_chains_core 7
