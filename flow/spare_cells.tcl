@@ -579,10 +579,11 @@ proc spare_scan_enabled {net} {
     if {$driver eq ""} {
       return 0
     }
+    # Take clock inverters and delay cells too, as the spare-cell check does, since repair may use them
     set master [[$driver getInst] getMaster]
-    if {[string match INV* [$master getName]]} {
+    if {[regexp {^(INV|CKINV)} [$master getName]]} {
       set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* [$master getName]]} {
+    } elseif {![regexp {^(BUF|HB|CKBUF)} [$master getName]]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
