@@ -70,8 +70,14 @@ set_layout_estimate -figures {leak_price 0.3}
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Weigh power against area where a build asks for it
+set power_options {}
+if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne ""} {
+  set power_options [list -power $::env(SYNTH_POWER_WEIGHT)]
+}
+
 # Synthesize
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages {*}$power_options
 report_results
 
 # Write reports, netlist, hints and register record

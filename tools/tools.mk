@@ -4,7 +4,9 @@
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
 # Synthesis: output folder, flow SDC, then the RTL files
-SYNTHESIZE = gatesyn tools/synth.tcl
+# A build that weighs power sets SYNTH_POWER_WEIGHT, which then joins the command and so the stage's stamp.
+SYNTH_POWER_WEIGHT ?=
+SYNTHESIZE = $(if $(SYNTH_POWER_WEIGHT),env SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) )gatesyn tools/synth.tcl
 
 # Layout: one script a stage
 LAYOUT = laypnr -exit
