@@ -70,10 +70,13 @@ set_layout_estimate -figures {leak_price 0.3}
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Weigh power against area where a build asks for it
+# Weigh power against area where a build asks for it, with the workload's activity at the ports where given
 set power_options {}
 if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne ""} {
   set power_options [list -power $::env(SYNTH_POWER_WEIGHT)]
+}
+if {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
+  read_activity -scope pnc_tb/dut -clock clk $::env(SYNTH_ACTIVITY)
 }
 
 # Synthesize

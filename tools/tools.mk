@@ -6,7 +6,12 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # Synthesis: output folder, flow SDC, then the RTL files
 # A build that weighs power sets SYNTH_POWER_WEIGHT, which then joins the command and so the stage's stamp.
 SYNTH_POWER_WEIGHT ?=
-SYNTHESIZE = $(if $(SYNTH_POWER_WEIGHT),env SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) )gatesyn tools/synth.tcl
+SYNTH_ACTIVITY ?=
+SYNTHESIZE = $(if $(SYNTH_POWER_WEIGHT)$(SYNTH_ACTIVITY),env SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) \
+  SYNTH_ACTIVITY=$(SYNTH_ACTIVITY) )gatesyn tools/synth.tcl
+
+# Value dump of the workload's ports, as synthesis reads it
+SIMULATE_PORT_DUMP = -vcd {file} --public-depth 2
 
 # Layout: one script a stage
 LAYOUT = laypnr -exit
