@@ -40,7 +40,7 @@ all: timing
 
 synth:
 	$(STAGE) --name synth --log $(SYNTH_DIR)/synth.log \
-	  --inputs $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) \
+	  --inputs $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(SYNTH_ACTIVITY) \
 	  --outputs $(SYNTH_NETLIST) -- \
 	  $(SYNTHESIZE) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES)
 	python3 scripts/cell_counts.py $(SYNTH_NETLIST)
@@ -247,6 +247,7 @@ include grade/grade.mk
 include spare/spare.mk
 include eco/eco2.mk
 include compact/compact.mk
+include lowpower/lowpower.mk
 include flow/releases.mk
 
 # Continuous integration chains
