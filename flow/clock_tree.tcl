@@ -53,10 +53,10 @@ if {$root_gates_fixed} {
 
 # Build the tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -max_skew 25 -max_sink_slew $clock_sink_slew -apply_ndr none {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -apply_ndr none {*}$clock_tree_options
 report_cts -out_file $report_dir/clock_tree.rpt
 
-# Give the trunks double spacing
+# Give the trunks double spacing, and the leaves too where the settings ask for it
 # A trunk is a clock net that reaches no register or macro clock pin. Wider wires are not offered on M5 to M7
 # for these cuts, so the rule widens the spacing alone.
 create_ndr -name clock_trunk -spacing {M2:M7 *2}
@@ -71,7 +71,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {!$leaf} {
+  if {!$leaf || $clock_leaves_spaced} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunks
   }

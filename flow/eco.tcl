@@ -23,6 +23,15 @@ proc cell_records {} {
   return $records
 }
 
+# List each cell's master
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend masters [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # Name the nets of every cell that was added, removed, resized, moved or rewired
 proc touched_nets {before} {
   set block [ord::get_db_block]
@@ -83,11 +92,17 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $markers == 0 && $antennas == 0 && 
 
   # Downsize cells and raise their threshold voltage on paths with slack, keeping a setup margin
   # The repair takes its whole step back where it would end below the margin, so the margins are tried from the
-  # smallest up until one step stands. Hold repair below restores what the slower cells take from hold.
+  # smallest up, and the first step that changes a cell is kept alone. Hold repair below restores what the
+  # slower cells take from hold.
   if {$recover_power_percent > 0} {
     foreach margin $recover_power_setup_margins {
+      set masters [cell_masters]
       repair_timing -recover_power $recover_power_percent -setup_margin $margin
-      report_corners "power recovered to a margin of $margin ps"
+      if {[cell_masters] ne $masters} {
+        report_corners "power recovered to a margin of $margin ps"
+        break
+      }
+      puts "power recovery to a margin of $margin ps changed no cell"
     }
   }
 

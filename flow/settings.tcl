@@ -72,9 +72,12 @@ set place_density 0.62
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_sink_slew 60
+set clock_max_skew 25
 set clock_tree_options {}
 # With 1, the unit root gates are held beside the clock port, where repair would otherwise move them
 set root_gates_fixed 0
+# With 1, the clock nets at the registers get the trunks' double spacing too
+set clock_leaves_spaced 0
 
 # Timing repair
 # Hold is padded to 10 ps above the 8 ps uncertainty, since flat timing after routing reads a few ps worse.
