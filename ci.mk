@@ -18,11 +18,11 @@ spare-ci: test-spare spare-ci-flow spare-early spare-placed-check
 
 # Chains of make ci
 # A chain is added by its name here, with the stages that it reads and its cores below.
-CI_CHAINS := base-ci bench-ci eco2-ci grade-ci spare-ci compact-ci
+CI_CHAINS := base-ci bench-ci eco2-ci grade-ci spare-ci compact-ci lowpower-ci
 
 # Stages that several chains read
 # Each is built once, before the chains that read it start, and the chains do not build it again.
-CI_SHARED := pins eco-source eco2-source grade-source
+CI_SHARED := pins eco-source eco2-source grade-source lowpower-pin-source
 CI_LOGS := $(BUILD)/ci
 CI_RUNS := $(CI_CHAINS:%=$(CI_LOGS)/%.log)
 
@@ -32,15 +32,18 @@ $(CI_LOGS)/eco2-ci.log: eco2-source
 $(CI_LOGS)/grade-ci.log: pins eco-source grade-source
 $(CI_LOGS)/spare-ci.log: pins eco-source
 $(CI_LOGS)/compact-ci.log: eco2-source
+$(CI_LOGS)/lowpower-ci.log: eco2-source lowpower-pin-source
 
 # Cores of each sign-off run in a chain
-# The chains run at once, so these add up to 15 with compact-ci's. The chains with mutants get 3.
-CI_THREADS_base-ci := 2
+# The chains run at once, so these add up to 16 on 15 cores. The chains with mutants get 3, and the base and
+# grade chains, whose sign-off runs are short, 1.
+CI_THREADS_base-ci := 1
 CI_THREADS_bench-ci := 3
 CI_THREADS_eco2-ci := 3
-CI_THREADS_grade-ci := 2
+CI_THREADS_grade-ci := 1
 CI_THREADS_spare-ci := 2
 CI_THREADS_compact-ci := 3
+CI_THREADS_lowpower-ci := 3
 
 # Run the chains side by side
 # A failing chain does not stop the others, so that one run reports every failure.

@@ -31,8 +31,8 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
 # Extra options of the sign-off command, such as --record or -j
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, its ECO, the 1.2 GHz grade, the spare-cell base, ECO 2 and the compact derivative, each with the
-# sign-off command and the own checks
+# Release 1.0, its ECO, the 1.2 GHz grade, the spare-cell base, ECO 2, the compact derivative and the low-power
+# build, each with the sign-off command and the own checks
 signoff:
 	status=0; \
 	$(SUBMAKE) signoff-release || status=1; \
@@ -41,6 +41,7 @@ signoff:
 	$(SUBMAKE) signoff-spare || status=1; \
 	$(SUBMAKE) signoff-eco2 || status=1; \
 	$(SUBMAKE) signoff-compact || status=1; \
+	$(SUBMAKE) signoff-lowpower || status=1; \
 	exit $$status
 
 # Run every check even when one fails, and fail when any did
@@ -175,8 +176,8 @@ check-selftests:
 # Each power target of the low-power build must fail on its bad input
 # Release 1.5's final layout draws more than the full-load target. Its copy with the RVT buffers swapped to SLVT
 # leaks more than release 1.5, and its leakage is taken alone, without the workload run.
-SELFTEST_LOAD_MAX_MW := 14.08
-SELFTEST_LEAKAGE_MAX_MW := 0.394
+SELFTEST_LOAD_MAX_MW = $(LOWPOWER_LOAD_MAX_MW)
+SELFTEST_LEAKAGE_MAX_MW = $(LOWPOWER_LEAKAGE_MAX_MW)
 TARGET_SELFTEST_NETLIST = $(COMPACT_BUILD)/views/$(DESIGN).v
 TARGET_SELFTEST_LAYOUT = $(COMPACT_FINAL_DIR)/$(DESIGN).def
 TARGET_SELFTEST_SPEF = $(COMPACT_SIGNOFF_DIR)/parasitics/SS.spef

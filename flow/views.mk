@@ -29,11 +29,12 @@ export VIEWS_DIR VIEWS_WORK
 .PHONY: views build-views build-check-views views-gds views-lef views-netlist views-spef views-sdc views-model-sdc check-views check-views-selftest \
   $(VIEW_CORNERS:%=views-lib-%) $(VIEW_MODES:%=views-sdc-%)
 
-# Views of release 1.0, of revision 2, of the 1.2 GHz grade, of the spare-cell base, of revision 3 and of the
-# compact derivative
-views: build-views eco-views grade-views spare-views eco2-views compact-views
+# Views of release 1.0, of revision 2, of the 1.2 GHz grade, of the spare-cell base, of revision 3, of the
+# compact derivative and of the low-power build
+views: build-views eco-views grade-views spare-views eco2-views compact-views lowpower-views
 
-check-views: build-check-views eco-check-views grade-check-views spare-check-views eco2-check-views compact-check-views
+check-views: build-check-views eco-check-views grade-check-views spare-check-views eco2-check-views compact-check-views \
+  lowpower-check-views
 
 # Views of the layout in this build folder
 build-views: views-gds views-lef $(VIEW_CORNERS:%=views-lib-%) views-netlist views-spef views-sdc
