@@ -42,3 +42,6 @@ WIRING_CHECK = laypnr -exit tools/wiring_check.tcl
 
 # The layout tool's own command that keeps chosen nets to a range of routing layers
 NET_LAYERS_HOOK = tools/net_layers.tcl
+
+# The layout tool's own pricing of a workload's power in placement and repair
+POWER_TEST_HOOK = tools/power_test.tcl
