@@ -51,7 +51,10 @@ synth:
 # A second implementation names its own settings file, read after flow/settings.tcl
 LAYOUT_SETTINGS ?=
 export LAYOUT_SETTINGS
-LAYOUT_COMMON := flow/settings.tcl $(FLOW_SDC) $(LAYOUT_SETTINGS)
+# Files that such settings read besides, such as a settings file that they source or a value dump that they use
+LAYOUT_SETTINGS_INPUTS ?=
+LAYOUT_COMMON := flow/settings.tcl $(FLOW_SDC) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_INPUTS)
+export POWER_TEST_HOOK SYNTH_ACTIVITY
 
 # $(call layout_stage,name,script,input,output), which saves output.odb and output.def
 define layout_stage

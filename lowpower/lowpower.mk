@@ -37,7 +37,8 @@ LOWPOWER_MAKE = $(SUBMAKE) BUILD=$(LOWPOWER_BUILD) DESIGN_JSON=$(LOWPOWER_DESIGN
   SPARE_CHECK_DEF=$(LOWPOWER_FINAL_DIR)/$(DESIGN).def SPARE_LIST=$(LOWPOWER_BUILD)/spare_cells.txt \
   SPARE_FLOPS_PER_GATE=2 LAYOUT_CHECK_OPTIONS="$(COMPACT_LAYOUT_CHECK)" UTILIZATION_OPTIONS="$(COMPACT_UTILIZATION)" \
   POWER_TARGET_OPTIONS="$(LOWPOWER_POWER_TARGETS)" SYNTH_POWER_WEIGHT=$(LOWPOWER_POWER_WEIGHT) \
-  SYNTH_ACTIVITY=$(LOWPOWER_ACTIVITY) PIN_SOURCE_DEF=$(LOWPOWER_PINS) MARGIN_WIRES=$(LOWPOWER_MARGIN_WIRES)
+  SYNTH_ACTIVITY=$(LOWPOWER_ACTIVITY) PIN_SOURCE_DEF=$(LOWPOWER_PINS) MARGIN_WIRES=$(LOWPOWER_MARGIN_WIRES) \
+  LAYOUT_SETTINGS_INPUTS="$(COMPACT_SETTINGS) $(POWER_TEST_HOOK) $(LOWPOWER_ACTIVITY)"
 
 .PHONY: lowpower-pins-check lowpower-pins-selftest lowpower-activity lowpower-pin-source lowpower-margin-wires lowpower-synth lowpower-place lowpower-final lowpower-image lowpower-regions lowpower-picture \
   lowpower-wiring-check lowpower-ci-flow lowpower-early lowpower-placed-check test-lowpower lowpower-equivalence \

@@ -4,16 +4,24 @@
 
 source [file join [file dirname [file normalize [info script]]] .. compact settings.tcl]
 
+# Global placement: spare-cell groups and density as the compact derivative's, then the workload's power priced
+# beside area, so that placement shortens the nets that switch most and lines registers up for their clock
+rename stage_step_before_global_place compact_before_global_place
+proc stage_step_before_global_place {} {
+  compact_before_global_place
+  source $::env(POWER_TEST_HOOK)
+  power_test $::env(SYNTH_ACTIVITY) pnc_tb/dut 1
+}
+
 # Clock tree
 # The root gates stay beside the clock port, where the tree above them is shortest, because that part runs in
-# every idle cycle. Leaves aim at 68 ps at the slow corner in place of the libraries' 37.5 ps (about 39 ps at
+# every idle cycle. Leaves aim at 68 ps at the slow corner in place of the libraries' 37.5 ps (about 40 ps at
 # the typical corner), so that each drives more registers and fewer buffers switch. RVT buffers switch 6 to 9%
-# less charge than LVT ones. Skew is held to 15 ps, since each ps of it costs hold buffers at every end.
+# less charge than LVT ones.
 set root_gates_fixed 1
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_sink_slew 85
 set clock_tree_options {-max_slew 68}
-set clock_max_skew 15
 
 # ECO: power recovery, then hold repair
 # Cells on paths with slack are downsized or given a higher threshold voltage, keeping at least 5 ps of setup
