@@ -31,6 +31,11 @@ set recover_power_percent 100
 set recover_power_setup_margins {5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20}
 set eco_hold_margin 9
 
+# Global placement: the register file's dense spare grid at 8 um
+# Its box ends at the east core edge and on the table's halo, where a flip-flop in the corner had three groups
+# of a 10 um grid in reach; at 8 um the diagonal group lies within reach too.
+set spare_dense {registers {square 8.0 6.0} estimator {square 10.0 6.0}}
+
 # Scan stitching: each spare flip-flop is clocked from a gated branch of its domain, and so joins its chains
 # The placement from which the dense regions are taken has no spare cells, so there is nothing to clock.
 proc stage_step_before_scan_stitch {} {
