@@ -1052,3 +1052,196 @@ its fixes went into the layout of run 032.
      - Accepted as a limit. The derivative's largest empty square is 3 um,
        and the total of empty bins is not judged.
      - Not covered.
+
+Low-power build
+---------------
+
+The plan's section on the low-power build was reviewed once, by reading,
+against the requirements and the rest of the plan (rows P1 to P4). Rows Q1
+to Q8 are the project's own detailed plan, the clock-tree, synthesis and
+recovery settings of the specification's section "Low-power build", and
+what its trial layouts showed. The detailed plan was then given to a
+reviewer who had no part in it, with the requirements and the plan alone,
+before the layout that was signed off (rows from R1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Root clock gates moved to their sinks' centre leave the trunk from
+       the clock pin to each gate ungated: about 1 mm, 0.3 pF and 0.13 mW
+       in every idle cycle, which takes idle power to about 15.6% of the
+       target's full load.
+     - high
+     - The root gates stay beside the clock root, and the tree's changes
+       apply below them and on the free-running leaves.
+     - The breakdown gives the root gates' distance from the clock pin and
+       the free-running clock capacitance before (run 035) and after (run
+       037); the power check's idle share on every trial and on the final
+       layout.
+   * - P2
+     - Placement settings that move the tap generator and the estimator
+       chain leave a flip-flop between two groups of the normal grid with
+       two groups in reach where four are needed.
+     - medium
+     - The dense regions come from a placement with the build's settings;
+       the groups are then fixed and the design placed again.
+     - The spare-cell check on every trial placement and on the final
+       layout.
+   * - P3
+     - The idle limit's crossover was given as about 9.5%.
+     - low
+     - It is 1 - 2.071 / (0.15 x 15.309) = 9.8%.
+     - The power check's idle share on the final layout.
+   * - P4
+     - The 1.2 GHz grade's own drop of 1.08% and a chip grid that used
+       1.95% at 1.0625 GHz, scaled by 14.5% more current to about 2.2%,
+       add to more than 3% a rail.
+     - medium
+     - None in this plan, because the grade is released.
+     - The grade's integration notes (section "Speed grade 1.2 GHz") were
+       read: they say that the released split does not hold at 1.2 GHz
+       and that the chip's grid must be analysed again with the grade's
+       66 mA.
+   * - Q1
+     - In release 1.5 the root gates were not beside the clock root at
+       all: the clock tree stage put them there, and timing repair moved
+       them 34 to 133 um back towards their enable logic, so P1's premise
+       did not hold.
+     - high
+     - The clock tree stage holds the root gates in place (``FIRM``) before
+       the tree is built, so that repair cannot move them.
+     - The breakdown's root-gate distances on the final layout; sign-off's
+       ``slack`` on the enables, which now come from the units to the port.
+   * - Q2
+     - A leaf slew aimed above sign-off's clock-pin limit of 60 ps at the
+       typical corner, for fewer leaf buffers.
+     - medium
+     - The tree aims at 68 ps at SS, which the trials read as 36 to 48 ps at
+       the typical corner.
+     - Sign-off ``clocks`` on every trial and on the final layout.
+   * - Q3
+     - Power recovery took its step back whole where it would end below
+       the margin, so on one routed trial a margin of 10 ps recovered 4,627
+       cells and margins of 5, 8, 15 and 20 ps none.
+     - medium
+     - The ECO stage tries the margins from 5 to 20 ps in turn and keeps
+       the first step that changes a cell (row R5).
+     - The ECO log of the final layout names the margin that stood;
+       sign-off ``slack`` at SS.
+   * - Q4
+     - Recovery and hold repair on extracted wires pad every end below the
+       hold margin; at the earlier stages' 10 ps one trial added 1,513 hold
+       buffers for 14 ends.
+     - medium
+     - The ECO stage's hold margin was set to 6 ps, and then to 9 ps after
+       row R3.
+     - Sign-off hold at FF on every trial (run 036) and on the final
+       layout.
+   * - Q5
+     - Trials judged on the layout tool's own extraction read 10% less power
+       than sign-off's parasitics (13.820 against 15.309 mW for release 1.5),
+       which would pass a layout that misses the target.
+     - high
+     - Every trial is judged by the power check on sign-off's own SS
+       parasitics (``make lowpower-trial``).
+     - Runs 036 and 037.
+   * - Q6
+     - Standard-cell leakage read by OpenROAD's report is 0.408 mW for
+       release 1.5, against the 0.394 mW of its timing views, so release
+       1.5 would fail its own limit.
+     - medium
+     - The power check takes the leakage from the layout tool's report,
+       as the views do.
+     - ``make check-power-target-selftest``: release 1.5's layout fails
+       the full-load item, and a copy with its RVT buffers swapped to SLVT
+       fails the leakage item.
+   * - Q7
+     - Synthesis that weighs power joins clock gates that share an enable,
+       which could leave fewer than 90% of the flip-flops behind gates or
+       change what the netlist does.
+     - medium
+     - The weight and activity are synthesis settings of this build alone,
+       and every netlist is proved against revision 3's RTL.
+     - The cell-mix check's gating share; sign-off ``equiv`` and ``rtl``;
+       ``make lowpower-equivalence`` (synthesized, scan-stitched and final
+       netlists).
+   * - Q8
+     - The scan stage's search for root gates that pass the clock in shift
+       stopped at a clock inverter (``CKINVDCx20``) that repair had put on
+       a lane gate's test enable, took that gate for one closed in shift,
+       and gave it no spare flip-flop.
+     - medium
+     - The search follows clock inverters, clock buffers and delay cells,
+       as the spare-cell check does.
+     - The spare-cell check's root-gate item on the final layout (13 of 14
+       gates with at least two).
+   * - R1
+     - The build's make settings passed neither the synthesis power weight
+       nor the activity, so ``make lowpower-final`` synthesized release
+       1.5's netlist (391 clock gates, 51,781 cells) and lost the 0.63 mW
+       that the weight gave; passing them on make's command line would
+       have resynthesized the released levels too.
+     - high
+     - The build's own make variables pass the weight and the activity
+       file to its synthesis alone, and its synthesis waits for the
+       activity run.
+     - The synthesis log of the final layout (65 clock gates); ``make
+       check-release-defs`` after ``make signoff``.
+   * - R2
+     - The pins were placed anew from the build's netlist, and all 247
+       signal pins of a trial differed from release 1.5's by up to 47.5 um,
+       so the build was no drop-in, and the trials' port timing was taken
+       on pins that the product cannot have.
+     - high
+     - The pin stage copies release 1.5's pins and the global and detailed
+       routes its port wiring in the margin, as the 1.2 GHz grade does.
+     - ``make lowpower-pins-check`` on the placed layout in CI and on the
+       final layout in ``make signoff``, with a self-test on release 1.0's
+       pins; the abstract compared with release 1.5's both ways in ``make
+       check-views``.
+   * - R3
+     - With 6 ps of hold margin in the ECO stage, routing after the ECO and
+       sign-off's timing took 5.3 ps off a trial's hold, which left 4.2 ps
+       at FF; a repair that stops exactly on its margin would leave under
+       1 ps.
+     - medium
+     - The ECO stage's hold margin is 9 ps.
+     - Sign-off hold at FF on the final layout.
+   * - R4
+     - The new clock tree doubled the hold buffers (5,084 against 2,113) and
+       their power (0.221 against 0.130 mW), with 24.7 ps of skew against
+       15.2 ps, and the plan counted only the ECO's.
+     - medium
+     - A trial with the tree's skew limit at 15 ps built the same tree as at
+       25 ps, so the limit stays. Most of the new hold buffers lie on scan
+       inputs (3,010 of 4,371 in one trial), and their power is counted
+       with the clock tree's in every trial.
+     - Run 036 (T10 against T13, and the hold buffers by end).
+   * - R5
+     - The recovery loop did not stop at the first step that stood, so a
+       later step at a larger margin could buy setup with faster cells and
+       raise the leakage.
+     - medium
+     - The loop keeps the first step that changes a cell and stops.
+     - The ECO log of the final layout; the leakage item of the power check.
+   * - R6
+     - The dense spare regions came from a placement of release 1.5's
+       netlist, not the build's.
+     - medium
+     - They are taken again from a placement with the build's synthesis and
+       settings.
+     - Run 036: trials with the earlier regions failed the dense-reach item
+       (T5, T7, T8); the spare-cell check on the final layout.
+   * - R7
+     - The slew at the typical corner was given as 46 ps in the settings and
+       39 ps in the specification.
+     - low
+     - Both give the measured range.
+     - Sign-off ``clocks``.

@@ -1344,3 +1344,182 @@ the free clocks (the AHB slave's 17, the input stage's 240 and the
 synchronizers' 12) have none on their branch. A new register there can take a spare flip-flop only where its
 load falls inside a root gate's enable, and otherwise needs a change of the
 base layers.
+
+Low-power build
+---------------
+
+The low-power build, ``sawatch_pnc_lowpower``, is release 1.5 laid out
+again with less standard-cell power, for a chip that places eight compact
+macros and runs them at full load through every uplink slot. It is revision
+3 at 941 ps in the same outline of 212.112 x 132.57 um, with the same pins
+(side, layer, place and bit order), the same M8 and M9 straps and the same
+feed points, so it drops into release 1.5's place in the chip's floorplan
+and grid. The clock tree, placement, spare-cell groups and scan chains are
+its own. The RTL is revision 3's, unchanged, and every netlist is proved
+equal to it.
+
+Its settings are ``lowpower/settings.tcl``, read after the compact
+derivative's, and the synthesis weight and activity in
+``lowpower/lowpower.mk``. Every other target of the compact derivative
+stands. The power targets are measured by the power check as release 1.5's
+were, on the workload at SS with sign-off's parasitics and the spare cells
+counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.5
+   * - Standard-cell power at full load
+     - 14.08 mW (8% below release 1.5)
+     - 15.309 mW
+   * - Standard-cell leakage at SS, default activity
+     - 0.394 mW
+     - 0.394 mW
+   * - Idle standard-cell power
+     - 15% of full load
+     - 13.5%
+
+At 14.08 mW the idle limit is 2.11 mW, and release 1.5 idles at 2.071 mW,
+so a cut of more than about 9.8% at full load must cut idle power as well.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's power at full load, broken down on its final layout (run 035),
+is mostly the clock and the registers it drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of cell
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+   * - Flip-flops
+     - 10,546
+     - 6.292
+     - 0.811
+   * - Datapath
+     - 40,580
+     - 4.629
+     - 0.303
+   * - Clock buffers
+     - 925
+     - 2.943
+     - 0.761
+   * - Repair buffers
+     - 2,596
+     - 1.002
+     - 0.076
+   * - Clock gates
+     - 411
+     - 0.208
+     - 0.096
+   * - Hold buffers
+     - 2,113
+     - 0.130
+     - 0.005
+   * - Spare cells
+     - 2,737
+     - 0.106
+     - 0.019
+
+The flip-flops' share is the energy of their clock pins. Nearly every
+register outside the tap generator is clocked in every cycle of the
+full-load window, and that energy does not depend on the layout. Of
+``clk``'s 9.25 pF of clock capacitance, 8.89 pF lies below the root clock
+gates. The two lanes draw 3.4 mW each and the writer 1.8 mW. At idle, the
+clock buffers, the phase estimator and the input stage draw three quarters:
+the phase estimator's root gate stays open through the idle window, and the
+input stage's 240 registers are on the free-running clock. Both are causes
+in the RTL and are left to a later revision.
+
+The layout can therefore cut the clock buffers, the datapath and repair
+buffers, and the leakage. The levers are taken in this order:
+
+Clock tree
+~~~~~~~~~~
+
+The root clock gates stay beside the clock port, because the tree above them
+runs in every idle cycle. In release 1.5 the clock tree stage moved them
+there, but timing repair then moved them back towards their enable logic, 34
+to 133 um from the port. The stage now holds them in place before the tree is
+built, so that the free-running part is a short tree from the port to
+fourteen gates and the 246 ungated ``clk`` registers.
+
+Below the gates, each leaf buffer drives as many registers as a slew of
+68 ps at the slow corner allows, in place of the 37.5 ps that the libraries'
+pace gives. The trials read that as 36 to 48 ps at the typical corner, where
+sign-off's limit is 60 ps, and the registers' clock-pin energy is flat over
+that range (SDFHx1 at SS: 0.400 fJ at 5 ps and 0.391 fJ at 80 ps). The tree
+is built from RVT buffers, whose internal energy is 6 to 9% below that of LVT
+ones of the same drive, for 40 to 100 ps more insertion delay at SS. The skew
+limit stays at 25 ps, because 15 ps built the same tree (run 036).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.5
+     - Low-power build
+   * - Root clock gates
+     - moved by repair
+     - held beside the port
+   * - Buffers
+     - LVT, BUFx4 to BUFx12f
+     - RVT, BUFx4 to BUFx12f
+   * - Slew aimed at the registers, SS
+     - 37.5 ps
+     - 68 ps (``-max_slew 68``, ``-max_sink_slew 85``)
+
+Synthesis and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis weighs power against area: 1% of power is worth 2% of cell area,
+with the activity of the workload run at the ports (a value dump of the RTL
+run, ``make lowpower-activity``). It chooses the cells and the clock gates
+by what switches, and joins the inferred gates that share an enable, so the
+netlist has under 100 clock gates where release 1.5 had 411, behind which the
+same registers stand. A weight of 1 or 5 gave more power than 2, and the
+workload's activity 0.29 mW less than random activity (run 036). Global
+placement prices the same workload's power beside area, at 1% of area for 1%
+of power, which gave 0.07 mW less at full load and the least leakage of the
+trials.
+
+Power recovery after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of the routed design downsizes cells and raises their
+threshold voltage on every path with slack, on the extracted wires, before
+it repairs hold. The repair keeps a setup margin in the layout tool's timing,
+which reads 5 to 8 ps below sign-off's. It takes a whole step back when the
+step would end below the margin, so margins from 5 to 20 ps are tried in
+turn, and the first step that changes a cell is kept alone, since a later
+step at a larger margin could buy setup with faster cells. Hold repair then
+aims at 9 ps: routing after the ECO and sign-off's timing took 5.3 ps off a
+trial's hold. Release 1.5's trial layout that routed with +46.8 ps
+had spent that margin on SLVT cells (run 034), so the recovery is held to
+the margin that sign-off needs and the SLVT share and leakage are judged
+with the slack.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare-cell groups follow release 1.5's rules. Their dense regions
+(``lowpower/regions.txt``) are taken from a placement with the build's own
+synthesis and settings and without dense regions (``make
+lowpower-regions``), because the low-power netlist places the register file
+and the estimator chain elsewhere than release 1.5's. Trials placed with
+regions from another placement failed the dense-reach item (run 036).
+
+Pins and straps
+~~~~~~~~~~~~~~~
+
+The pin stage copies release 1.5's pins from its pin stage, and the global
+and detailed routes copy its port wiring in the die margin, so the abstract
+equals release 1.5's as a drop-in. The power stage builds the same grid from
+the same settings, so the M8 and M9 straps and the feed points are release
+1.5's. ``make lowpower-pins-check`` compares every signal pin of a layout
+with release 1.5's.

@@ -19,6 +19,9 @@ LOWPOWER_REGIONS_FILE := lowpower/regions.txt
 # The floorplan check reads settings files as text, so it is given the compact derivative's, which the build's own
 # settings file sources.
 LOWPOWER_LAYOUT_CHECK := --settings $(COMPACT_SETTINGS) $(COMPACT_LAYOUT_CHECK)
+# The power-weighted netlist (54,985 cells, 8,624 um2 after scan replacement) and its 182 spare groups fill the
+# locked outline to 69.8% without the spare cells and 71.1% with them, where release 1.5's filled it to 70.0%.
+LOWPOWER_UTILIZATION := --target 0.71 --count-spares
 # The power targets are this build's alone: full load at most 8% under release 1.5's 15.309 mW, and leakage at
 # most release 1.5's.
 LOWPOWER_LOAD_MAX_MW := 14.08
@@ -38,7 +41,7 @@ LOWPOWER_MARGIN_WIRES := $(LOWPOWER_BUILD)/margin_wires.txt
 LOWPOWER_MAKE = $(SUBMAKE) BUILD=$(LOWPOWER_BUILD) DESIGN_JSON=$(LOWPOWER_DESIGN) LAYOUT_SETTINGS=$(LOWPOWER_SETTINGS) \
   SIGNOFF_REPORT=$(LOWPOWER_SIGNOFF_DIR)/report.json SPARE_REGIONS=$(LOWPOWER_REGIONS_FILE) \
   SPARE_CHECK_DEF=$(LOWPOWER_FINAL_DIR)/$(DESIGN).def SPARE_LIST=$(LOWPOWER_BUILD)/spare_cells.txt \
-  SPARE_FLOPS_PER_GATE=2 LAYOUT_CHECK_OPTIONS="$(LOWPOWER_LAYOUT_CHECK)" UTILIZATION_OPTIONS="$(COMPACT_UTILIZATION)" \
+  SPARE_FLOPS_PER_GATE=2 LAYOUT_CHECK_OPTIONS="$(LOWPOWER_LAYOUT_CHECK)" UTILIZATION_OPTIONS="$(LOWPOWER_UTILIZATION)" \
   POWER_TARGET_OPTIONS="$(LOWPOWER_POWER_TARGETS)" SYNTH_POWER_WEIGHT=$(LOWPOWER_POWER_WEIGHT) \
   SYNTH_ACTIVITY=$(LOWPOWER_ACTIVITY) PIN_SOURCE_DEF=$(LOWPOWER_PINS) MARGIN_WIRES=$(LOWPOWER_MARGIN_WIRES) \
   LAYOUT_SETTINGS_INPUTS="$(COMPACT_SETTINGS) $(POWER_TEST_HOOK) $(LOWPOWER_ACTIVITY)"
