@@ -60,3 +60,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033,2026-12-26,cd80d54,signoff,0.025,0.000,0.005,,0,19057
 034,2026-12-26,39a0c06,route,0.047,0.000,0.007,0,0,19239
 034,2026-12-26,cd80d54,route,0.021,0.000,0.008,4,0,19196
+036,2026-12-26,189833a,route,0.016,0.000,0.010,,0,19689
+037,2026-12-26,15d1c97,signoff,0.012,0.000,0.010,,0,19604
