@@ -1058,7 +1058,7 @@ Low-power build
 
 The plan's section on the low-power build was reviewed once, by reading,
 against the requirements and the rest of the plan (rows P1 to P4). Rows Q1
-to Q8 are the project's own detailed plan, the clock-tree, synthesis and
+to Q10 are the project's own detailed plan, the clock-tree, synthesis and
 recovery settings of the specification's section "Low-power build", and
 what its trial layouts showed. The detailed plan was then given to a
 reviewer who had no part in it, with the requirements and the plan alone,
@@ -1182,6 +1182,23 @@ before the layout that was signed off (rows from R1).
        as the spare-cell check does.
      - The spare-cell check's root-gate item on the final layout (13 of 14
        gates with at least two).
+   * - Q9
+     - With dense regions from the build's own placement, three
+       register-file flip-flops in the corner where the box meets the east
+       core edge and the table's halo had three groups of the 10 um grid in
+       reach, since the diagonal fourth lies 20 um away.
+     - medium
+     - The register file's dense grid is 8 um in this build.
+     - The spare-cell check on the placed layout in CI and on the final
+       layout (run 037: all nine items, 182 groups).
+   * - Q10
+     - The power-weighted netlist (54,985 cells, 8,624 um2) and 182 groups
+       fill the locked outline to 71.08% with the spare cells, above the
+       compact derivative's 70% and its tolerance of 1%.
+     - low
+     - The build's utilization target is its own netlist's, 71% with the
+       spare cells, derived in the specification.
+     - The utilization check on the final layout (run 037).
    * - R1
      - The build's make settings passed neither the synthesis power weight
        nor the activity, so ``make lowpower-final`` synthesized release

@@ -1504,10 +1504,17 @@ had spent that margin on SLVT cells (run 034), so the recovery is held to
 the margin that sign-off needs and the SLVT share and leakage are judged
 with the slack.
 
-Spare cells
-~~~~~~~~~~~
+Spare cells and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare-cell groups follow release 1.5's rules. Their dense regions
+The spare-cell groups follow release 1.5's rules. The register file's dense
+grid is 8 um, not 10 um: its box ends at the east core edge and on the
+table's halo, where a flip-flop in a corner cell of a 10 um grid has its
+fourth group diagonally 20 um away, beyond reach. The build has 182 groups
+(3,094 cells). With the power-weighted netlist (54,985 cells, 8,624 um2 after
+scan replacement) they fill the locked outline to 69.78% without the spare
+cells and 71.08% with them, so the utilization check's target is 71% with
+the spare cells. Their dense regions
 (``lowpower/regions.txt``) are taken from a placement with the build's own
 synthesis and settings and without dense regions (``make
 lowpower-regions``), because the low-power netlist places the register file
@@ -1523,3 +1530,16 @@ equals release 1.5's as a drop-in. The power stage builds the same grid from
 the same settings, so the M8 and M9 straps and the feed points are release
 1.5's. ``make lowpower-pins-check`` compares every signal pin of a layout
 with release 1.5's.
+
+Result
+~~~~~~
+
+The final layout (run 037) draws 14.571 mW at full load, 4.8% below release
+1.5 and 0.49 mW above the target, 1.685 mW at idle (11.6%), and leaks
+0.212 mW at SS. Every other target of the compact derivative is met. The
+full-load target is not: the registers' clock-pin energy (6.1 mW) and the
+clock nets' switching into those pins do not depend on the layout, and the
+levers above cut 0.74 mW of the other 9 mW. The miss stands in the pending
+list, and a further cut needs the RTL: finer gating of the lanes' and the
+writer's registers, which the workload clocks in every full-load cycle, and
+of the phase estimator's registers, whose root gate stays open at idle.
