@@ -1540,6 +1540,7 @@ The final layout (run 037) draws 14.571 mW at full load, 4.8% below release
 full-load target is not: the registers' clock-pin energy (6.1 mW) and the
 clock nets' switching into those pins do not depend on the layout, and the
 levers above cut 0.74 mW of the other 9 mW. The miss stands in the pending
-list, and a further cut needs the RTL: finer gating of the lanes' and the
-writer's registers, which the workload clocks in every full-load cycle, and
-of the phase estimator's registers, whose root gate stays open at idle.
+list. A further cut at full load needs fewer register bits clocked in each
+cycle, which is a matter for the RTL. At idle, the phase estimator's root
+gate stays open and the input stage's 240 registers are on the free-running
+clock; both are causes in the RTL, left to a later revision.
