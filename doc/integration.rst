@@ -833,6 +833,207 @@ on its spare cells can follow the procedure given for the spare-cell base,
 with the derivative's own final layout, limits and views. None has been
 made.
 
+Low-power build
+---------------
+
+``sawatch_pnc_lowpower`` (release 1.6) is release 1.5 laid out again with
+less standard-cell power, for a chip that places eight compact macros and
+runs them at full load. It is revision 3 (``ID`` 0x504E4303) with the same
+RTL, ports, register map and budgets, and it drops into release 1.5's place
+in the chip's floorplan and supply grid. The clock tree, the placement, the
+182 spare-cell groups and the scan chains are its own. Figures come from its
+sign-off, run 037, and release 1.5's from run 032.
+
+What the chip keeps
+~~~~~~~~~~~~~~~~~~~
+
+The outline of 212.112 x 132.570 um, every signal pin's side, layer, place
+and bit order, the die margin's wiring, the M8 and M9 straps and the feed
+points are release 1.5's. The pin stage copies release 1.5's pins, and
+``make lowpower-pins-check`` found all 247 signal pins of the final layout
+equal to them. The orientation rules, the closed layers M1 to M7, and the
+port budgets, drivers and loads are those of release 1.5.
+
+The chip must still feed every M9 strap from the layer above at points at
+most 25.6 um apart along its length. Sign-off took the build's drop from
+release 1.5's feed points (``signoff/sawatch_pnc_compact.feed.toml``), so a
+grid made for release 1.5 serves the build as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, 0.63 V, with the workload
+     - Low-power build (run 037)
+     - Release 1.5 (run 032)
+   * - Static drop of the block on ``VDD``
+     - 0.56% (3.56 mV)
+     - 0.55% (3.45 mV)
+   * - Static drop of the block on ``VSS``
+     - 0.65% (4.12 mV)
+     - 0.56% (3.55 mV)
+   * - Left to the chip's grid of the 3% a rail
+     - 2.35% (on ``VSS``)
+     - 2.44% (on ``VSS``)
+
+The block's drop stays under its locked goal of 1.5% a rail, so a chip grid
+planned for the other 1.5% keeps its margin.
+
+What the chip takes anew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cell inside the core has a new place, so every view is new. ``make
+lowpower-views`` writes them under the names of release 1.0's to
+``build/lowpower/views/``, and the leakage files to
+``build/lowpower/views_work/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``sawatch_pnc.gds``
+     - Layout, with its own cells and wiring inside the core
+   * - ``sawatch_pnc.lef``
+     - Abstract, with release 1.5's pins and straps and M1 to M7 closed
+       over the core
+   * - ``sawatch_pnc_SS.lib``, ``sawatch_pnc_FF.lib``
+     - Timing models, with the build's insertion delay in every arc
+   * - ``sawatch_pnc.v``
+     - Scan-inserted netlist, with the new chains and 182 spare flip-flops
+   * - ``sawatch_pnc_SS.spef``, ``sawatch_pnc_FF.spef``
+     - Parasitics of the slow and the fast corner
+   * - ``sawatch_pnc_func.sdc``, ``sawatch_pnc_shift.sdc``
+     - Constraints of both modes, written from the build's layout
+   * - ``sawatch_pnc_spare_cells.txt``
+     - Each of the 3,094 spare cells with its group, kind, cell, place and
+       tie net
+
+What the chip must redo:
+
+* Balance ``clk`` and ``hclk`` to the build's insertion delays, the mean
+  arrival at the registers that sign-off measured:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - SS
+       - TT
+       - FF
+       - Release 1.5 at SS
+     * - ``clk``
+       - 284.7 ps
+       - 200.6 ps
+       - 153.7 ps
+       - 230.4 ps
+     * - ``hclk``
+       - 180.4 ps
+       - 122.1 ps
+       - 89.7 ps
+       - 116.6 ps
+
+  The RVT clock buffers and the larger leaves make ``clk`` arrive 54.3 ps
+  and ``hclk`` 63.8 ps later at SS than in release 1.5, so a chip left
+  balanced to release 1.5 would see that skew on every port path. Sign-off
+  measured 22.0 ps of clock skew and found the port registers within
+  12.1 ps of the mean arrival.
+* Time the chip with the build's models, netlist and SPEF. The setup slack
+  inside the block is +11.6 ps at SS, on the tap generator's rotation step,
+  and the hold slack +10.3 ps at FF, on a scan input in lane 1.
+* Generate the scan patterns again from the build's netlist. The eight
+  chains keep their ports and clocks, and their order and lengths are new:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Chain
+       - Clock
+       - Flip-flops
+       - Of which spare
+     * - 0, 1, 2
+       - ``clk``
+       - 1,485 each
+       - 15, 17, 18
+     * - 3
+       - ``clk``
+       - 1,486
+       - 23
+     * - 4, 5
+       - ``clk``
+       - 1,485 each
+       - 17, 43
+     * - 6
+       - ``clk``
+       - 1,486
+       - 45
+     * - 7
+       - ``hclk``
+       - 331
+       - 4
+
+  The stitching stage writes the order of every chain to
+  ``build/lowpower/layout/scan_chains.txt``.
+* Run the chip's LVS, antenna check and timing again with the build's GDS
+  and views.
+
+Power of the low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power check measures the block on the workload at SS with sign-off's
+parasitics, in the windows of the measured record. The macro figures rest
+on the typical-only SRAM view. Sign-off's power adds 3 mW to each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, 0.63 V
+     - Low-power build (run 037)
+     - Release 1.5 (run 032)
+   * - Standard cells at full load
+     - 14.571 mW
+     - 15.309 mW
+   * - Standard cells at idle
+     - 1.685 mW
+     - 2.071 mW
+   * - One block at full load, SRAM macros included
+     - 17.467 mW
+     - 18.205 mW
+   * - One block at idle, SRAM macros included
+     - 2.588 mW
+     - 2.973 mW
+   * - Eight blocks at full load
+     - 139.7 mW
+     - 145.6 mW
+   * - Eight blocks at idle
+     - 20.7 mW
+     - 23.8 mW
+   * - Standard-cell leakage, default activity
+     - 0.212 mW
+     - 0.394 mW
+   * - Sign-off's power, with 3 mW a macro
+     - 35.73 mW
+     - 36.40 mW
+   * - Current of one block
+     - 56.7 mA
+     - 57.8 mA
+   * - Current of eight blocks
+     - 454 mA
+     - 462 mA
+
+Note that the full-load standard-cell power misses the build's target of
+14.08 mW by 0.49 mW. The release notes give it under release 1.6.
+
+Views of the low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lowpower-check-views`` compares the views with the layout, the
+spare-cell list with one written anew from the final layout, the abstract
+with release 1.5's both ways as a drop-in, and the feed points written
+anew from the final layout's supply pins with release 1.5's. A metal-only
+change on the build's spare cells can follow the procedure given for the
+spare-cell base, with the build's own final layout, limits and views. None
+has been made.
+
 Known limits
 ------------
 
@@ -865,3 +1066,6 @@ Known limits
 * The compact derivative's drop of 0.55% and 0.56% holds only when the chip
   feeds every M9 strap at most 25.6 um apart along its length. Fed from the
   strap ends alone it rises by about 1.3% at mid-height.
+* The low-power build shares both of the derivative's limits above, with
+  its own drop of 0.56% and 0.65%. Its full-load standard-cell power of
+  14.571 mW misses the build's target of 14.08 mW.
