@@ -170,6 +170,11 @@ lowpower-path-report:
 	  SPARE_LAYOUT_DIR=$(LOWPOWER_LAYOUT_DIR) SPARE_FINAL_DIR=$(LOWPOWER_FINAL_DIR) SPARE_SETTINGS=$(LOWPOWER_SETTINGS) \
 	  SPARE_SIGNOFF_DIR=$(LOWPOWER_SIGNOFF_DIR)
 
+# Power of the final layout by group, unit and kind of cell, from the power check's activity and sign-off's
+# parasitics
+lowpower-power-breakdown:
+	$(SUBMAKE) power-breakdown BREAKDOWN_BUILD=$(LOWPOWER_BUILD) BREAKDOWN_CONFIG=$(LOWPOWER_NAME)
+
 # Map of the static drop on each rail from the sign-off command's voltages
 lowpower-ir-map:
 	for net in VDD VSS; do \
