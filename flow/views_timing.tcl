@@ -72,16 +72,12 @@ foreach clock {clk hclk} {
 puts $figures [format "area\t%.4f" $die_area]
 
 # Report each input's load on the chip, pins and wire, as the model's pin capacitance should give it
-# A pin with other rise and fall capacitances gives the net a range, and the model's single figure lies in it.
 foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
   with_output_to_variable text {report_net -digits 4 [get_nets $port]}
-  if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+  if {![regexp {Total capacitance:\s*(?:[0-9.]+-)?([0-9.]+)} $text -> capacitance]} {
     error "no capacitance of $port in the net report"
   }
-  if {$high eq ""} {
-    set high $low
-  }
-  puts $figures [format "capacitance\t%s\t%.4f\t%.4f" $port $low $high]
+  puts $figures [format "capacitance\t%s\t%.4f" $port $capacitance]
 }
 
 # Time one port of each interface as the model does, the worst of its group at each edge

@@ -144,9 +144,7 @@ def read_arcs(path, check, label):
         elif kind == "area" and len(record) == 2 and number(record[1]) is not None:
             figures["area"] = number(record[1])
         elif kind == "capacitance" and len(record) == 3 and number(record[2]) is not None:
-            figures["capacitance"][record[1]] = (number(record[2]), number(record[2]))
-        elif kind == "capacitance" and len(record) == 4 and None not in (number(record[2]), number(record[3])):
-            figures["capacitance"][record[1]] = (number(record[2]), number(record[3]))
+            figures["capacitance"][record[1]] = number(record[2])
         elif kind == "arc" and len(record) == 7 and number(record[5]) is not None:
             figures["arc"][(record[1], record[2])] = (record[4], number(record[5]))
         else:
@@ -172,28 +170,25 @@ def compare_models(work, corners, tolerance, capacitance_tolerance, capacitance_
                           f"{corner} area: model {model['area']:.2f} um2, die {layout['area']:.2f} um2")
 
         # Input capacitances
-        # The net report gives a range where a pin's rise and fall capacitance differ, and the model's pin one
-        # figure, which must lie in that range widened by the tolerance.
+        # A clock port's rise and fall capacitance differ by up to 1%, and the net report and the model's pin do
+        # not give the same one, so each pin may differ by that share.
         if not layout["capacitance"]:
             check.fail(f"{corner} input capacitance: no layout figures")
         else:
             missing = sorted(set(layout["capacitance"]) - set(model["capacitance"]))
             outside = []
             worst = (0.0, "")
-            for port, (low, high) in sorted(layout["capacitance"].items()):
+            for port, capacitance in sorted(layout["capacitance"].items()):
                 if port in missing:
                     continue
-                value = model["capacitance"][port][0]
-                difference = max(low - value, value - high, 0.0)
-                if difference > max(capacitance_tolerance, capacitance_share * high):
+                difference = abs(model["capacitance"][port] - capacitance)
+                if difference > max(capacitance_tolerance, capacitance_share * capacitance):
                     outside.append(port)
-                if difference > worst[0]:
-                    worst = (difference, port)
+                worst = max(worst, (difference, port))
             check.verdict(not missing and not outside,
                           f"{corner} input capacitance: {len(layout['capacitance'])} inputs, "
                           f"{len(missing)} without a model pin, {len(outside)} outside the tolerance, "
-                          + (f"largest difference from the layout's range {worst[0]:.4f} fF at {worst[1]}"
-                             if worst[1] else "every model pin within the layout's range"))
+                          f"largest difference {worst[0]:.4f} fF at {worst[1]}")
 
         # Arcs of each interface
         for interface, kinds in INTERFACES.items():
