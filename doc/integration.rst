@@ -848,11 +848,23 @@ What the chip keeps
 ~~~~~~~~~~~~~~~~~~~
 
 The outline of 212.112 x 132.570 um, every signal pin's side, layer, place
-and bit order, the die margin's wiring, the M8 and M9 straps and the feed
-points are release 1.5's. The pin stage copies release 1.5's pins, and
-``make lowpower-pins-check`` found all 247 signal pins of the final layout
-equal to them. The orientation rules, the closed layers M1 to M7, and the
-port budgets, drivers and loads are those of release 1.5.
+and bit order, the M8 and M9 straps and the feed points are release 1.5's.
+The pin stage copies release 1.5's pins, and ``make lowpower-pins-check``
+found all 247 signal pins of the final layout equal to them. The orientation
+rules, the closed layers M1 to M7 over the core, and the port budgets,
+drivers and loads are those of release 1.5.
+
+The wiring in the 2.16 um die margin is not release 1.5's. The build's
+router took its own port routes through the margin, so its abstract
+obstructs margin on M2 to M7 that release 1.5's leaves open, and the other
+way round (``make lowpower-check-views``, run 038: 48 of 54 drop-in
+comparisons pass each way, the margin obstructions of M2 to M7 fail). You
+must therefore read the build's own LEF and check the chip's routes that
+come within the margin of the block's edge again. A chip that keeps its
+wiring out of the block's margin, as release 1.5's abstract allows, needs no
+change. The timing model's ``clk`` pin capacitance is 5.108 fF at SS, 1% below
+the layout's 5.161 fF, because a root clock gate stands on the ``clk`` port
+net and its rise and fall capacitances differ.
 
 The chip must still feed every M9 strap from the layer above at points at
 most 25.6 um apart along its length. Sign-off took the build's drop from

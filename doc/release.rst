@@ -40,8 +40,15 @@ holds the row with its cause. Of the 14.571 mW, about 6.2 mW is the
 registers' clock-pin energy and 1.5 mW the clock nets' switching into those
 pins, which only the RTL's register count and gating can change.
 
-The commit of release 1.6 is to follow, and so are the results of its
-release run, run 038.
+Release 1.6 is commit 15d1c97. The release run (run 038) built it from a
+clean clone: ``make ci`` passed with seven chains in 12.9 minutes, the
+seven layouts were signed off with ``--release``, releases 1.0 to 1.5
+rebuilt to their DEFs and GDS, and the build's three netlists were proved
+equal to revision 3's RTL. ``make check-views`` passed every view of 1.0 to
+1.5 and 44 of the build's 45 comparisons, and the build's abstract is not a
+drop-in for release 1.5's in the die margin (known limits below). Commits
+after 15d1c97 change documents, run records, the pending list and a make
+target that runs the power breakdown.
 
 The build reads revision 3's patched sources in ``build/eco2/source/``,
 which ``make eco2-source`` writes, and release 1.0's constraints. Its layout
@@ -144,11 +151,17 @@ surviving mutants of release 1.0:
 * The floorplan's utilization with the spare cells is 71.08%, judged
   against the build's own 71 +- 1%, where release 1.5's is 70.03% against
   70 +- 1%. Run 037's own check, still at 70%, failed.
-* The abstract's drop-in comparison with release 1.5's and the feed points
-  (``make lowpower-check-views``) and the three proofs (``make
-  lowpower-equivalence``) were not run on run 037's layout. The release
-  run (run 038) runs them, with results to follow. Sign-off's ``rtl``
-  check left 1,268 of 32,894 compare points to random cycles.
+* The abstract is a drop-in for release 1.5's in size, pins, straps and
+  core obstructions, but not in the 2.16 um die margin, where the build's
+  port routes lie on M2 to M7 (6 of 54 comparisons fail each way, run
+  038). The chip must read the build's own LEF. The feed points equal
+  release 1.5's.
+* The timing model's ``clk`` pin capacitance lies 0.0522 fF (1.01%) below
+  the layout's, against the check's 1%, because a root clock gate stands on
+  the ``clk`` port net with rise and fall capacitances 0.053 fF apart.
+* Sign-off's ``rtl`` check left 1,268 of 32,894 compare points to random
+  cycles; ``make lowpower-equivalence`` proves all three netlists (run
+  038).
 * DRC of the build's layout is judged on sign-off's default draw, 62 of the
   die's 308 windows, which was clean.
 * The registers on the free clocks and the table's SRAM gate have no spare

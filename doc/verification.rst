@@ -876,7 +876,7 @@ points to random cycles (64 runs of 20,000 cycles, no difference). CI
 proves the scan-stitched netlist of the placed layout equal to revision
 3's RTL (``make lowpower-ci-flow``). ``make lowpower-equivalence`` proves
 the synthesized, scan-stitched and final netlists against the RTL, and is
-run in the release run (run 038, results to follow).
+was run in the release run (run 038): all three EQUIVALENT.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -900,15 +900,17 @@ with 3 cores:
      - The floorplan check, the pin comparison with its self-test, and the
        spare-cell check with the root-gate item, on the placed layout
 
-Its result from a clean clone is to follow with the release run (run 038).
+From a clean clone in the release run (run 038) the chain passed in 714 s,
+and ``make ci`` with all seven chains in 775 s.
 
 Not run
 ~~~~~~~
 
-On run 037's layout, ``make lowpower-check-views`` and ``make
-lowpower-equivalence`` were not run, so neither the abstract's drop-in
-comparison nor the feed points were checked on the final layout, and the
-views' leakage files were not written. Sign-off's release bars
-(``--release``) and DRC draws beyond the default one (62 of the die's 308
-windows) were not run. No change has been made on the build's spare cells,
+In the release run (run 038), ``make lowpower-check-views`` failed on the
+timing model's ``clk`` capacitance (1.01% against 1%) and stopped before
+the abstract's drop-in comparison and the feed points. Both were then run
+by hand on the same build: the feed points equal release 1.5's, and the
+abstract fails 6 of its 54 drop-in comparisons each way, all of them margin
+obstructions on M2 to M7 (release notes, known limits). DRC draws beyond the
+default one (62 of the die's 308 windows) were not run. No change has been made on the build's spare cells,
 and no MTBF or current density is checked, as on the other layouts.
