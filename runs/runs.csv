@@ -62,3 +62,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 034,2026-12-26,cd80d54,route,0.021,0.000,0.008,4,0,19196
 036,2026-12-26,189833a,route,0.016,0.000,0.010,,0,19689
 037,2026-12-26,15d1c97,signoff,0.012,0.000,0.010,,0,19604
+038,2026-12-27,15d1c97,signoff,0.012,0.000,0.010,,0,19604
