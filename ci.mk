@@ -22,7 +22,7 @@ CI_CHAINS := base-ci bench-ci eco2-ci grade-ci spare-ci compact-ci lowpower-ci
 
 # Stages that several chains read
 # Each is built once, before the chains that read it start, and the chains do not build it again.
-CI_SHARED := pins eco-source eco2-source grade-source lowpower-pin-source
+CI_SHARED := pins eco-source eco2-source grade-source lowpower-source lowpower-pin-source
 CI_LOGS := $(BUILD)/ci
 CI_RUNS := $(CI_CHAINS:%=$(CI_LOGS)/%.log)
 
@@ -32,7 +32,7 @@ $(CI_LOGS)/eco2-ci.log: eco2-source
 $(CI_LOGS)/grade-ci.log: pins eco-source grade-source
 $(CI_LOGS)/spare-ci.log: pins eco-source
 $(CI_LOGS)/compact-ci.log: eco2-source
-$(CI_LOGS)/lowpower-ci.log: eco2-source lowpower-pin-source
+$(CI_LOGS)/lowpower-ci.log: lowpower-source lowpower-pin-source
 
 # Cores of each sign-off run in a chain
 # The chains run at once, so these add up to 16 on 15 cores. The chains with mutants get 3, and the base and

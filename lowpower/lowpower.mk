@@ -8,8 +8,11 @@ LOWPOWER_FINAL_DIR := $(LOWPOWER_BUILD)/final
 LOWPOWER_REPORTS_DIR := $(LOWPOWER_BUILD)/reports
 LOWPOWER_SIGNOFF_DIR := $(BUILD)/signoff/$(LOWPOWER_NAME)
 
-# Revision 3's sources are ECO 2's patched copy
-LOWPOWER_DESIGN := $(ECO2_DESIGN)
+# Revision 3's sources, ECO 2's patched copy, with the fixes of the waiting write's data and the table's enable in
+# shift
+LOWPOWER_SOURCE := $(LOWPOWER_BUILD)/source
+LOWPOWER_PATCH := eco/revision3_fixes.patch
+LOWPOWER_DESIGN := $(LOWPOWER_BUILD)/design.json
 
 # Boxes of the register file, counters and AHB slave, and of the estimator chain, in a placement with the build's
 # own settings and without dense regions (make lowpower-regions writes the file again)
@@ -46,10 +49,24 @@ LOWPOWER_MAKE = $(SUBMAKE) BUILD=$(LOWPOWER_BUILD) DESIGN_JSON=$(LOWPOWER_DESIGN
   SYNTH_ACTIVITY=$(LOWPOWER_ACTIVITY) PIN_SOURCE_DEF=$(LOWPOWER_PINS) MARGIN_WIRES=$(LOWPOWER_MARGIN_WIRES) \
   LAYOUT_SETTINGS_INPUTS="$(COMPACT_SETTINGS) $(POWER_TEST_HOOK) $(LOWPOWER_ACTIVITY)"
 
-.PHONY: lowpower-pins-check lowpower-pins-selftest lowpower-activity lowpower-pin-source lowpower-margin-wires lowpower-synth lowpower-place lowpower-final lowpower-image lowpower-regions lowpower-picture \
+.PHONY: lowpower-source lowpower-pins-check lowpower-pins-selftest lowpower-activity lowpower-pin-source lowpower-margin-wires lowpower-synth lowpower-place lowpower-final lowpower-image lowpower-regions lowpower-picture \
   lowpower-wiring-check lowpower-ci-flow lowpower-early lowpower-placed-check test-lowpower lowpower-equivalence \
   signoff-lowpower lowpower-own-checks lowpower-path-report lowpower-views lowpower-check-views lowpower-ir-map \
   lowpower-ci lowpower-power-breakdown
+
+# Copy revision 3's sources and apply the fixes
+lowpower-source: eco2-source
+	mkdir -p $(LOWPOWER_BUILD)
+	rm -rf $(LOWPOWER_SOURCE).new
+	cp -a $(ECO2_SOURCE) $(LOWPOWER_SOURCE).new
+	patch -p1 -s -d $(LOWPOWER_SOURCE).new < $(LOWPOWER_PATCH)
+	if diff -r -q $(LOWPOWER_SOURCE) $(LOWPOWER_SOURCE).new > /dev/null 2>&1; then \
+	  rm -rf $(LOWPOWER_SOURCE).new; \
+	else \
+	  rm -rf $(LOWPOWER_SOURCE) && mv $(LOWPOWER_SOURCE).new $(LOWPOWER_SOURCE); \
+	fi
+	python3 eco/design_paths.py $(LOWPOWER_SOURCE)/design.json $(LOWPOWER_SOURCE) > $(LOWPOWER_DESIGN).new
+	if cmp -s $(LOWPOWER_DESIGN) $(LOWPOWER_DESIGN).new; then rm $(LOWPOWER_DESIGN).new; else mv $(LOWPOWER_DESIGN).new $(LOWPOWER_DESIGN); fi
 
 lowpower-synth: lowpower-activity lowpower-pin-source
 	$(LOWPOWER_MAKE) synth
@@ -137,7 +154,7 @@ lowpower-pins-selftest: pins
 	@echo "lowpower-pins-selftest: release 1.0's pins differ from release 1.5's as expected"
 
 # Revision 3's bench and mutants under the build's configuration
-test-lowpower: eco2-source
+test-lowpower: lowpower-source
 	signoff run signoff/$(LOWPOWER_NAME).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(LOWPOWER_BUILD)/bench_signoff
 
@@ -223,7 +240,7 @@ lowpower-trial: lowpower-final
 
 # Value dump of the ports in revision 3's workload run, for synthesis to weigh power by
 
-lowpower-activity: eco2-source
+lowpower-activity: lowpower-source
 	mkdir -p $(LOWPOWER_ACTIVITY_DIR)
 	python3 -c 'import json; d = json.load(open("$(LOWPOWER_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  > $(LOWPOWER_ACTIVITY_DIR)/files.txt

@@ -4,9 +4,9 @@ include = ["signoff/sawatch_pnc_lowpower.limits.toml", "signoff/sawatch_pnc_comm
 design = "$design_json"
 patience = 3
 
-# Revision 3's patched copy, which ECO 2's build makes, and the build's folder
+# Revision 3's patched copy with its fixes, which the build makes, and the build's folder
 [vars]
-design_json = "build/eco2/design.json"
+design_json = "build/lowpower/design.json"
 build = "build/lowpower"
 
 # Modes at the 941 ps core clock
