@@ -251,6 +251,7 @@ include spare/spare.mk
 include eco/eco2.mk
 include compact/compact.mk
 include lowpower/lowpower.mk
+include eco/revision3_fixes_tests.mk
 include flow/releases.mk
 
 # Continuous integration chains

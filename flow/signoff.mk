@@ -75,10 +75,14 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # Scan shift through every chain
+# A build whose SRAM enables are held low in shift names --sram-idle, so that the check fails when a macro is
+# enabled or written at an edge of its clock during the shift.
+SCAN_CHECK_OPTIONS ?=
+
 check-scan: | $(OWN_FIGURES)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES)" --work $(OWN_DIR)/scan \
-	  --figures $(OWN_FIGURES)/$@.txt
+	  --figures $(OWN_FIGURES)/$@.txt $(SCAN_CHECK_OPTIONS)
 
 # Control outputs known after reset, RTL and netlist
 check-reset-x: | $(OWN_FIGURES)
@@ -197,6 +201,19 @@ check-power-target-selftest:
 	  python3 scripts/power_windows.py --netlist $(SELFTEST_DIR)/leaky.v --layout $(SELFTEST_DIR)/leaky.def \
 	  --spef $(TARGET_SELFTEST_SPEF) --leakage-tool "$(LEAKAGE_ANALYSIS)" --work $(SELFTEST_DIR)/power_leakage \
 	  --leakage-only --leakage-max-mw $(SELFTEST_LEAKAGE_MAX_MW))
+
+# The SRAM item of the scan check must fail on a netlist whose table macro is enabled in shift
+# The small case needs no layout. The compact derivative's netlist and chains can be named instead, as revision 3
+# takes the table's enable straight from its register.
+SCAN_SRAM_SELFTEST_NETLIST ?= tests/cases/scan_sram_bad/netlist.v
+SCAN_SRAM_SELFTEST_CHAINS ?= tests/cases/scan_sram_bad/scan_chains.txt
+
+.PHONY: check-scan-sram-selftest
+
+check-scan-sram-selftest:
+	$(call expect_failure,scan-sram,FAIL  SRAM u_tapgen.u_table.u_ram: [1-9][0-9]* enabled,\
+	  python3 scripts/scan_shift.py --netlist $(SCAN_SRAM_SELFTEST_NETLIST) --chains $(SCAN_SRAM_SELFTEST_CHAINS) \
+	  $(SIMULATOR_ARGS) --gate-options="$(SIMULATE_GATES)" --work $(SELFTEST_DIR)/scan_sram --sram-idle)
 
 # Worst paths of the sign-off timing reports, and the worst path into and out of each SRAM at SS and FF
 SIGNOFF_TIMING := $(BUILD)/signoff/$(DESIGN)/timing

@@ -45,11 +45,11 @@ LOWPOWER_MAKE = $(SUBMAKE) BUILD=$(LOWPOWER_BUILD) DESIGN_JSON=$(LOWPOWER_DESIGN
   SIGNOFF_REPORT=$(LOWPOWER_SIGNOFF_DIR)/report.json SPARE_REGIONS=$(LOWPOWER_REGIONS_FILE) \
   SPARE_CHECK_DEF=$(LOWPOWER_FINAL_DIR)/$(DESIGN).def SPARE_LIST=$(LOWPOWER_BUILD)/spare_cells.txt \
   SPARE_FLOPS_PER_GATE=2 LAYOUT_CHECK_OPTIONS="$(LOWPOWER_LAYOUT_CHECK)" UTILIZATION_OPTIONS="$(LOWPOWER_UTILIZATION)" \
-  POWER_TARGET_OPTIONS="$(LOWPOWER_POWER_TARGETS)" SYNTH_POWER_WEIGHT=$(LOWPOWER_POWER_WEIGHT) \
+  POWER_TARGET_OPTIONS="$(LOWPOWER_POWER_TARGETS)" SCAN_CHECK_OPTIONS=--sram-idle SYNTH_POWER_WEIGHT=$(LOWPOWER_POWER_WEIGHT) \
   SYNTH_ACTIVITY=$(LOWPOWER_ACTIVITY) PIN_SOURCE_DEF=$(LOWPOWER_PINS) MARGIN_WIRES=$(LOWPOWER_MARGIN_WIRES) \
   LAYOUT_SETTINGS_INPUTS="$(COMPACT_SETTINGS) $(POWER_TEST_HOOK) $(LOWPOWER_ACTIVITY)"
 
-.PHONY: lowpower-source lowpower-pins-check lowpower-pins-selftest lowpower-activity lowpower-pin-source lowpower-margin-wires lowpower-synth lowpower-place lowpower-final lowpower-image lowpower-regions lowpower-picture \
+.PHONY: lowpower-source lowpower-scan-sram-selftest lowpower-pins-check lowpower-pins-selftest lowpower-activity lowpower-pin-source lowpower-margin-wires lowpower-synth lowpower-place lowpower-final lowpower-image lowpower-regions lowpower-picture \
   lowpower-wiring-check lowpower-ci-flow lowpower-early lowpower-placed-check test-lowpower lowpower-equivalence \
   signoff-lowpower lowpower-own-checks lowpower-path-report lowpower-views lowpower-check-views lowpower-ir-map \
   lowpower-ci lowpower-power-breakdown
@@ -158,8 +158,9 @@ test-lowpower: lowpower-source
 	signoff run signoff/$(LOWPOWER_NAME).toml --only lock,design,bench,mutants -j $(CI_THREADS) \
 	  --out $(LOWPOWER_BUILD)/bench_signoff
 
-# The build's chain in continuous integration
-lowpower-ci: test-lowpower lowpower-ci-flow lowpower-early lowpower-placed-check
+# The build's chain in continuous integration, with the fixes' tests on revision 3 with and without them
+lowpower-ci: test-lowpower test-waiting-write test-waiting-write-on-revision3 check-scan-sram-selftest lowpower-ci-flow \
+  lowpower-early lowpower-placed-check
 
 # Every netlist of the build proved equal to revision 3's RTL: synthesized, scan-stitched and final
 lowpower-equivalence: lowpower-final
@@ -175,7 +176,14 @@ signoff-lowpower: lowpower-final
 	$(SUBMAKE) lowpower-own-checks || status=1; \
 	$(SUBMAKE) lowpower-pins-check LOWPOWER_PINS_DEF=$(LOWPOWER_FINAL_DIR)/$(DESIGN).def || status=1; \
 	$(SUBMAKE) check-power-target-selftest || status=1; \
+	$(SUBMAKE) lowpower-scan-sram-selftest || status=1; \
 	exit $$status
+
+# The scan check's SRAM item on release 1.5's netlist, whose table macro is enabled in shift
+lowpower-scan-sram-selftest: compact-final
+	$(COMPACT_MAKE) views-netlist
+	$(SUBMAKE) check-scan-sram-selftest SCAN_SRAM_SELFTEST_NETLIST=$(COMPACT_BUILD)/views/$(DESIGN).v \
+	  SCAN_SRAM_SELFTEST_CHAINS=$(COMPACT_LAYOUT_DIR)/scan_chains.txt SELFTEST_DIR=$(LOWPOWER_BUILD)/selftests
 
 lowpower-own-checks:
 	$(LOWPOWER_MAKE) own-checks OWN_CHECKS="$(COMPACT_OWN_CHECKS)" $$(test -f $(LOWPOWER_SIGNOFF_DIR)/parasitics/SS.spef && \

@@ -141,3 +141,52 @@ module scan_shift_tb;
   endtask
 
 endmodule
+
+// Enable and write of one SRAM macro in shift
+module scan_sram_watch (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  int edges = 0;
+  int enabled = 0;
+  int written = 0;
+  int unknown = 0;
+  int cycles = 0;
+  int enable_cycles = 0;
+
+  // Take the pins as they stood before the edge. Without cell delays the gated clock and the scan flip-flops
+  // that drive the enables switch in the same time step.
+  always @(posedge clk) begin
+    edges++;
+    if ($sampled(ce_in) === 1'b1) begin
+      enabled++;
+      if ($sampled(we_in) === 1'b1) begin
+        written++;
+      end else if ($sampled(we_in) !== 1'b0) begin
+        unknown++;
+      end
+    end else if ($sampled(ce_in) !== 1'b0) begin
+      unknown++;
+    end
+  end
+
+  // Count the shift cycles in which the enable is not low, clocked or not
+  always @(posedge scan_shift_tb.clk) begin
+    cycles++;
+    if ($sampled(ce_in) !== 1'b0) begin
+      enable_cycles++;
+    end
+  end
+
+  final begin
+    if ($test$plusargs("sram_idle")) begin
+      $display("SRAM WATCH %m edges %0d enabled %0d written %0d unknown %0d cycles %0d enable_cycles %0d",
+               edges, enabled, written, unknown, cycles, enable_cycles);
+    end
+  end
+
+endmodule
+
+bind fakeram_256x128 scan_sram_watch sram_watch (.clk(clk), .ce_in(ce_in), .we_in(we_in));
