@@ -1217,8 +1217,9 @@ before the layout that was signed off (rows from R1).
        so the build was no drop-in, and the trials' port timing was taken
        on pins that the product cannot have.
      - high
-     - The pin stage copies release 1.5's pins and the global and detailed
-       routes its port wiring in the margin, as the 1.2 GHz grade does.
+     - The pin stage copies release 1.5's pins. The routes do not hold
+       release 1.5's port wiring in the margin, which stays open in the
+       pending list.
      - ``make lowpower-pins-check`` on the placed layout in CI and on the
        final layout in ``make signoff``, with a self-test on release 1.0's
        pins; the abstract compared with release 1.5's both ways in ``make

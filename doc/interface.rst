@@ -286,7 +286,8 @@ fabric registers with the fabric.
      - 0
      - 1 to 0
      - bit 0 is set while the fabric side sees the core active, and bit 1
-       while a configuration push is pending
+       from a configuration write or a fabric reset, and while bit 0 is 0,
+       until the core has acknowledged the push
    * - 0x010
      - ``DROP_FLAGS``
      - RW1C

@@ -58,7 +58,7 @@ pricing, the ECO stage's recovery and hold margin and the register file's
 8 um spare grid. The make settings in ``lowpower/lowpower.mk`` give
 synthesis its power weight (2) and the workload's value dump, the power
 check its targets, the utilization check its target of 71% with the spare
-cells, and the pin and route stages release 1.5's pins and margin wiring.
+cells, and the pin stage release 1.5's pins.
 The dense regions of the spare grid, taken from the build's own placement
 without spare cells, are in ``lowpower/regions.txt``. Sign-off reads
 ``signoff/sawatch_pnc_lowpower.toml``, its locked limits, which equal the

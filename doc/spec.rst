@@ -352,10 +352,10 @@ Latency
 -------
 
 Latency is counted in ``clk`` cycles from the edge at which the beat with
-``s_axis_tlast`` is accepted to the edge at which the first output beat of
-that symbol is presented, with the lanes otherwise idle. It is fixed at the
-constant ``LATENCY`` of the RTL package and is the same in RTL and in every
-netlist. The requirement is at most 40.
+``s_axis_tlast`` is accepted to the edge after which ``m_axis_tvalid`` is
+high with that symbol's first beat, with the lanes otherwise idle. It is
+fixed at the constant ``LATENCY`` of the RTL package and is the same in RTL
+and in every netlist. The requirement is at most 40.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +473,10 @@ up to 16.
 
 Fabric reset
 ~~~~~~~~~~~~
+
+The fabric reset takes hold at the third rising edge of ``hclk`` after
+``hresetn`` falls. From that edge the slave drives ``ahb_hreadyout`` high
+and ``ahb_hresp`` low, and a waiting transfer is abandoned.
 
 A fabric reset alone returns the AHB slave to idle and the configuration
 registers to their defaults, and clears the table staging. The channel's held
@@ -1524,9 +1528,13 @@ regions from another placement failed the dense-reach item (run 036).
 Pins and straps
 ~~~~~~~~~~~~~~~
 
-The pin stage copies release 1.5's pins from its pin stage, and the global
-and detailed routes copy its port wiring in the die margin, so the abstract
-equals release 1.5's as a drop-in. The power stage builds the same grid from
+The pin stage copies release 1.5's pins from its pin stage. The global and
+detailed routes take their own port routes through the 2.16 um die margin,
+because the build's settings hold none of release 1.5's margin wiring
+(``make lowpower-margin-wires`` writes it out, but no stage reads it). The
+abstract therefore equals release 1.5's in size, pins, straps and core
+obstructions, but its margin obstructions on M2 to M7 differ from release
+1.5's. The power stage builds the same grid from
 the same settings, so the M8 and M9 straps and the feed points are release
 1.5's. ``make lowpower-pins-check`` compares every signal pin of a layout
 with release 1.5's.
