@@ -1263,3 +1263,45 @@ before the layout that was signed off (rows from R1).
      - low
      - Both give the measured range.
      - Sign-off ``clocks``.
+
+Fixes to revision 3
+-------------------
+
+Two faults were found in the RTL after release 1.6, by working cases
+through the crossing and the scan mode against the interface description.
+They change no architecture, so no review of the plan followed. Both are
+fixed for the low-power build in ``eco/revision3_fixes.patch``, and
+releases 1.0 to 1.6 keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A table word 3 write (0xCAFE0001) waits in the crossing behind a
+       ``DROP_COUNT`` read, and ``hresetn`` falls between W+2 and W+3. The
+       master drives 0 from W+4, the channel launches the write at W+4 from
+       ``ahb_hwdata``, and entry 11 reads ``01010101 02020202 03030303
+       00000000``. A write of 0 to ``DROP_FLAGS`` likewise clears the flags
+       0x9.
+     - high
+     - The crossing holds the write data at the first data-phase edge and
+       launches a waiting write from that copy.
+     - ``make test-waiting-write`` and ``make
+       test-waiting-write-on-revision3`` (in CI); run 039.
+   * - S2
+     - In shift, ``u_tapgen``'s ``ram_ce`` and ``ram_we`` are scan
+       flip-flops, and the table wrapper's clock gate is enabled by
+       ``ram_ce`` alone, so the table macro is clocked and written with the
+       chain's bits. Release 1.5's netlist showed 331 enabled and 167
+       written edges in one shift.
+     - medium
+     - The table's enable is ``ram_ce & !scan_en``, as the banks' are.
+     - The scan check's SRAM item (``--sram-idle``) on the build's final
+       netlist, ``make check-scan-sram-selftest`` (in CI) and ``make
+       lowpower-scan-sram-selftest``; run 039.

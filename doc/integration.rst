@@ -839,10 +839,14 @@ Low-power build
 ``sawatch_pnc_lowpower`` (release 1.6) is release 1.5 laid out again with
 less standard-cell power, for a chip that places eight compact macros and
 runs them at full load. It is revision 3 (``ID`` 0x504E4303) with the same
-RTL, ports, register map and budgets, and it drops into release 1.5's place
-in the chip's floorplan and supply grid. The clock tree, the placement, the
-182 spare-cell groups and the scan chains are its own. Figures come from its
-sign-off, run 037, and release 1.5's from run 032.
+ports, register map and budgets, and it drops into release 1.5's place in
+the chip's floorplan and supply grid. Its RTL has two fixes that no release
+has: a core write that waits in the crossing keeps the data of its first
+data-phase edge across a fabric reset, and the table SRAM is not clocked in
+scan shift. Neither changes what the chip sees in normal operation. The
+clock tree, the placement, the 200 spare-cell groups and the scan chains
+are its own. Figures come from its sign-off with the fixed RTL, run 039,
+and release 1.5's from run 032.
 
 What the chip keeps
 ~~~~~~~~~~~~~~~~~~~
@@ -857,14 +861,12 @@ drivers and loads are those of release 1.5.
 The wiring in the 2.16 um die margin is not release 1.5's. The build's
 router took its own port routes through the margin, so its abstract
 obstructs margin on M2 to M7 that release 1.5's leaves open, and the other
-way round (``make lowpower-check-views``, run 038: 48 of 54 drop-in
+way round (``make lowpower-check-views``, run 039: 48 of 54 drop-in
 comparisons pass each way, the margin obstructions of M2 to M7 fail). You
 must therefore read the build's own LEF and check the chip's routes that
 come within the margin of the block's edge again. A chip that keeps its
 wiring out of the block's margin, as release 1.5's abstract allows, needs no
-change. The timing model's ``clk`` pin capacitance is 5.108 fF at SS, 1% below
-the layout's 5.161 fF, because a root clock gate stands on the ``clk`` port
-net and its rise and fall capacitances differ.
+change.
 
 The chip must still feed every M9 strap from the layer above at points at
 most 25.6 um apart along its length. Sign-off took the build's drop from
@@ -875,16 +877,16 @@ grid made for release 1.5 serves the build as it is:
    :header-rows: 1
 
    * - Figure at SS, 0.63 V, with the workload
-     - Low-power build (run 037)
+     - Low-power build (run 039)
      - Release 1.5 (run 032)
    * - Static drop of the block on ``VDD``
-     - 0.56% (3.56 mV)
+     - 0.52% (3.25 mV)
      - 0.55% (3.45 mV)
    * - Static drop of the block on ``VSS``
-     - 0.65% (4.12 mV)
+     - 0.50% (3.16 mV)
      - 0.56% (3.55 mV)
    * - Left to the chip's grid of the 3% a rail
-     - 2.35% (on ``VSS``)
+     - 2.48% (on ``VDD``)
      - 2.44% (on ``VSS``)
 
 The block's drop stays under its locked goal of 1.5% a rail, so a chip grid
@@ -911,13 +913,13 @@ lowpower-views`` writes them under the names of release 1.0's to
    * - ``sawatch_pnc_SS.lib``, ``sawatch_pnc_FF.lib``
      - Timing models, with the build's insertion delay in every arc
    * - ``sawatch_pnc.v``
-     - Scan-inserted netlist, with the new chains and 182 spare flip-flops
+     - Scan-inserted netlist, with the new chains and 200 spare flip-flops
    * - ``sawatch_pnc_SS.spef``, ``sawatch_pnc_FF.spef``
      - Parasitics of the slow and the fast corner
    * - ``sawatch_pnc_func.sdc``, ``sawatch_pnc_shift.sdc``
      - Constraints of both modes, written from the build's layout
    * - ``sawatch_pnc_spare_cells.txt``
-     - Each of the 3,094 spare cells with its group, kind, cell, place and
+     - Each of the 3,400 spare cells with its group, kind, cell, place and
        tie net
 
 What the chip must redo:
@@ -934,24 +936,25 @@ What the chip must redo:
        - FF
        - Release 1.5 at SS
      * - ``clk``
-       - 284.7 ps
-       - 200.6 ps
-       - 153.7 ps
+       - 288.7 ps
+       - 202.6 ps
+       - 155.2 ps
        - 230.4 ps
      * - ``hclk``
-       - 180.4 ps
-       - 122.1 ps
-       - 89.7 ps
+       - 179.2 ps
+       - 123.2 ps
+       - 92.4 ps
        - 116.6 ps
 
-  The RVT clock buffers and the larger leaves make ``clk`` arrive 54.3 ps
-  and ``hclk`` 63.8 ps later at SS than in release 1.5, so a chip left
+  The RVT clock buffers and the larger leaves make ``clk`` arrive 58.3 ps
+  and ``hclk`` 62.6 ps later at SS than in release 1.5, so a chip left
   balanced to release 1.5 would see that skew on every port path. Sign-off
-  measured 22.0 ps of clock skew and found the port registers within
-  12.1 ps of the mean arrival.
+  measured 24.7 ps of clock skew and found the port registers within
+  13.4 ps of the mean arrival.
 * Time the chip with the build's models, netlist and SPEF. The setup slack
-  inside the block is +11.6 ps at SS, on the tap generator's rotation step,
-  and the hold slack +10.3 ps at FF, on a scan input in lane 1.
+  inside the block is +27.5 ps at SS, from ``s_axis_tvalid`` to the input
+  stage's entry registers, and the hold slack +9.9 ps at FF, into bank 5's
+  write data.
 * Generate the scan patterns again from the build's netlist. The eight
   chains keep their ports and clocks, and their order and lengths are new:
 
@@ -964,24 +967,24 @@ What the chip must redo:
        - Of which spare
      * - 0, 1, 2
        - ``clk``
-       - 1,485 each
-       - 15, 17, 18
+       - 1,487 each
+       - 19, 23, 18
      * - 3
        - ``clk``
-       - 1,486
+       - 1,488
        - 23
      * - 4, 5
        - ``clk``
-       - 1,485 each
-       - 17, 43
+       - 1,487 each
+       - 17, 35
      * - 6
        - ``clk``
-       - 1,486
-       - 45
+       - 1,488
+       - 57
      * - 7
        - ``hclk``
-       - 331
-       - 4
+       - 367
+       - 8
 
   The stitching stage writes the order of every chain to
   ``build/lowpower/layout/scan_chains.txt``.
@@ -999,41 +1002,41 @@ on the typical-only SRAM view. Sign-off's power adds 3 mW to each macro.
    :header-rows: 1
 
    * - Figure at SS, 0.63 V
-     - Low-power build (run 037)
+     - Low-power build (run 039)
      - Release 1.5 (run 032)
    * - Standard cells at full load
-     - 14.571 mW
+     - 14.715 mW
      - 15.309 mW
    * - Standard cells at idle
-     - 1.685 mW
+     - 1.724 mW
      - 2.071 mW
    * - One block at full load, SRAM macros included
-     - 17.467 mW
+     - 17.610 mW
      - 18.205 mW
    * - One block at idle, SRAM macros included
-     - 2.588 mW
+     - 2.626 mW
      - 2.973 mW
    * - Eight blocks at full load
-     - 139.7 mW
+     - 140.9 mW
      - 145.6 mW
    * - Eight blocks at idle
-     - 20.7 mW
+     - 21.0 mW
      - 23.8 mW
    * - Standard-cell leakage, default activity
-     - 0.212 mW
+     - 0.262 mW
      - 0.394 mW
    * - Sign-off's power, with 3 mW a macro
-     - 35.73 mW
+     - 35.85 mW
      - 36.40 mW
    * - Current of one block
-     - 56.7 mA
+     - 56.9 mA
      - 57.8 mA
    * - Current of eight blocks
-     - 454 mA
+     - 455 mA
      - 462 mA
 
 Note that the full-load standard-cell power misses the build's target of
-14.08 mW by 0.49 mW. The release notes give it under release 1.6.
+14.08 mW by 0.64 mW. The release notes give it under release 1.6.
 
 Views of the low-power build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

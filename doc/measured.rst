@@ -279,10 +279,12 @@ and the macros' estimate is 0.902 mW at both corners.
 Low-power build
 ---------------
 
-The low-power build (release 1.6) was measured the same way by its own
-checks in run 037, on its final layout, with the windows of release 1.0
-(full load 7,578 to 28,474 ns, idle 28,629 to 33,334 ns) and sign-off's
-parasitics at SS. Its RTL is revision 3's, unchanged.
+The low-power build was measured the same way by its own checks in run
+039, on its final layout with the fixed RTL, with the windows of release
+1.0 (full load 7,578 to 28,474 ns, idle 28,629 to 33,334 ns) and sign-off's
+parasitics at SS. Its RTL is revision 3's with the two fixes of
+``eco/revision3_fixes.patch``. Release 1.6's figures (run 037) are in the
+release notes.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +292,7 @@ parasitics at SS. Its RTL is revision 3's, unchanged.
    * - Design
      - Run
      - Latency
-   * - Revision 3's RTL
+   * - The build's RTL
      - Sign-off's testbench run of the workload (``bench``)
      - 32 cycles, every symbol
    * - RTL, synthesized netlist and final netlist
@@ -309,31 +311,28 @@ The workload run sustains 2.0 REs a cycle.
      - Total
      - Release 1.5's standard cells
    * - Full load
-     - 14.571 mW
-     - 0.136 mW
+     - 14.715 mW
+     - 0.139 mW
      - 2.895 mW
-     - 17.467 mW
+     - 17.610 mW
      - 15.309 mW
    * - Idle
-     - 1.685 mW
-     - 0.021 mW
+     - 1.724 mW
+     - 0.022 mW
      - 0.902 mW
-     - 2.588 mW
+     - 2.626 mW
      - 2.071 mW
 
-Idle standard-cell power is 11.57% of full load, and 11.53% without the
-spare cells (1.664 of 14.435 mW), against the limit of 15%. Full-load
-standard-cell power is 4.8% below release 1.5's, where the build's target
-of 14.08 mW asks for 8%, so the target is missed by 0.49 mW. Idle power is
-18.6% below release 1.5's. At full load the clock group fell from 3.151 to
-2.566 mW and the window's leakage from 0.441 to 0.245 mW, while switching
-stayed at 5.59 mW (release 1.5: 5.58 mW) on 7.2% more wire (339,465 um
-against 316,521 um). Sign-off's own average over the workload is 35.73 mW
-(release 1.5: 36.40 mW).
+Idle standard-cell power is 11.72% of full load, and 11.68% without the
+spare cells, against the limit of 15%. Full-load standard-cell power is
+3.9% below release 1.5's, where the build's target of 14.08 mW asks for 8%,
+so the target is missed by 0.64 mW. Idle power is 16.8% below release
+1.5's. At full load the clock group is 2.581 mW (release 1.5: 3.151 mW).
+Sign-off's own average over the workload is 35.85 mW (release 1.5:
+36.40 mW).
 
-The standard cells, spare cells included, leak 0.212 mW at SS with the
+The standard cells, spare cells included, leak 0.262 mW at SS with the
 default activity (release 1.5: 0.394 mW), against the build's limit of
-0.394 mW. The power check takes this figure with the layout tool, as the
-timing views take theirs. The layout has 1.65% SLVT cells against release
-1.5's 4.71%. The views' leakage files at SS and FF, which ``make
-lowpower-views`` writes, were not taken in run 037.
+0.394 mW, and 0.020 mW at FF, by the views' leakage files. The power check
+takes the SS figure with the layout tool, as the timing views take theirs.
+The layout has 2.94% SLVT cells against release 1.5's 4.71%.

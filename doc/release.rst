@@ -1,6 +1,31 @@
 Releases
 ========
 
+Low-power build with RTL fixes
+------------------------------
+
+Releases 1.0 to 1.6 carry two defects in the RTL:
+
+* A core-register or table word 3 write that waits in the crossing takes
+  its data from ``ahb_hwdata`` at the edge that launches it. When
+  ``hresetn`` falls during the wait, the master's reset value can be
+  written: a table entry's word 3 then reads 0, or a write of 0 to
+  ``DROP_FLAGS`` clears every flag. The interface description says that the
+  entry is written as staged, never with zeros.
+* The table SRAM's enable has no shift term, so the macro is clocked, and
+  can be written, in scan shift, where the integration notes hold every
+  SRAM enable low.
+
+The low-power build (``sawatch_pnc_lowpower``) reads revision 3 with both
+fixed, ``eco/revision3_fixes.patch``, and was laid out again once from the
+same settings. It is commit af2beeb, signed off in run 039, and it is not a
+release. It signs off with SIGNOFF PASS and every own check except the
+full-load power item, now 14.715 mW against 14.08 mW (14.571 mW in release
+1.6), because the ECO stage's power recovery changed no cell in this
+layout. Setup is +27.5 ps at SS and hold +9.9 ps at FF. Its pins, straps
+and feed points are release 1.5's. The chip takes every view anew, as for
+release 1.6 (integration notes, "Low-power build").
+
 Release 1.6
 -----------
 

@@ -1359,8 +1359,18 @@ macros and runs them at full load through every uplink slot. It is revision
 (side, layer, place and bit order), the same M8 and M9 straps and the same
 feed points, so it drops into release 1.5's place in the chip's floorplan
 and grid. The clock tree, placement, spare-cell groups and scan chains are
-its own. The RTL is revision 3's, unchanged, and every netlist is proved
-equal to it.
+its own. The RTL is revision 3's with two fixes, ``eco/revision3_fixes.patch``,
+which ``make lowpower-source`` applies to a copy of revision 3's sources,
+and every netlist is proved equal to it. ``ID`` still reads 0x504E4303.
+
+* The crossing holds the write data of a core-register or table word 3
+  write at its first data-phase edge and launches a waiting write from that
+  copy. Without it, a fabric reset during the wait let the master's reset
+  value on ``ahb_hwdata`` be written.
+* The table SRAM's enable has the ``!scan_en`` term of the buffer banks'
+  enables, so the table macro is neither clocked nor written in shift.
+
+Releases 1.0 to 1.6 have neither fix.
 
 Its settings are ``lowpower/settings.tcl``, read after the compact
 derivative's, and the synthesis weight and activity in
@@ -1506,7 +1516,8 @@ aims at 9 ps: routing after the ECO and sign-off's timing took 5.3 ps off a
 trial's hold. Release 1.5's trial layout that routed with +46.8 ps
 had spent that margin on SLVT cells (run 034), so the recovery is held to
 the margin that sign-off needs and the SLVT share and leakage are judged
-with the slack.
+with the slack. Where no margin gives a step that changes a cell, as in
+run 039, the layout keeps the repairs' cells.
 
 Spare cells and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1514,10 +1525,10 @@ Spare cells and utilization
 The spare-cell groups follow release 1.5's rules. The register file's dense
 grid is 8 um, not 10 um: its box ends at the east core edge and on the
 table's halo, where a flip-flop in a corner cell of a 10 um grid has its
-fourth group diagonally 20 um away, beyond reach. The build has 182 groups
-(3,094 cells). With the power-weighted netlist (54,985 cells, 8,624 um2 after
+fourth group diagonally 20 um away, beyond reach. The build has 200 groups
+(3,400 cells). With the power-weighted netlist (55,012 cells, 8,624 um2 after
 scan replacement) they fill the locked outline to 69.78% without the spare
-cells and 71.08% with them, so the utilization check's target is 71% with
+cells and 71.21% with them, so the utilization check's target is 71% with
 the spare cells. Their dense regions
 (``lowpower/regions.txt``) are taken from a placement with the build's own
 synthesis and settings and without dense regions (``make
@@ -1542,12 +1553,13 @@ with release 1.5's.
 Result
 ~~~~~~
 
-The final layout (run 037) draws 14.571 mW at full load, 4.8% below release
-1.5 and 0.49 mW above the target, 1.685 mW at idle (11.6%), and leaks
-0.212 mW at SS. Every other target of the compact derivative is met. The
-full-load target is not: the registers' clock-pin energy (6.1 mW) and the
-clock nets' switching into those pins do not depend on the layout, and the
-levers above cut 0.74 mW of the other 9 mW. The miss stands in the pending
+The final layout with the fixed RTL (run 039) draws 14.715 mW at full
+load, 3.9% below release 1.5 and 0.64 mW above the target, 1.724 mW at idle
+(11.7%), and leaks 0.262 mW at SS. Every other target of the compact
+derivative is met. The full-load target is not: the registers' clock-pin
+energy (6.1 mW) and the clock nets' switching into those pins do not depend
+on the layout, and the levers above cut 0.74 mW of the other 9 mW in
+release 1.6's layout (run 037, 14.571 mW). The miss stands in the pending
 list. A further cut at full load needs fewer register bits clocked in each
 cycle, which is a matter for the RTL. At idle, the phase estimator's root
 gate stays open and the input stage's 240 registers are on the free-running

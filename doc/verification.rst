@@ -761,18 +761,59 @@ no MTBF or current density is checked, as on the other layouts.
 Low-power build
 ---------------
 
-The low-power build runs revision 3's RTL unchanged, so revision 3's bench
-and tests hold for it as they are. Its sign-off configuration,
-``signoff/sawatch_pnc_lowpower.toml``, reads revision 3's patched sources,
-the build's folder, its locked limits, which equal the derivative's, and
+The low-power build runs revision 3's RTL with the two fixes of
+``eco/revision3_fixes.patch``, and revision 3's bench and tests pass on it
+unchanged. Its sign-off configuration,
+``signoff/sawatch_pnc_lowpower.toml``, reads that patched copy
+(``build/lowpower/source``), the build's folder, its locked limits, which equal the derivative's, and
 release 1.5's feed points in ``signoff/sawatch_pnc_compact.feed.toml``.
 ``make signoff-lowpower`` runs sign-off, the own checks, the pin comparison
-on the final layout and the power targets' self-test, and ``make signoff``
-runs it with the other six. Sign-off of the build (run 037) gave SIGNOFF
-PASS with 28 checks. It passed the bench on the RTL and the gate simulation
+on the final layout and the self-tests of the power targets and of the scan
+check's SRAM item, and ``make signoff`` runs it with the other six.
+Sign-off of the build with the fixed RTL (run 039) gave SIGNOFF PASS with 28
+checks. It passed the bench on the RTL and the gate simulation
 of all 12 bench runs on the synthesized and the final netlist from four
 starts, and measured 99.8% of lines, 98.6% of branches and 96.7% of mutants
 caught (90% in control logic), with survivors of the kinds listed above.
+
+RTL fixes
+~~~~~~~~~
+
+Each fix has a test that fails on revision 3's RTL or netlist and passes on
+the build's.
+
+``tb/pnc_tb_waiting_write.sv`` drives the ports alone. It stages words 0 to
+2 of table entry 11 over an old content, or sets ``DROP_FLAGS`` to 0x9 with
+a malformed symbol, and then pipelines a word 3 write (0xCAFE0001) or a
+write of 0 to ``DROP_FLAGS`` behind a ``DROP_COUNT`` read, so that the
+write waits in the crossing. ``hresetn`` then falls for its minimum of 4
+cycles between each pair of ``hclk`` edges from W to W+12 after the write's
+address phase W, at 8 phases of ``clk`` against ``hclk``, and the master
+drives its reset value from the first edge after the fall (0 or
+0x5A5A5A5A for the table, 0xFFFFFFFF for the flags). The entry must then
+read as before or as staged with its own word 3, and the flags 0x9. Each
+run also checks that the write waited at W+1 and W+2, and each case that
+some write was abandoned by the slave and completed by the core.
+``make test-waiting-write`` runs the three cases on the build's RTL, where
+all pass, and ``make test-waiting-write-on-revision3`` on revision 3's,
+where each must fail at every phase with its named failure (the fall
+between W+2 and W+3) and no other. CI runs both. The flags case cannot show
+at the ports whether its write was done, so the table cases show that the
+window is reached.
+
+The scan check takes ``--sram-idle`` on this build (``SCAN_CHECK_OPTIONS``).
+It binds a watch to every SRAM macro of the netlist and fails when a macro
+is enabled or written at an edge of its clock pin during the shift, when an
+enable is not low at a ``clk`` edge, when no macro is found, and when no
+flip-flop behind an enable ever holds 1 in the pattern. On run 039's final
+netlist no macro of the seven was enabled or written, while the flip-flops
+behind the table's enable and write enable held 1 at 389 and 392 of 1,746
+edges. ``make check-scan-sram-selftest`` requires the item to fail on a
+hand-written netlist in ``tests/cases/scan_sram_bad`` (in CI), and ``make
+lowpower-scan-sram-selftest`` on release 1.5's final netlist, whose table
+macro was enabled at 331 and written at 167 of 1,395 edges of its clock.
+Capture cycles, the switch of ``scan_en`` and cell delays are not
+simulated.
 
 Power targets
 ~~~~~~~~~~~~~
@@ -789,16 +830,16 @@ analysis gives release 1.5's standard cells 0.408 mW (design review Q6).
 
    * - Item
      - Limit
-     - Run 037
+     - Run 039
    * - Idle standard-cell power
      - 15% of full load
-     - 11.57%, passed
+     - 11.72%, passed
    * - Full-load standard-cell power
      - 14.08 mW
-     - 14.571 mW, failed
+     - 14.715 mW, failed
    * - Standard-cell leakage at SS, default activity
      - 0.394 mW
-     - 0.2123 mW, passed
+     - 0.2621 mW, passed
 
 ``make check-power-target-selftest`` requires each new item to fail on a
 bad input. Release 1.5's final layout, with its netlist and sign-off's SS
@@ -813,47 +854,46 @@ Pins, floorplan and spare cells
 line a pin with its net, layer, shape, place and orientation, and compares them
 with those of release 1.5's pin stage. CI runs it on the placed layout and
 ``make signoff-lowpower`` on the final one, where all 247 pins were equal
-in run 037. ``make lowpower-pins-selftest`` requires release 1.0's pins to
+in run 039. ``make lowpower-pins-selftest`` requires release 1.0's pins to
 differ.
 
 The floorplan check takes the derivative's options and its settings file,
-which the build's settings source. Among run 037's own checks it passed
+which the build's settings source. Among run 039's own checks it passed
 every line on the placed layout (floorplan utilization 69.8%, largest empty
-square 2 um).
+square 3 um).
 The utilization check judges the build against 71 +- 1% with the spare
-cells, because its power-weighted netlist and 182 groups fill the outline
-to 71.08% (69.78% without them). Run 037's own check judged it against
-release 1.5's 70% and failed, and the build's own target was set after it.
-The same layout passes the check at 71%.
-The final utilization is 69.63%, and 70.93% with the spare cells.
+cells, because its power-weighted netlist and 200 groups fill the outline
+to 71.21% (69.78% without them). Release 1.5's target of 70% would fail
+it (design review Q10).
+The final utilization is 69.65%, and 71.08% with the spare cells.
 
 The spare-cell check runs with ``--flops-per-root-gate 2``, as on the
-derivative, and passed all 9 items on the final layout of run 037:
+derivative, and passed all 9 items on the final layout of run 039:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 037
+     - Run 039
    * - ``groups``, ``ties``
-     - 182 of 182
+     - 200 of 200
    * - ``spare flop clocks``
-     - 182 of 182 (clk 178, hclk 4, 13 gates)
+     - 200 of 200 (clk 192, hclk 8, 13 gates)
    * - ``spare flop scan``
-     - 182 of 182
+     - 200 of 200
    * - ``spare flops per root gate``
-     - 13 of 13, least 2
+     - 13 of 13, least 4
    * - ``reach``, ``dense reach``, ``dense reach estimator``
-     - 63,673 of 63,673 (worst 13.34 um), 406 of 406 and 1,289 of 1,289
+     - 63,871 of 63,871 (worst 13.28 um), 406 of 406 and 1,289 of 1,289
        with at least four groups
    * - ``ECO 1 mapping``
      - 20 of 20, on 22 spare cells
 
-The other own checks passed on the final layout of run 037. ``check-scan``
-shifted a pattern through every chain, 182 spare flip-flops among them,
+The other own checks passed on the final layout of run 039. ``check-scan``
+shifted a pattern through every chain, 200 spare flip-flops among them,
 and each emerged after its chain's length. ``check-reset-x`` found no
-unknown control output. ``check-cell-mix`` counted 1.65% SLVT cells and
-97.45% of flip-flops behind 78 clock gates, ``check-latency`` 32 cycles in
+unknown control output. ``check-cell-mix`` counted 2.94% SLVT cells and
+97.46% of flip-flops behind 78 clock gates, ``check-latency`` 32 cycles in
 the RTL and both netlists, and the router's wiring check 0 faults.
 
 Views, feed points and proofs
@@ -869,14 +909,14 @@ writes the feed points anew from the final layout's supply pins and
 compares them with release 1.5's, which sign-off reads.
 
 Sign-off's ``equiv`` check proved the final netlist equal to the
-synthesized one in run 037, the next state of every register (10,727 of
-10,727), 102 outputs and 973 macro inputs. Sign-off's ``rtl`` check matched
-the final netlist with revision 3's RTL but left 1,268 of 32,894 compare
+synthesized one in run 039, the next state of every register (10,771 of
+10,771), 102 outputs and 973 macro inputs. Sign-off's ``rtl`` check matched
+the final netlist with the build's RTL but left 1,263 of 33,002 compare
 points to random cycles (64 runs of 20,000 cycles, no difference). CI
-proves the scan-stitched netlist of the placed layout equal to revision
-3's RTL (``make lowpower-ci-flow``). ``make lowpower-equivalence`` proves
-the synthesized, scan-stitched and final netlists against the RTL, and is
-was run in the release run (run 038): all three EQUIVALENT.
+proves the scan-stitched netlist of the placed layout equal to the build's
+RTL (``make lowpower-ci-flow``). ``make lowpower-equivalence`` proves the
+synthesized, scan-stitched and final netlists against the RTL, and found
+all three EQUIVALENT in run 039.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -890,7 +930,12 @@ with 3 cores:
    * - Target
      - Contents
    * - ``test-lowpower``
-     - Revision 3's bench and the mutants under the build's configuration
+     - Revision 3's bench and the mutants on the build's RTL
+   * - ``test-waiting-write``, ``test-waiting-write-on-revision3``
+     - The waiting write's cases on the build's RTL, and their named
+       failures on revision 3's
+   * - ``check-scan-sram-selftest``
+     - The scan check's SRAM item on a small netlist that must fail it
    * - ``lowpower-ci-flow``
      - The flow through scan stitching, with equivalence of the
        scan-stitched netlist and revision 3's RTL
@@ -906,11 +951,13 @@ and ``make ci`` with all seven chains in 775 s.
 Not run
 ~~~~~~~
 
-In the release run (run 038), ``make lowpower-check-views`` failed on the
-timing model's ``clk`` capacitance (1.01% against 1%) and stopped before
-the abstract's drop-in comparison and the feed points. Both were then run
-by hand on the same build: the feed points equal release 1.5's, and the
-abstract fails 6 of its 54 drop-in comparisons each way, all of them margin
-obstructions on M2 to M7 (release notes, known limits). DRC draws beyond the
+In run 039, ``make lowpower-check-views`` passed the 45 comparisons of the
+views with the layout and the spare-cell list, and stopped at the
+abstract's drop-in comparison with release 1.5's, which fails 6 of its 54
+comparisons, all of them margin obstructions on M2 to M7. The reverse
+comparison and the feed points were then run by hand on the same build:
+the reverse fails the same six, and the feed points equal release 1.5's.
+In release 1.6 (run 038) the timing model's ``clk`` capacitance also lay
+1.01% from the layout's. DRC draws beyond the
 default one (62 of the die's 308 windows) were not run. No change has been made on the build's spare cells,
 and no MTBF or current density is checked, as on the other layouts.

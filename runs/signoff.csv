@@ -100,19 +100,19 @@ sawatch_pnc_lowpower,bench_latency_cycles,32
 sawatch_pnc_lowpower,bench_load_end_ns,28474.2
 sawatch_pnc_lowpower,bench_load_start_ns,7578.37
 sawatch_pnc_lowpower,bench_throughput_res_per_cycle,2
-sawatch_pnc_lowpower,cell_area_um2,9772.61
+sawatch_pnc_lowpower,cell_area_um2,9804.32
 sawatch_pnc_lowpower,core_area_um2,26649.3
 sawatch_pnc_lowpower,die_area_um2,28119.7
 sawatch_pnc_lowpower,excepted_endpoints,712
 sawatch_pnc_lowpower,exceptions,16
-sawatch_pnc_lowpower,hold_slack_ns,0.010324
+sawatch_pnc_lowpower,hold_slack_ns,0.009926
 sawatch_pnc_lowpower,max_delays_ns,0.941
 sawatch_pnc_lowpower,period_ns,0.941
-sawatch_pnc_lowpower,power_mw,35.7263
-sawatch_pnc_lowpower,setup_slack_ns,0.011583
-sawatch_pnc_lowpower,synth_cells,54985
-sawatch_pnc_lowpower,timed_endpoints,43958
-sawatch_pnc_lowpower,wire_length_um,339465
+sawatch_pnc_lowpower,power_mw,35.8456
+sawatch_pnc_lowpower,setup_slack_ns,0.027525
+sawatch_pnc_lowpower,synth_cells,55012
+sawatch_pnc_lowpower,timed_endpoints,43855
+sawatch_pnc_lowpower,wire_length_um,335588
 sawatch_pnc_spare,bench_idle_end_ns,33333.6
 sawatch_pnc_spare,bench_idle_start_ns,28628.6
 sawatch_pnc_spare,bench_latency_cycles,32
