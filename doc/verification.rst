@@ -945,8 +945,8 @@ with 3 cores:
      - The floorplan check, the pin comparison with its self-test, and the
        spare-cell check with the root-gate item, on the placed layout
 
-From a clean clone in the release run (run 038) the chain passed in 714 s,
-and ``make ci`` with all seven chains in 775 s.
+From a clean clone of commit da2a34c (run 040) the chain passed in 860 s,
+and ``make ci`` with all seven chains in 901 s.
 
 Not run
 ~~~~~~~

@@ -64,3 +64,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 037,2026-12-26,15d1c97,signoff,0.012,0.000,0.010,,0,19604
 038,2026-12-27,15d1c97,signoff,0.012,0.000,0.010,,0,19604
 039,2026-12-27,af2beeb,signoff,0.028,0.000,0.010,,0,19636
+040,2026-12-27,da2a34c,signoff,0.028,0.000,0.010,,0,19636
