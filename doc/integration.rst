@@ -836,7 +836,7 @@ made.
 Low-power build
 ---------------
 
-``sawatch_pnc_lowpower`` (release 1.6) is release 1.5 laid out again with
+``sawatch_pnc_lowpower`` is release 1.5 laid out again with
 less standard-cell power, for a chip that places eight compact macros and
 runs them at full load. It is revision 3 (``ID`` 0x504E4303) with the same
 ports, register map and budgets, and it drops into release 1.5's place in
@@ -1036,7 +1036,8 @@ on the typical-only SRAM view. Sign-off's power adds 3 mW to each macro.
      - 462 mA
 
 Note that the full-load standard-cell power misses the build's target of
-14.08 mW by 0.64 mW. The release notes give it under release 1.6.
+14.08 mW by 0.64 mW. The release notes give it under 'Low-power build with
+RTL fixes'.
 
 Views of the low-power build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1082,5 +1083,5 @@ Known limits
   feeds every M9 strap at most 25.6 um apart along its length. Fed from the
   strap ends alone it rises by about 1.3% at mid-height.
 * The low-power build shares both of the derivative's limits above, with
-  its own drop of 0.56% and 0.65%. Its full-load standard-cell power of
-  14.571 mW misses the build's target of 14.08 mW.
+  its own drop of 0.52% and 0.50%. Its full-load standard-cell power of
+  14.715 mW misses the build's target of 14.08 mW.
