@@ -836,9 +836,9 @@ made.
 Low-power build
 ---------------
 
-``sawatch_pnc_lowpower`` is release 1.5 laid out again with
-less standard-cell power, for a chip that places eight compact macros and
-runs them at full load. It is revision 3 (``ID`` 0x504E4303) with the same
+``sawatch_pnc_lowpower`` is release 1.5 laid out again with less
+standard-cell power, for a chip that places eight compact macros and runs
+them at full load. It is revision 3 (``ID`` 0x504E4303) with the same
 ports, register map and budgets, and it drops into release 1.5's place in
 the chip's floorplan and supply grid. Its RTL has two fixes that no release
 has: a core write that waits in the crossing keeps the data of its first

@@ -763,11 +763,10 @@ Low-power build
 
 The low-power build runs revision 3's RTL with the two fixes of
 ``eco/revision3_fixes.patch``, and revision 3's bench and tests pass on it
-unchanged. Its sign-off configuration,
-``signoff/sawatch_pnc_lowpower.toml``, reads that patched copy
-(``build/lowpower/source``), the build's folder, its locked limits, which
-equal the derivative's, and
-release 1.5's feed points in ``signoff/sawatch_pnc_compact.feed.toml``.
+unchanged. Its sign-off configuration, ``signoff/sawatch_pnc_lowpower.toml``,
+reads that patched copy (``build/lowpower/source``), the build's folder, its
+locked limits, which equal the derivative's, and release 1.5's feed points in
+``signoff/sawatch_pnc_compact.feed.toml``.
 ``make signoff-lowpower`` runs sign-off, the own checks, the pin comparison
 on the final layout and the self-tests of the power targets and of the scan
 check's SRAM item, and ``make signoff`` runs it with the other six.
